@@ -1,0 +1,11 @@
+// Scan clock mux: scan_mode selects the scan clock.
+module mru_clock_mux (
+    input  wire func_clk,
+    input  wire scan_clk,
+    input  wire scan_mode,
+    output wire clk_out
+);
+
+    assign clk_out = scan_mode ? scan_clk : func_clk;
+
+endmodule

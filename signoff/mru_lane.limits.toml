@@ -1,0 +1,31 @@
+kind = "block"
+kit = "asap7"
+cells = 60000                    # ceiling: twice the planned 30,000 cells of a lane partition
+
+[timing]
+max_delay_ns = 0.47              # Gray pointer buses: datapath delay at most 470 ps, and no other bound is longer
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.941                # 1.0625 GHz
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "lane_rclk*"
+modes = ["func"]
+period_ns = 1.882                # 531.25 MHz at +100 ppm
+uncertainty_ns = [0.008, 0.056]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0                 # 100 MHz, scan shift only
+uncertainty_ns = [0.008, 0.1]
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[limits]
+ir_drop_pct = 1.0                # the partition's share of the 3% static drop per rail
