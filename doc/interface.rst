@@ -62,7 +62,7 @@ Pins are on the north edge except where the table says otherwise.
      - out
      - 1
      - ``core_clk``
-     - sequencer stream ready, driven from a register
+     - sequencer stream ready, a register gated by the reset hold
    * - ``res_data``, ``res_valid``
      - out
      - 32, 1
@@ -311,6 +311,8 @@ Requests that meet
      - held until the window closes
    * - readout start while any result is waiting in the result store
      - held until every result has been sent, whichever qubits it names
+   * - any packet after a readout start
+     - held at its header until that readout's window has closed and every result has been sent
    * - weight or record write to a word that a window reads
      - cannot happen: configuration waits for the window to close
    * - two packets on the stream
@@ -333,7 +335,9 @@ Resets
 ------
 
 - ``core_rst_n`` resets the core domain of the top and of every partition. While it is low,
-  ``seq_ready``, ``res_valid`` and every ``tone_cut`` are low. After it is released, ``seq_ready``
+  ``seq_ready``, ``res_valid`` and every ``tone_cut`` are low. They are gated by a hold signal
+  that falls with ``core_rst_n`` itself, so they go low at once and stay low until every unit has
+  left reset. After it is released, ``seq_ready``
   rises once every lane has finished flushing its buffer, or 256 core cycles after the reset
   pipeline ends, whichever is first. A lane that has not finished by then is down until it does.
 - ``lane_rst_n[k]`` resets lane k's recovered-clock domain alone. Both sides of the lane's buffer
