@@ -6,6 +6,20 @@ module mru_clock_mux (
     output wire clk_out
 );
 
-    assign clk_out = scan_mode ? scan_clk : func_clk;
+    wire func_select;
+
+    // Kit cells, so that synthesis adds no consensus term through which one clock would gate the other
+    INVx2_ASAP7_75t_R u_select_inverter (
+        .A (scan_mode),
+        .Y (func_select)
+    );
+
+    AO22x2_ASAP7_75t_R u_mux (
+        .A1 (func_clk),
+        .A2 (func_select),
+        .B1 (scan_clk),
+        .B2 (scan_mode),
+        .Y  (clk_out)
+    );
 
 endmodule

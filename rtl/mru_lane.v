@@ -1,7 +1,7 @@
 // Lane partition: one feedline from converter samples to integrator snapshots.
 module mru_lane #(
     parameter TONES = 8,
-    parameter SCAN_CHAINS = 6
+    parameter SCAN_CHAINS = 8
 ) (
     input  wire                   core_clk,
     input  wire                   core_rst_n,

@@ -1,7 +1,7 @@
 // Top level of the mid-circuit readout unit: eight lane partitions and the shared decision logic.
 module sheratan_mru #(
     parameter TONES       = 8,
-    parameter SCAN_CHAINS = 52
+    parameter SCAN_CHAINS = 68
 ) (
     input  wire                   core_clk,
     input  wire                   core_rst_n,
@@ -22,7 +22,7 @@ module sheratan_mru #(
     input  wire                   scan_mode,
     input  wire                   scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [SCAN_CHAINS-1:0] scan_in,       // bits 51:48 are the top's chains, stitched later
+    input  wire [SCAN_CHAINS-1:0] scan_in,       // bits 67:64 are the top's chains, stitched later
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [SCAN_CHAINS-1:0] scan_out
 );
@@ -81,7 +81,7 @@ module sheratan_mru #(
 
     // SCAN
     // The top's own chains are stitched in the layout.
-    assign scan_out[SCAN_CHAINS-1:48] = {(SCAN_CHAINS-48){1'b0}};
+    assign scan_out[SCAN_CHAINS-1:64] = {(SCAN_CHAINS-64){1'b0}};
 
     // LANE SIGNALS
     wire [7:0]       ctl_arm;
@@ -495,8 +495,8 @@ module sheratan_mru #(
         .scan_clk         (scan_clk),
         .scan_mode        (scan_mode),
         .scan_en          (scan_en),
-        .scan_in          (scan_in[5:0]),
-        .scan_out         (scan_out[5:0]),
+        .scan_in          (scan_in[7:0]),
+        .scan_out         (scan_out[7:0]),
         .ctl_arm          (ctl_arm[0]),
         .ctl_rehunt       (ctl_rehunt[0]),
         .ctl_release      (ctl_release[0]),
@@ -528,8 +528,8 @@ module sheratan_mru #(
         .scan_clk         (scan_clk),
         .scan_mode        (scan_mode),
         .scan_en          (scan_en),
-        .scan_in          (scan_in[11:6]),
-        .scan_out         (scan_out[11:6]),
+        .scan_in          (scan_in[15:8]),
+        .scan_out         (scan_out[15:8]),
         .ctl_arm          (ctl_arm[1]),
         .ctl_rehunt       (ctl_rehunt[1]),
         .ctl_release      (ctl_release[1]),
@@ -561,8 +561,8 @@ module sheratan_mru #(
         .scan_clk         (scan_clk),
         .scan_mode        (scan_mode),
         .scan_en          (scan_en),
-        .scan_in          (scan_in[17:12]),
-        .scan_out         (scan_out[17:12]),
+        .scan_in          (scan_in[23:16]),
+        .scan_out         (scan_out[23:16]),
         .ctl_arm          (ctl_arm[2]),
         .ctl_rehunt       (ctl_rehunt[2]),
         .ctl_release      (ctl_release[2]),
@@ -594,8 +594,8 @@ module sheratan_mru #(
         .scan_clk         (scan_clk),
         .scan_mode        (scan_mode),
         .scan_en          (scan_en),
-        .scan_in          (scan_in[23:18]),
-        .scan_out         (scan_out[23:18]),
+        .scan_in          (scan_in[31:24]),
+        .scan_out         (scan_out[31:24]),
         .ctl_arm          (ctl_arm[3]),
         .ctl_rehunt       (ctl_rehunt[3]),
         .ctl_release      (ctl_release[3]),
@@ -627,8 +627,8 @@ module sheratan_mru #(
         .scan_clk         (scan_clk),
         .scan_mode        (scan_mode),
         .scan_en          (scan_en),
-        .scan_in          (scan_in[29:24]),
-        .scan_out         (scan_out[29:24]),
+        .scan_in          (scan_in[39:32]),
+        .scan_out         (scan_out[39:32]),
         .ctl_arm          (ctl_arm[4]),
         .ctl_rehunt       (ctl_rehunt[4]),
         .ctl_release      (ctl_release[4]),
@@ -660,8 +660,8 @@ module sheratan_mru #(
         .scan_clk         (scan_clk),
         .scan_mode        (scan_mode),
         .scan_en          (scan_en),
-        .scan_in          (scan_in[35:30]),
-        .scan_out         (scan_out[35:30]),
+        .scan_in          (scan_in[47:40]),
+        .scan_out         (scan_out[47:40]),
         .ctl_arm          (ctl_arm[5]),
         .ctl_rehunt       (ctl_rehunt[5]),
         .ctl_release      (ctl_release[5]),
@@ -693,8 +693,8 @@ module sheratan_mru #(
         .scan_clk         (scan_clk),
         .scan_mode        (scan_mode),
         .scan_en          (scan_en),
-        .scan_in          (scan_in[41:36]),
-        .scan_out         (scan_out[41:36]),
+        .scan_in          (scan_in[55:48]),
+        .scan_out         (scan_out[55:48]),
         .ctl_arm          (ctl_arm[6]),
         .ctl_rehunt       (ctl_rehunt[6]),
         .ctl_release      (ctl_release[6]),
@@ -726,8 +726,8 @@ module sheratan_mru #(
         .scan_clk         (scan_clk),
         .scan_mode        (scan_mode),
         .scan_en          (scan_en),
-        .scan_in          (scan_in[47:42]),
-        .scan_out         (scan_out[47:42]),
+        .scan_in          (scan_in[63:56]),
+        .scan_out         (scan_out[63:56]),
         .ctl_arm          (ctl_arm[7]),
         .ctl_rehunt       (ctl_rehunt[7]),
         .ctl_release      (ctl_release[7]),

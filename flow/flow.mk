@@ -1,0 +1,149 @@
+# LEVELS
+FLOW_LEVELS := mru_lane sheratan_mru
+NUM_CORES ?= 8
+
+# LIBRARIES
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR := $(ASAP7_DIR)/lib/NLDM
+ASAP7_LIB_KINDS := AO INVBUF OA SEQ SIMPLE
+ASAP7_SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach kind,$(ASAP7_LIB_KINDS),$(firstword $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*))))
+
+# Cells that synthesis and placement must leave alone. DFFHQx4 has no scan
+# twin, and SDFH cells come in only through the scan swap.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# RTL
+mru_lane_RTL := \
+	rtl/mru_lane.v \
+	rtl/mru_elastic_buffer.v \
+	rtl/mru_nco.v \
+	rtl/mru_sine_table.v \
+	rtl/mru_mixer.v \
+	rtl/mru_integrator.v \
+	rtl/mru_lane_ctrl.v \
+	rtl/mru_clock_gate.v \
+	rtl/mru_clock_mux.v \
+	rtl/mru_reset_sync.v \
+	rtl/mru_sync.v
+mru_lane_PARAMETERS := TONES=8 SCAN_CHAINS=8
+mru_lane_MACRO_LIBS :=
+
+sheratan_mru_RTL := \
+	rtl/sheratan_mru.v \
+	rtl/mru_lane.v \
+	rtl/mru_seq_rx.v \
+	rtl/mru_config.v \
+	rtl/mru_deskew.v \
+	rtl/mru_weight_fetch.v \
+	rtl/mru_gather.v \
+	rtl/mru_likelihood.v \
+	rtl/mru_decision.v \
+	rtl/mru_result_tx.v \
+	rtl/mru_reset_ctrl.v \
+	rtl/mru_sram_256x128.v \
+	rtl/mru_sram_32x46.v \
+	rtl/mru_clock_gate.v \
+	rtl/mru_clock_mux.v \
+	rtl/mru_reset_sync.v \
+	rtl/mru_sync.v
+sheratan_mru_PARAMETERS := SCAN_CHAINS=68
+sheratan_mru_BLACKBOXES := mru_lane
+sheratan_mru_MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram_32x46.lib
+
+# SCRIPTS OF EACH STAGE
+mru_lane_FLOORPLAN_SCRIPTS := flow/scripts/pins.tcl flow/scripts/lane_pins.tcl \
+	flow/scripts/scan_swap.tcl flow/scripts/lane_pdn.tcl
+sheratan_mru_FLOORPLAN_SCRIPTS := flow/scripts/pins.tcl flow/scripts/top_pins.tcl \
+	flow/scripts/top_geometry.tcl flow/scripts/top_macros.tcl \
+	flow/scripts/scan_swap.tcl flow/scripts/top_pdn.tcl
+PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/scan_enable.tcl \
+	flow/scripts/place_checks.tcl
+
+# The top reads the partition as an abstract: its LEF and one timing view a
+# corner.
+LANE_VIEWS_DIR ?= build/mru_lane/views
+mru_lane_FLOORPLAN_INPUTS :=
+sheratan_mru_FLOORPLAN_INPUTS := $(LANE_VIEWS_DIR)/mru_lane.lef
+
+$(LANE_VIEWS_DIR)/mru_lane.lef:
+	@echo "The top needs the partition's views first: make abstract-mru_lane" >&2
+	@exit 1
+
+# SYNTHESIS, PLACE AND ROUTE
+# The stock flow runs each stage in its own results folder, from the netlist
+# and SDC made here. When the inputs of a stage change, that stage and every
+# later one are removed before it runs again.
+define level_rules
+build/$(1)/synth/$(1).v: $$($(1)_RTL) constraints/$(1).func.sdc tools/synth.tcl
+	mkdir -p $$(@D)
+	SYNTH_TOP=$(1) \
+	SYNTH_NETLIST=$$@ \
+	SYNTH_REPORTS=$$(@D) \
+	SYNTH_THREADS=$$(SYNTH_THREADS) \
+	SYNTH_EFFORT=$$(SYNTH_EFFORT) \
+	SYNTH_DONT_USE="$$(FLOW_DONT_USE)" \
+	SYNTH_LIBS="$$(ASAP7_SLOW_LIBS)" \
+	SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
+	SYNTH_PARAMETERS="$$($(1)_PARAMETERS)" \
+	SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	SYNTH_RTL="$$($(1)_RTL)" \
+	SYNTH_SDC=constraints/$(1).func.sdc \
+	$$(call SYNTHESIS,$$(@D)) > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
+	tail -4 $$(@D)/synth.log
+
+$(1)_RESULTS := build/$(1)/results/asap7/$(1)/base
+$(1)_FLOW = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/$(1)/config.mk \
+	WORK_HOME=build/$(1) \
+	NUM_CORES=$$(NUM_CORES) \
+	DONT_USE_CELLS="$$(FLOW_DONT_USE)" \
+	LANE_VIEWS_DIR=$$(LANE_VIEWS_DIR) \
+	$$(ROUTER_FLOW_VARS) \
+	-o $$($(1)_RESULTS)/1_2_yosys.v \
+	-o $$($(1)_RESULTS)/1_2_yosys.sdc
+
+$$($(1)_RESULTS)/1_2_yosys.v: build/$(1)/synth/$(1).v constraints/$(1).func.sdc
+	mkdir -p $$(@D)
+	rm -f $$(addprefix $$(@D)/,1_* 2_* 3_* 4_* 5_* 6_*)
+	cp build/$(1)/synth/$(1).v $$@
+	cp constraints/$(1).func.sdc $$(@D)/1_2_yosys.sdc
+
+build/$(1)/floorplan.def: $$($(1)_RESULTS)/1_2_yosys.v flow/$(1)/config.mk \
+		$$($(1)_FLOORPLAN_SCRIPTS) $$($(1)_FLOORPLAN_INPUTS)
+	rm -f $$(addprefix $$($(1)_RESULTS)/,2_* 3_* 4_* 5_* 6_*)
+	$$($(1)_FLOW) floorplan
+	DB_IN=$$($(1)_RESULTS)/2_floorplan.odb DEF_OUT=$$@ $$(ROUTER) flow/scripts/write_def.tcl
+
+build/$(1)/place.def: build/$(1)/floorplan.def $$(PLACE_SCRIPTS)
+	rm -f $$(addprefix $$($(1)_RESULTS)/,3_* 4_* 5_* 6_*)
+	$$($(1)_FLOW) place
+	DB_IN=$$($(1)_RESULTS)/3_place.odb DEF_OUT=$$@ $$(ROUTER) flow/scripts/write_def.tcl
+
+# Abstract of a hardened level from the stage that ABSTRACT_STAGE names,
+# the routed database by default: its LEF and a timing view for each corner,
+# each view written in a session of its own.
+abstract-$(1):
+	for view in WC:slow TC:typical BC:fast; do \
+	  $$($(1)_FLOW) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$${view#*:} \
+	    CORNERS=$$$${view%:*} VIEW_ROLE=$$$${view#*:} \
+	    ABSTRACT_STAGE=$$(ABSTRACT_STAGE) VIEWS_DIR=build/$(1)/views || exit 1; \
+	done
+
+synth-$(1): build/$(1)/synth/$(1).v
+floorplan-$(1): build/$(1)/floorplan.def
+place-$(1): build/$(1)/place.def
+
+early-synth-$(1): build/$(1)/synth/$(1).v
+	signoff run signoff/$(1).toml --early build/$(1)/synth/$(1).v --out build/signoff/$(1).early
+
+early-$(1): build/$(1)/place.def
+	signoff run signoff/$(1).toml --early build/$(1)/place.def --out build/signoff/$(1).early
+
+clean-$(1):
+	rm -rf build/$(1)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) early-synth-$(1) early-$(1) clean-$(1)
+endef
+
+ABSTRACT_STAGE ?= 6_final
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))

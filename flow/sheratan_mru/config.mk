@@ -1,0 +1,63 @@
+# DESIGN
+export DESIGN_NAME = sheratan_mru
+export DESIGN_NICKNAME = sheratan_mru
+export PLATFORM = asap7
+export SDC_FILE = constraints/sheratan_mru.func.sdc
+export VERILOG_FILES = build/sheratan_mru/synth/sheratan_mru.v
+
+# PARTITION AND MEMORIES
+# The partition's abstract (LEF and a Liberty view at each corner) is read
+# from the lane's build, unless LANE_VIEWS_DIR names another folder.
+LANE_VIEWS_DIR ?= build/mru_lane/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_32x46.lef \
+                         $(LANE_VIEWS_DIR)/mru_lane.lef
+MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+              $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib
+
+# LIBRARIES
+# The memories have a typical view only, which serves both corners.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS_DIR)/mru_lane_slow.lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS_DIR)/mru_lane_fast.lib
+
+# FLOORPLAN
+# Core: the row of eight partitions with 10 um channels and 10 um at each
+# end, then a 10 um channel and the 100 um north band. The margin of 2.16 um
+# is eight rows, so the partitions' rows fall on the top's.
+TOP_OUTLINE := $(shell awk '$$1 == "SIZE" { \
+    width = 0.432 * int((8 * $$2 + 7 * 10 + 2 * 10) / 0.432 + 1); \
+    height = 2.16 * int(($$4 + 10 + 100) / 2.16 + 1); \
+    printf "%.3f %.3f %.3f %.3f", width + 2.16, height + 2.16, width + 4.32, height + 4.32; exit }' \
+    $(LANE_VIEWS_DIR)/mru_lane.lef)
+export CORE_AREA = 2.16 2.16 $(word 1,$(TOP_OUTLINE)) $(word 2,$(TOP_OUTLINE))
+export DIE_AREA = 0 0 $(word 3,$(TOP_OUTLINE)) $(word 4,$(TOP_OUTLINE))
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FOOTPRINT_TCL = flow/scripts/top_pins.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/scripts/top_macros.tcl
+export PDN_TCL = flow/scripts/top_pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export POST_RESIZE_TCL = flow/scripts/scan_enable.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/place_checks.tcl
+
+# SCAN
+# The top's own flops are all on the core clock: four chains on scan_in[67:64].
+export SCAN_DOMAINS = core_clk 4
+
+# CLOCK TREE
+# Timing is repaired in the tree's own hook, after the constraints are read
+# again against the built tree.
+export PRE_CTS_TCL = flow/scripts/cts_wires.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/cts_repair.tcl
+export LEVEL_SDC = constraints/sheratan_mru.func.sdc
+export HOLD_SLACK_MARGIN = 10
