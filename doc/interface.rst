@@ -308,9 +308,9 @@ Requests that meet
    * - configuration packet while a window is open
      - held at its header (``seq_ready`` low) until the window closes, then written
    * - readout start while a window is open
-     - held until the window closes
+     - held at its header (``seq_ready`` low) until the window closes
    * - readout start while any result is waiting in the result store
-     - held until every result has been sent, whichever qubits it names
+     - held at its header until every result has been sent, whichever qubits it names
    * - any packet after a readout start
      - held at its header until that readout's window has closed and every result has been sent
    * - weight or record write to a word that a window reads
@@ -337,9 +337,10 @@ Resets
 - ``core_rst_n`` resets the core domain of the top and of every partition. While it is low,
   ``seq_ready``, ``res_valid`` and every ``tone_cut`` are low. They are gated by a hold signal
   that falls with ``core_rst_n`` itself, so they go low at once and stay low until every unit has
-  left reset. After it is released, ``seq_ready``
-  rises once every lane has finished flushing its buffer, or 256 core cycles after the reset
-  pipeline ends, whichever is first. A lane that has not finished by then is down until it does.
+  left reset. The reset synchronizer and pipeline take 5 core cycles. After ``core_rst_n`` is
+  released, ``seq_ready`` rises once every lane has finished flushing its buffer, or at most 262
+  core cycles later (256 after the reset pipeline ends), whichever is first. A lane that has not
+  finished by then is down until it does.
 - ``lane_rst_n[k]`` resets lane k's recovered-clock domain alone. Both sides of the lane's buffer
   flush, and the lane is down until the flush handshake completes.
 - Either reset, of any width, leaves both buffer pointers at zero together.

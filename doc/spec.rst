@@ -147,6 +147,61 @@ after the binary point, so a scale of 2^15 - 1 maps a full-window snapshot of 2^
 the top of the 24-bit threshold range. Rounding is toward minus infinity, and the 26-bit sum
 cannot overflow: the scaled term is below 2^24 and the offset term below 2^23.
 
+Elastic buffer
+--------------
+
+The lane side registers each sample at the pins and writes it into the next of 16 entries (I, Q
+and marker, 25 bits) when ``rx_valid`` was high. The write and read pointers are 5-bit Gray
+counts, each synchronized into the other domain by two flops. The core side reads the head entry
+under its copy of the write pointer.
+
+.. list-table:: Core side
+   :header-rows: 1
+
+   * - state
+     - reads
+   * - idle (``ctl_arm`` low, no window)
+     - every entry as it becomes visible, discarded
+   * - armed, hunting
+     - every entry up to the next marker, discarded
+   * - armed, holding
+     - none; ``sts_marker_ready`` is high once the marker and one more sample are visible
+   * - rehunt
+     - the held marker, discarded, then hunting again
+   * - window
+     - one entry every two core cycles, from the cycle after ``ctl_release`` reaches the pin, for
+       512 slots or until ``ctl_stop``
+
+A window always lasts 512 read slots. A slot that finds the buffer empty is an underflow. The
+write side never overwrites: a sample that finds the buffer full is dropped and flagged as an
+overflow. ``ctl_release`` is ignored while the lane is not armed, is down or has an error
+pending, and ``ctl_stop`` is ignored outside a window.
+
+Flush handshake
+~~~~~~~~~~~~~~~
+
+Each side keeps a flush state in Gray order (run, flush, acknowledge, done), so the other side
+never sees a state that was not held. A side enters flush on its own reset, or when it sees the
+other side in flush, and holds its pointer at zero there. It moves on to acknowledge once it sees
+the other side in flush with a zeroed pointer, to done once it sees the other side acknowledge
+with a zeroed pointer, and back to run once the other side has left flush. A side in done that
+sees the other side restart its flush returns to acknowledge. Both sides therefore start again
+from zero whatever the widths and the order of the two resets.
+
+A lane reset pulls the core side into the flush at once, even inside a window, because the core
+side must hold its pointer at zero while it sees the lane in flush. The window ends and
+``sts_error`` stays high until the flush completes. An overflow, an underflow or a stopped lane
+clock inside a window holds ``sts_error``, and the core side starts the flush when the window
+ends. A core reset clears ``sts_error``.
+
+Stopped lane clock
+~~~~~~~~~~~~~~~~~~
+
+A heartbeat bit toggles on the lane clock and crosses to the core side with the lane's flush
+state. After 15 core cycles without a change the lane is down (``sts_lane_up`` low, ``sts_error``
+high), which takes about 17 core cycles from the last lane edge. The core side goes on serving
+configuration writes and snapshot requests meanwhile.
+
 Deskew and latency
 ------------------
 
@@ -185,55 +240,59 @@ rehunt finds the next group and not the tail of the current one.
 Deskew timing
 ~~~~~~~~~~~~~
 
-The release cycle R is K core cycles after the first ``core_clk`` rising edge that follows the
-``lane_rclk`` edge writing the sample after the marker, on the last armed lane to write it. K is
-fixed by the synchronizer, the ready and release registers and the count logic:
+The release cycle R is K = 8 core cycles after the first ``core_clk`` rising edge that follows the
+``lane_rclk`` edge at which the partition captures the sample after the marker from its pins, on
+the last armed lane to capture it. This holds when that lane's ready ends the wait, that is,
+before the 12-cycle count runs out.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - cycles
-   * - write pointer synchronizer in the lane
-     - TBD
+     - core cycles
+   * - capture register to buffer write (one lane cycle)
+     - 1 to 2
+   * - write pointer synchronizer
+     - 2
    * - ready compare and output register
-     - TBD
-   * - top input register and deskew logic
-     - TBD
+     - 1
+   * - top input register and release decision
+     - 2
    * - release pipeline to the lane pins
-     - TBD
-   * - K
-     - TBD
+     - 2
+   * - K, in RTL simulation
+     - 8
 
-The testbench uses K to place R, because R is not seen at the ports.
+In silicon the synchronizer adds up to one cycle more. The testbench uses K to place R, because R
+is not seen at the ports.
 
 Latency to the last decision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The architecture fixes the bound at 48 core cycles from a stride's last sample accumulated (cycle
-R+64s+7) to the last qubit's ``tone_cut`` and result beat.
+R+64s+7) to the last qubit's ``tone_cut`` and result beat. The design takes 42 and 44 cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - cycles
-   * - snapshot register loaded
-     - 1
-   * - snapshot request to the lanes
-     - 2
-   * - 32 snapshots into each pipeline, one a cycle
-     - 32
-   * - transport from lane to north band
-     - 2
-   * - record read, multiply (2), add, compare, decision register
-     - 6
-   * - ``tone_cut`` register
-     - 1
-   * - last ``tone_cut``
-     - 44
-   * - last result beat, pipeline 1 one cycle ahead of pipeline 0
-     - 45
+     - cycle
+   * - last sample accumulated
+     - R+64s+7
+   * - snapshot registers loaded
+     - R+64s+8
+   * - first snapshot request, pipeline 1 (pipeline 0 one cycle later)
+     - R+64s+9
+   * - last of 32 snapshots at the lane pins, pipeline 0
+     - R+64s+43
+   * - transport register, then gather mux with the record already read
+     - R+64s+45
+   * - multiply, then multiply with the offset term, then decision register
+     - R+64s+48
+   * - last ``tone_cut`` high (42 cycles)
+     - R+64s+49
+   * - result candidate register, then the output slice: last beat valid (44 cycles)
+     - R+64s+51
 
 Resets and mode changes
 -----------------------
@@ -335,9 +394,98 @@ The same exceptions apply in ``shift``, because the scan flops' data arcs are ti
 Floorplan
 ---------
 
-TBD from the first synthesis.
+Sizes follow the synthesized cell area, because the plan's figure of 0.14 um2 a cell is only an
+estimate. They will be fixed at RTL freeze.
+
+Partition
+~~~~~~~~~
+
+The first synthesis of ``mru_lane`` at ``TONES`` = 8 gave 22,394 cells and 3,133 um2 of cell area
+(the plan expected 30,000 cells). At 60% starting utilization the core is 5,222 um2, and at 1.5:1
+(height to width) it is 59.0 x 88.5 um, in a die of 61.16 x 90.66 um. ``TONES`` is already at the
+top of its range, so the partition stays about a quarter under the plan's cell count. Nothing is
+added to make up the difference.
+
+The data flow runs south to north. The lane pins (``lane_rclk``, ``lane_rst_n``, ``rx_``) sit on
+the south side over the buffer, and every other pin on the north side, grouped by interface, over
+the integrators and snapshot registers. The partition routes M1 to M5 and has its supply pins on
+M5.
+
+Top
+~~~
+
+The eight partitions stand in one row on the south core edge, all R0, with plain channels of
+10.12 um (the 0.432 um placement step rounds the planned 10 um up). The die is 583.6 x 205.2 um:
+
+- width: 8 x 61.16 + 7 x 10.12 = 560.1 um for the row, plus the core margins;
+- height: 90.66 um for the row, about 100 um for the north band, where the 256x128 memories
+  (16.72 x 84 um) stand upright, plus the margins.
+
+Weight memory k stands over the channel between lanes 2k and 2k+1, turned so that its pins (all
+on one long edge, M4) face its fetch logic. The record memories sit beside the likelihood pipeline
+of their half, about a quarter of the width in from each side. The sequencer and result pins are
+at the middle of the north edge, each lane's ``tone_cut`` lines above the lane that serves them,
+and ``core_clk`` at the northwest corner. The top routes M1 to M7. M8 and M9 carry a power mesh
+fed from bumps on M9, joined to the partitions' M5 straps by stacked vias.
 
 Verification
 ------------
 
-TBD.
+The reference model (``model/mru_model.py``) follows this specification bit for bit. Its case
+generator writes every stimulus and expected result into ``tests/cases``, and the self-checking
+testbench (``tb/mru_tb.sv``) plays them at the top's ports. The bench sees only the ports, so it
+places the release with K from the section Deskew timing.
+
+Marker group g carries the data of epoch g mod 4, with one marker every 576 samples, and the model
+computes each readout for every epoch. The bench then matches the beats of the epoch whose group
+the deskew took. Beats are matched as the interface note allows: lanes within a stride in any
+order, strides and readouts in order, nothing lost, repeated or merged.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``workload``
+     - eight lanes with independent phase, offsets up to 100 ppm each way and four samples of skew,
+       all 64 qubits, readouts back to back; prints the lane periods and the figures
+   * - ``core_reset``
+     - core reset alone in mid-traffic, long and one cycle, also inside a sequencer packet; a start
+       offered in the first cycle after the reset
+   * - ``lane_reset``
+     - one lane's reset alone in a window, long and one lane cycle; errors for that lane only; a
+       start offered in the first cycle after the reset
+   * - ``result_stall``
+     - ``res_ready`` random every cycle, and held low for several strides across two readouts of
+       the same qubits
+   * - ``held_packets``
+     - configuration and a readout start offered while a window is open
+   * - ``bad_lanes``
+     - a dead lane and late lanes (5 to 6 samples, and 7.5 samples, which must be dropped)
+   * - ``arm_between_markers``
+     - a start that reaches the lanes between the markers of one group
+   * - ``stride_limits``
+     - minimum stride 1 and maximum stride 16
+   * - ``threshold_edges``
+     - thresholds exactly at the model's likelihood, so that each comparison is decided by one LSB
+   * - ``weight_rewrite``
+     - a weight word rewritten and read back through a readout
+   * - ``stopped_lane_clock``
+     - one lane's clock stopped across a core reset; the other seven work
+
+The workload run prints three figures, which the specification's goals read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+   * - ``evals_per_64_cycles``
+     - at least 64
+   * - ``samples_dropped``
+     - 0
+   * - ``decision_latency_cycles``
+     - at most 48
+
+The bench does not cover ``TONES`` = 7, scan (the scan shift simulation does), or a deliberate
+buffer overflow, which the occupancy assertion in the buffer would stop.

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan,
+each looking for one class of failure: ordinary operation, limits and mode changes, and budgets.
+A second review of the plan added cases D1 to D6. Each row gives the failing case, its severity,
+the fix that the specification now carries, and the run or check that covers it. Run names are
+the testbench's ``+test=`` names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - One armed lane never sends a marker. The first ready lane fills one entry every two core
+       cycles and overflows about 24 cycles after it is ready, long before a 64-cycle timeout
+       drops the dead lane, so every good lane reports errors.
+     - serious
+     - Occupancy budget derived in the specification. The release waits at most 12 cycles after
+       the first ready seen at the top. The ready-to-release depth is fixed. Only lanes that are
+       up are armed.
+     - ``bad_lanes`` (dead lane, late lane), assertion in the buffer that the write side never
+       holds more than 14 entries
+   * - 2
+     - A registered ``res_ready`` breaks the stream: a beat is taken twice, or lost, when ready
+       changes between two edges.
+     - serious
+     - Output register slice loaded on ``!res_valid || res_ready``, with ``res_ready`` straight
+       from the pin.
+     - ``res_stall`` (random ``res_ready``), port timing of ``res_ready`` in sign-off
+   * - 3
+     - Merged result beats. A second readout of the same qubits overwrites an unreported result,
+       and decisions of two strides, or errors and decisions, share one beat.
+     - serious
+     - Per-qubit result store, one beat per lane and stride, oldest stride first, errors never
+       with decisions. A readout start waits for the store to empty (see D1).
+     - ``res_stall`` (decoder held for several strides across two readouts)
+   * - 4
+     - Core clock insertion over its limit: 320 + 250 ps nominal is 598.5 ps with the 5% late
+       derate, against 595 ps.
+     - serious
+     - 290 ps at the top, scan mux included, and 240 ps in a partition, so 567 ps derated.
+       Latency and skew measured with the sign-off derates.
+     - own clock script at both levels and across the hierarchy, sign-off ``clocks``
+   * - 5
+     - A fixed-count flush ends before the far side's zeroed pointer returns, so a one-cycle core
+       reset leaves a false overflow or phantom entries.
+     - serious
+     - The flush ends on a handshake: each side leaves it only after seeing the other side's
+       zeroed pointer.
+     - ``core_reset`` and ``lane_reset`` with one-cycle pulses in mid-traffic, then a readout
+   * - 6
+     - The first readout start after a core reset reaches lanes that are still flushing, and a
+       pulsed arm is lost, so every qubit times out.
+     - serious
+     - ``seq_ready`` waits for the lanes' flush (bounded, see D4). ``ctl_arm`` is a level held
+       until release or drop.
+     - ``core_reset`` and ``lane_reset`` (start offered in the first cycle after each reset),
+       four-state reset simulation
+   * - 7
+     - The latency table was one cycle short, because lanes 3 and 7 finish together.
+     - minor
+     - Pipeline 1 runs one cycle ahead, so the last beat goes at 45.
+     - ``workload`` figure ``decision_latency_cycles``
+   * - 8
+     - ``TONES`` = 7 leaves a tone without a mixer when the mixer count is ``TONES``/2.
+     - minor
+     - ceil(``TONES``/2) mixers, the last one's second cycle idle at 7.
+     - synthesis at the chosen ``TONES``; 7 is not the release value and is not run
+   * - 9
+     - The Gray-bus bound was written with an option that the timer does not take, so the SDC
+       would not read and the bound would never apply.
+     - minor
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, in both modes.
+     - early sign-off in CI on each level, own Gray-bus report
+   * - 10
+     - The kit's memory model ORs a write into the old word, and in scan the memory enables
+       follow shifting flops, so scan would scramble the weights.
+     - serious
+     - Wrappers with their own model (a write replaces the word) and chip enables forced off
+       in scan.
+     - ``weight_rewrite``, scan shift simulation
+   * - 11
+     - Scan flops' data arcs are timed in ``shift`` too, so hold repair between the lane and core
+       scan trees would add delay to the Gray buses.
+     - serious
+     - The ``shift`` constraints carry the same crossing exceptions as ``func``.
+     - sign-off timing in ``shift``, own Gray-bus report after hold repair
+   * - 12
+     - Gated registers get no clock while their tone is idle, so their synchronous reset never
+       acts.
+     - minor
+     - Clock-gate enables forced on during reset.
+     - four-state reset simulation
+   * - 13
+     - 4-bit stride limits cannot name stride 16, and offset x stride is one short if strides
+       count from 0.
+     - minor
+     - Strides are numbered 1 to 16, and records hold the limits as stride - 1.
+     - ``stride_limits`` (minimum stride 1, maximum stride 16)
+   * - 14
+     - A partition's IR check fed over whole M5 straps misses the drop along them, which the top
+       does not count either.
+     - minor
+     - The partition is fed where the top's via stacks land on its M5 straps.
+     - sign-off ``ir`` at both levels with those sources
+   * - 15
+     - A 100 ppm offset is 0.19 ps of lane period, below a 1 ps resolution, so the bench offsets
+       would be zero.
+     - minor
+     - Femtosecond time precision in the bench.
+     - ``workload`` prints each lane's measured period
+   * - D1
+     - Results left from one readout go out under the next readout's tag. The decoder stalls,
+       a result of qubit 0 stays in the store, and a start naming only qubit 1 is taken.
+     - serious
+     - A readout start waits until the result store holds no unsent result, whichever qubits it
+       names.
+     - ``res_stall``
+   * - D2
+     - Arming between the lanes' markers drops healthy lanes: the early lane has passed its
+       marker and hunts for the next, the late one holds the current one.
+     - serious
+     - At the end of the ready count every armed lane drops its held marker and hunts again. A
+       lane is dropped only if it also misses the next group.
+     - ``bad_lanes`` (arming between the markers of a group)
+   * - D3
+     - The likelihood format had no binary point, so any snapshot above about 0.1% of full scale
+       passed the highest threshold.
+     - serious
+     - The scale is a fraction with 22 fractional bits, L is 26 bits signed, rounding toward
+       minus infinity.
+     - reference model, ``workload`` and ``stride_limits`` (decisions spread over strides)
+   * - D4
+     - One dead lane keeps ``seq_ready`` low forever after a core reset, so the seven good lanes
+       cannot work.
+     - serious
+     - ``seq_ready`` waits at most 256 cycles for the flushes. An unflushed lane is down, and a
+       start that names its qubits gives them stride-0 errors.
+     - ``dead_clock``
+   * - D5
+     - A core reset inside a packet loses the framing: the held mask beat is decoded as a header.
+     - serious
+     - Bit 63 of every beat flags a header. After a reset, beats are discarded up to the next
+       header.
+     - ``core_reset`` (reset inside a packet)
+   * - D6
+     - Leaving scan can write a random word into a memory, because the flops that drive its enable
+       hold the last shifted pattern until the reset reaches them.
+     - serious
+     - The enables are also held off by the core reset synchronizer, which is outside the chains
+       and asserts at once. The core reset must be asserted before ``scan_mode`` falls.
+     - scan shift simulation with a final pattern that sets the enables
