@@ -8,6 +8,7 @@ all: test
 
 include tools/tools.mk
 include flow/flow.mk
+include mk/checks.mk
 
 # SIGN-OFF FUNCTION CHECKS
 bench:
