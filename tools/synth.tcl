@@ -34,7 +34,7 @@ link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # MAPPING
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $reports/stages
 
 # REPORTS
 report_results > $reports/synth_results.txt
