@@ -9,13 +9,13 @@ all: test
 include tools/tools.mk
 include flow/flow.mk
 include mk/checks.mk
+include mk/test.mk
 
 # SIGN-OFF FUNCTION CHECKS
 bench:
 	signoff run signoff/sheratan_mru.toml --only lock,design,bench --out build/signoff/bench_sheratan_mru
 	signoff run signoff/mru_lane.toml --only lock,design,bench --out build/signoff/bench_mru_lane
 
-test: bench
 
 clean:
 	rm -rf build/*

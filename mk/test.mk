@@ -1,0 +1,95 @@
+# CONTINUOUS INTEGRATION
+# Every step runs even when another has failed, and a step that can't run
+# counts as failed. The last line counts both.
+include tools/ci.mk
+
+# Threads of any one step
+TEST_JOBS ?= 4
+TEST_DIR := build/test
+TEST_CHECKS := lock,design,bench,mutants
+TEST_STEPS := function-sheratan_mru function-mru_lane flow-mru_lane equivalence-mru_lane \
+	early-mru_lane synthesis-sheratan_mru early-sheratan_mru floorplan-mru_lane
+
+# $(call test_step,STEP,COMMAND): run one step, keep its log, and record its
+# result and time without stopping make
+test_step = @mkdir -p $(TEST_DIR); start=$$(date +%s); \
+	if ( $(2) ) > $(TEST_DIR)/$(1).log 2>&1; then result=pass; else result=FAIL; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$result $$seconds" > $(TEST_DIR)/$(1).result; \
+	printf '%-4s  %-24s %5d s\n' $$result $(1) $$seconds; \
+	if [ $$result = FAIL ]; then tail -15 $(TEST_DIR)/$(1).log | sed 's/^/      /'; fi
+
+# $(call passed,STEP): a step that this one needs must have passed
+passed = grep -qs '^pass' $(TEST_DIR)/$(1).result || { echo "not run: $(1) did not pass"; exit 1; }
+
+# $(call early_verdict,LOG): the early run's verdict must be PARTIAL with no failed check
+early_verdict = tail -1 $(1) | grep -q '^SIGNOFF PARTIAL' && ! grep -q '^FAIL' $(1)
+
+.PHONY: test test-start $(addprefix test-,$(TEST_STEPS)) $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
+
+test: $(addprefix test-,$(TEST_STEPS))
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  if grep -qs '^pass' $(TEST_DIR)/$$step.result; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+test-start:
+	@rm -rf $(TEST_DIR)
+	@mkdir -p $(TEST_DIR)
+
+$(addprefix test-,$(TEST_STEPS)): test-start
+
+# FUNCTION
+test-function-sheratan_mru:
+	$(call test_step,function-sheratan_mru,signoff run signoff/sheratan_mru.toml --only $(TEST_CHECKS) \
+	  -j $(TEST_JOBS) --out build/signoff/test_sheratan_mru)
+
+test-function-mru_lane:
+	$(call test_step,function-mru_lane,signoff run signoff/mru_lane.toml --only $(TEST_CHECKS) \
+	  -j $(TEST_JOBS) --out build/signoff/test_mru_lane)
+
+# PARTITION THROUGH PLACEMENT
+test-flow-mru_lane:
+	$(call test_step,flow-mru_lane,$(MAKE) --no-print-directory place-mru_lane \
+	  NUM_CORES=$(TEST_JOBS) SYNTH_THREADS=$(TEST_JOBS) && \
+	  $(MAKE) --no-print-directory place-logs-mru_lane)
+
+test-equivalence-mru_lane: test-flow-mru_lane
+	$(call test_step,equivalence-mru_lane,$(call passed,flow-mru_lane) && \
+	  $(MAKE) --no-print-directory equivalence-mru_lane EQUIVALENCE_THREADS=$(TEST_JOBS) NUM_CORES=$(TEST_JOBS))
+
+test-floorplan-mru_lane: test-flow-mru_lane
+	$(call test_step,floorplan-mru_lane,$(call passed,flow-mru_lane) && \
+	  $(MAKE) --no-print-directory check-floorplan-mru_lane)
+
+# EARLY SIGN-OFF
+test-early-mru_lane: test-flow-mru_lane
+	$(call test_step,early-mru_lane,$(call passed,flow-mru_lane) && \
+	  signoff run signoff/mru_lane.toml --early build/mru_lane/place.def -j $(TEST_JOBS) \
+	    --out build/signoff/test_early_mru_lane > $(TEST_DIR)/early-mru_lane.run 2>&1; \
+	  cat $(TEST_DIR)/early-mru_lane.run; $(call early_verdict,$(TEST_DIR)/early-mru_lane.run))
+
+test-synthesis-sheratan_mru:
+	$(call test_step,synthesis-sheratan_mru,$(MAKE) --no-print-directory synth-sheratan_mru SYNTH_THREADS=$(TEST_JOBS))
+
+test-early-sheratan_mru: test-synthesis-sheratan_mru
+	$(call test_step,early-sheratan_mru,$(call passed,synthesis-sheratan_mru) && \
+	  signoff run signoff/sheratan_mru.toml --early build/sheratan_mru/synth/sheratan_mru.v -j $(TEST_JOBS) \
+	    --out build/signoff/test_early_sheratan_mru > $(TEST_DIR)/early-sheratan_mru.run 2>&1; \
+	  cat $(TEST_DIR)/early-sheratan_mru.run; $(call early_verdict,$(TEST_DIR)/early-sheratan_mru.run))
+
+# FLOORPLAN AND SCAN TARGETS
+# The check reads what the flow built and never starts the flow, so that a
+# changed setting is judged as written.
+floorplan_lefs_mru_lane :=
+floorplan_lefs_sheratan_mru = $(LANE_VIEWS_DIR)/mru_lane.lef
+
+define floorplan_rules
+check-floorplan-$(1):
+	python3 scripts/check_floorplan.py $(1) --placed build/$(1)/place.def \
+	  --floorplan build/$(1)/floorplan.def --config flow/$(1)/config.mk \
+	  $$(addprefix --lef ,$$(floorplan_lefs_$(1)))
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call floorplan_rules,$(level))))
