@@ -58,6 +58,14 @@ sheratan_mru_FLOORPLAN_SCRIPTS := flow/scripts/pins.tcl flow/scripts/top_pins.tc
 	flow/scripts/scan_swap.tcl flow/scripts/top_pdn.tcl
 PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/scan_enable.tcl \
 	flow/scripts/place_checks.tcl
+mru_lane_PLACE_SCRIPTS := $(PLACE_SCRIPTS)
+sheratan_mru_PLACE_SCRIPTS := $(PLACE_SCRIPTS) flow/scripts/clock_root.tcl
+CTS_SCRIPTS := flow/scripts/cts_wires.tcl flow/scripts/cts_repair.tcl
+GRT_SCRIPTS :=
+ROUTE_SCRIPTS :=
+ECO_SCRIPTS := flow/scripts/eco_hold.tcl
+mru_lane_FINISH_SCRIPTS :=
+sheratan_mru_FINISH_SCRIPTS := flow/scripts/final_layers.tcl
 
 # The top reads the partition as an abstract: its LEF and one timing view a
 # corner.
@@ -65,9 +73,13 @@ LANE_VIEWS_DIR ?= build/mru_lane/views
 mru_lane_FLOORPLAN_INPUTS :=
 sheratan_mru_FLOORPLAN_INPUTS := $(LANE_VIEWS_DIR)/mru_lane.lef
 
-$(LANE_VIEWS_DIR)/mru_lane.lef:
-	@echo "The top needs the partition's views first: make abstract-mru_lane" >&2
-	@exit 1
+# LAYOUT PICTURES
+# Scale in um a pixel, so that each picture stays small
+mru_lane_PICTURE_RESOLUTION := 0.28
+mru_lane_PICTURE_LEFS :=
+sheratan_mru_PICTURE_RESOLUTION := 0.8
+sheratan_mru_PICTURE_LEFS := $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram_32x46.lef \
+	$(LANE_VIEWS_DIR)/mru_lane.lef
 
 # SYNTHESIS, PLACE AND ROUTE
 # The stock flow runs each stage in its own results folder, from the netlist
@@ -114,7 +126,7 @@ build/$(1)/floorplan.def: $$($(1)_RESULTS)/1_2_yosys.v flow/$(1)/config.mk \
 	$$($(1)_FLOW) floorplan
 	DB_IN=$$($(1)_RESULTS)/2_floorplan.odb DEF_OUT=$$@ $$(ROUTER) flow/scripts/write_def.tcl
 
-build/$(1)/place.def: build/$(1)/floorplan.def $$(PLACE_SCRIPTS)
+build/$(1)/place.def: build/$(1)/floorplan.def $$($(1)_PLACE_SCRIPTS)
 	rm -f $$(addprefix $$($(1)_RESULTS)/,3_* 4_* 5_* 6_*)
 	$$($(1)_FLOW) place
 	DB_IN=$$($(1)_RESULTS)/3_place.odb DEF_OUT=$$@ $$(ROUTER) flow/scripts/write_def.tcl
@@ -129,9 +141,54 @@ abstract-$(1):
 	    ABSTRACT_STAGE=$$(ABSTRACT_STAGE) VIEWS_DIR=build/$(1)/views || exit 1; \
 	done
 
+build/$(1)/cts.def: build/$(1)/place.def $$(CTS_SCRIPTS)
+	rm -f $$(addprefix $$($(1)_RESULTS)/,4_* 5_* 6_*)
+	$$($(1)_FLOW) cts
+	DB_IN=$$($(1)_RESULTS)/4_cts.odb DEF_OUT=$$@ $$(ROUTER) flow/scripts/write_def.tcl
+
+build/$(1)/grt.def: build/$(1)/cts.def $$(GRT_SCRIPTS)
+	rm -f $$(addprefix $$($(1)_RESULTS)/,5_* 6_*)
+	$$($(1)_FLOW) grt
+	DB_IN=$$($(1)_RESULTS)/5_1_grt.odb DEF_OUT=$$@ $$(ROUTER) flow/scripts/write_def.tcl
+
+build/$(1)/route.def: build/$(1)/grt.def $$(ROUTE_SCRIPTS)
+	rm -f $$(addprefix $$($(1)_RESULTS)/,5_2_* 5_3_* 5_route* 6_*)
+	$$($(1)_FLOW) route
+	DB_IN=$$($(1)_RESULTS)/5_route.odb DEF_OUT=$$@ $$(ROUTER) flow/scripts/write_def.tcl
+
+# ECO on the routed database: hold repair in scan shift, which the flow's
+# own repairs do not time. It replaces the routed database that the finish
+# stage reads, and starts again from the flow's copy each time.
+build/$(1)/eco.def: build/$(1)/route.def $$(ECO_SCRIPTS) constraints/$(1).shift.sdc
+	rm -f $$(addprefix $$($(1)_RESULTS)/,6_*)
+	$$($(1)_FLOW) run RUN_SCRIPT=flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_SDC=constraints/$(1).shift.sdc
+	DB_IN=$$($(1)_RESULTS)/5_route.odb DEF_OUT=$$@ $$(ROUTER) flow/scripts/write_def.tcl
+
+# Fill, final report, GDS. The final DEF and GDS are what sign-off reads.
+$$($(1)_RESULTS)/6_final.gds: build/$(1)/eco.def $$($(1)_FINISH_SCRIPTS)
+	rm -f $$(addprefix $$($(1)_RESULTS)/,6_*)
+	$$($(1)_FLOW) finish
+
+# Layout picture from the final DEF, drawn by OpenROAD
+runs/$(1).png: $$($(1)_RESULTS)/6_final.gds flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$$($(1)_PICTURE_RESOLUTION) DEF_IN=$$($(1)_RESULTS)/6_final.def PICTURE=$$@ \
+	PICTURE_LEFS="$$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $$(wildcard $$(ASAP7_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $$($(1)_PICTURE_LEFS)" \
+	openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+
 synth-$(1): build/$(1)/synth/$(1).v
 floorplan-$(1): build/$(1)/floorplan.def
 place-$(1): build/$(1)/place.def
+cts-$(1): build/$(1)/cts.def
+grt-$(1): build/$(1)/grt.def
+route-$(1): build/$(1)/route.def
+eco-$(1): build/$(1)/eco.def
+gds-$(1): $$($(1)_RESULTS)/6_final.gds
+picture-$(1): runs/$(1).png
+
+# Whole sign-off run of a level, alone on the machine
+signoff-$(1):
+	signoff run signoff/$(1).toml -j $$(NUM_CORES) --out build/signoff/$(1)
 
 early-synth-$(1): build/$(1)/synth/$(1).v
 	signoff run signoff/$(1).toml --early build/$(1)/synth/$(1).v --out build/signoff/$(1).early
@@ -142,8 +199,43 @@ early-$(1): build/$(1)/place.def
 clean-$(1):
 	rm -rf build/$(1)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) early-synth-$(1) early-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) gds-$(1) picture-$(1) \
+	abstract-$(1) early-synth-$(1) early-$(1) signoff-$(1) clean-$(1)
 endef
 
 ABSTRACT_STAGE ?= 6_final
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+# Views of the routed partition that the top reads
+$(LANE_VIEWS_DIR)/mru_lane.lef: $(mru_lane_RESULTS)/6_final.gds flow/scripts/abstract.tcl
+	$(MAKE) --no-print-directory abstract-mru_lane
+
+views: $(LANE_VIEWS_DIR)/mru_lane.lef
+
+# Supply feed points of the partition, from the top's floorplan, for the
+# partition's IR drop analysis
+feed-points: build/sheratan_mru/floorplan.def
+	DB_IN=$(sheratan_mru_RESULTS)/2_floorplan.odb FEED_INSTANCE=u_lane_0 \
+	FEED_OUT=build/mru_lane/feed_points.toml $(ROUTER) flow/scripts/feed_points.tcl
+
+# Supply bumps of the top on its M9 straps, for the top's IR drop analysis
+bump-points: build/sheratan_mru/floorplan.def
+	DB_IN=$(sheratan_mru_RESULTS)/2_floorplan.odb BUMP_PITCH=50 BUMP_PAD=16 \
+	BUMP_OUT=build/sheratan_mru/bump_points.toml $(ROUTER) flow/scripts/bump_points.tcl
+
+# Flat timing of the top with every partition's netlist and parasitics,
+# one corner a session. It reads what the finish stages left and rebuilds
+# nothing.
+FLAT_DIR := build/flat
+flat-timing: flow/scripts/flat_timing.tcl
+	mkdir -p $(FLAT_DIR)
+	for corner in WC BC; do \
+	  $(mru_lane_FLOW) run RUN_SCRIPT=flow/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$$corner \
+	    FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_DIR)/$$corner.txt FLAT_SDC=constraints/sheratan_mru.func.sdc \
+	    FLAT_TOP_NETLIST=$(sheratan_mru_RESULTS)/6_final.v FLAT_TOP_SPEF=$(sheratan_mru_RESULTS)/6_final.spef \
+	    FLAT_LANE_NETLIST=$(mru_lane_RESULTS)/6_final.v FLAT_LANE_SPEF=$(mru_lane_RESULTS)/6_final.spef \
+	    FLAT_MACRO_LEFS="$(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram_32x46.lef" \
+	    FLAT_MACRO_LIBS="$(sheratan_mru_MACRO_LIBS)" || exit 1; \
+	done
+
+.PHONY: views feed-points bump-points flat-timing

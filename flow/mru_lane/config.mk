@@ -15,8 +15,10 @@ export TC_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # FLOORPLAN
-# Core of 1.5:1 (height to width) at 60% of the synthesized cell area
-export CORE_UTILIZATION = 60
+# Core of 1.5:1 (height to width) at 60% starting utilization. The scan
+# swap adds 9% to the synthesized cell area after the core is sized, so the
+# core is sized at 55% of the synthesized area to start at 60% with scan.
+export CORE_UTILIZATION = 55
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 1.08
 export MIN_ROUTING_LAYER = M2
@@ -34,7 +36,7 @@ export POST_RESIZE_TCL = flow/scripts/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_checks.tcl
 
 # SCAN
-# Chain 0 holds the lane clock's flops, the other five the core clock's.
+# Chain 0 holds the lane clock's flops, the other seven the core clock's.
 export SCAN_DOMAINS = lane_rclk 1 core_clk 7
 
 # CLOCK TREE
@@ -45,3 +47,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/cts_repair.tcl
 export LEVEL_SDC = constraints/mru_lane.func.sdc
 export HOLD_SLACK_MARGIN = 10
+
+# ECO
+# Hold in scan shift is repaired on the routed database. Its flop-to-flop
+# paths stay inside the partition, so they get half the functional margin.
+export ECO_HOLD_MARGIN = 5

@@ -13,7 +13,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
 add_pdn_connect -grid core -layers {M1 M2}
@@ -34,9 +34,10 @@ add_pdn_connect -grid partitions -layers {M5 M6}
 
 # MEMORIES
 # The memories' supply pins run across them on M4: M5 straps over each one
-# join them to the M6 straps.
+# join them to the M6 straps. A record memory is only 6 um wide, so the
+# straps are wide and close to give its current enough cuts into M6.
 define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeram_32x46} -voltage_domains CORE \
     -halo {2 2 2 2} -grid_over_boundary
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}

@@ -12,6 +12,10 @@ LANE_VIEWS_DIR ?= build/mru_lane/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram_32x46.lef \
                          $(LANE_VIEWS_DIR)/mru_lane.lef
+# The partition's GDS is merged into the top's. The memories have no
+# layout, so the GDS keeps them as empty cells.
+export ADDITIONAL_GDS = build/mru_lane/results/asap7/mru_lane/base/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram.*
 MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
               $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib
 
@@ -46,6 +50,7 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/scripts/clock_root.tcl
 export POST_RESIZE_TCL = flow/scripts/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_checks.tcl
 
@@ -57,7 +62,18 @@ export SCAN_DOMAINS = core_clk 4
 # Timing is repaired in the tree's own hook, after the constraints are read
 # again against the built tree.
 export PRE_CTS_TCL = flow/scripts/cts_wires.tcl
+# The tree runs about 640 um from the northwest corner to the farthest
+# partition pin, so it is built of SLVT buffers to stay in its budget.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/cts_repair.tcl
 export LEVEL_SDC = constraints/sheratan_mru.func.sdc
 export HOLD_SLACK_MARGIN = 10
+
+# ECO
+# Hold in scan shift is repaired on the routed database, with half the
+# functional margin.
+export ECO_HOLD_MARGIN = 5
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = flow/scripts/final_layers.tcl
