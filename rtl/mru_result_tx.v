@@ -48,6 +48,7 @@ module mru_result_tx #(
     integer qubit;
     integer lane;
     integer tone;
+    integer slot;
 
     // STORE
     reg [QUBITS-1:0]   waiting;          // result present and not yet sent
@@ -263,10 +264,12 @@ module mru_result_tx #(
                 closed <= 1'b1;
             ready_lanes <= eligible;
             recent      <= {8{take}} & grant;
-            if (lane_done_0)
-                lane_evaluated[5*done_lane_0 +: 5] <= result_stride_0;
-            if (lane_done_1)
-                lane_evaluated[5*done_lane_1 +: 5] <= result_stride_1;
+            for (slot = 0; slot < 8; slot = slot + 1) begin
+                if (lane_done_0 & (done_lane_0 == slot[2:0]))
+                    lane_evaluated[5*slot +: 5] <= result_stride_0;
+                if (lane_done_1 & (done_lane_1 == slot[2:0]))
+                    lane_evaluated[5*slot +: 5] <= result_stride_1;
+            end
             if (stride_done_0)
                 pipe_evaluated_0 <= result_stride_0;
             if (stride_done_1)
