@@ -32,14 +32,14 @@ the testbench's ``+test=`` names.
      - serious
      - Output register slice loaded on ``!res_valid || res_ready``, with ``res_ready`` straight
        from the pin.
-     - ``res_stall`` (random ``res_ready``), port timing of ``res_ready`` in sign-off
+     - ``result_stall`` (random ``res_ready``), port timing of ``res_ready`` in sign-off
    * - 3
      - Merged result beats. A second readout of the same qubits overwrites an unreported result,
        and decisions of two strides, or errors and decisions, share one beat.
      - serious
      - Per-qubit result store, one beat per lane and stride, oldest stride first, errors never
        with decisions. A readout start waits for the store to empty (see D1).
-     - ``res_stall`` (decoder held for several strides across two readouts)
+     - ``result_stall`` (decoder held for several strides across two readouts)
    * - 4
      - Core clock insertion over its limit: 320 + 250 ps nominal is 598.5 ps with the 5% late
        derate, against 595 ps.
@@ -61,7 +61,7 @@ the testbench's ``+test=`` names.
      - ``seq_ready`` waits for the lanes' flush (bounded, see D4). ``ctl_arm`` is a level held
        until release or drop.
      - ``core_reset`` and ``lane_reset`` (start offered in the first cycle after each reset),
-       four-state reset simulation
+       ``make check-reset-sheratan_mru``
    * - 7
      - The latency table was one cycle short, because lanes 3 and 7 finish together.
      - minor
@@ -77,26 +77,27 @@ the testbench's ``+test=`` names.
        would not read and the bound would never apply.
      - minor
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, in both modes.
-     - early sign-off in CI on each level, own Gray-bus report
+     - early sign-off in CI on each level, ``make gray-bus-report``
    * - 10
      - The kit's memory model ORs a write into the old word, and in scan the memory enables
        follow shifting flops, so scan would scramble the weights.
      - serious
      - Wrappers with their own model (a write replaces the word) and chip enables forced off
        in scan.
-     - ``weight_rewrite``, scan shift simulation
+     - ``weight_rewrite`` (rewrite read back; scan sessions leave the words unchanged),
+       ``make check-scan-sheratan_mru``
    * - 11
      - Scan flops' data arcs are timed in ``shift`` too, so hold repair between the lane and core
        scan trees would add delay to the Gray buses.
      - serious
      - The ``shift`` constraints carry the same crossing exceptions as ``func``.
-     - sign-off timing in ``shift``, own Gray-bus report after hold repair
+     - sign-off timing in ``shift``, ``make gray-bus-report`` after hold repair
    * - 12
      - Gated registers get no clock while their tone is idle, so their synchronous reset never
        acts.
      - minor
      - Clock-gate enables forced on during reset.
-     - four-state reset simulation
+     - ``make check-reset-mru_lane`` (running sums and snapshots known after reset)
    * - 13
      - 4-bit stride limits cannot name stride 16, and offset x stride is one short if strides
        count from 0.
@@ -121,28 +122,28 @@ the testbench's ``+test=`` names.
      - serious
      - A readout start waits until the result store holds no unsent result, whichever qubits it
        names.
-     - ``res_stall``
+     - ``result_stall``
    * - D2
      - Arming between the lanes' markers drops healthy lanes: the early lane has passed its
        marker and hunts for the next, the late one holds the current one.
      - serious
      - At the end of the ready count every armed lane drops its held marker and hunts again. A
        lane is dropped only if it also misses the next group.
-     - ``bad_lanes`` (arming between the markers of a group)
+     - ``arm_between_markers``
    * - D3
      - The likelihood format had no binary point, so any snapshot above about 0.1% of full scale
        passed the highest threshold.
      - serious
      - The scale is a fraction with 22 fractional bits, L is 26 bits signed, rounding toward
        minus infinity.
-     - reference model, ``workload`` and ``stride_limits`` (decisions spread over strides)
+     - reference model, ``threshold_edges`` (thresholds one LSB either side of L), ``workload``
    * - D4
      - One dead lane keeps ``seq_ready`` low forever after a core reset, so the seven good lanes
        cannot work.
      - serious
      - ``seq_ready`` waits at most 256 cycles for the flushes. An unflushed lane is down, and a
        start that names its qubits gives them stride-0 errors.
-     - ``dead_clock``
+     - ``stopped_lane_clock``
    * - D5
      - A core reset inside a packet loses the framing: the held mask beat is decoded as a header.
      - serious
@@ -155,4 +156,5 @@ the testbench's ``+test=`` names.
      - serious
      - The enables are also held off by the core reset synchronizer, which is outside the chains
        and asserts at once. The core reset must be asserted before ``scan_mode`` falls.
-     - scan shift simulation with a final pattern that sets the enables
+     - ``make check-scan-sheratan_mru`` with a final pattern that sets the enables and writes;
+       ``weight_rewrite`` (writes offered in scan are lost, stored words kept)

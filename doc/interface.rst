@@ -119,7 +119,7 @@ core reset that cut a packet in two.
    * - 62:60
      - packet type
    * - 59:56
-     - reserved, 0
+     - reserved
    * - 55:48
      - field A
    * - 47:32
@@ -127,7 +127,8 @@ core reset that cut a packet in two.
    * - 31:0
      - first data word
 
-A data beat carries its word in bits 31:0. Bits 62:32 of a data beat are reserved and ignored.
+A data beat carries its word in bits 31:0. Reserved bits are ignored: 62:32 of a data beat, and
+59:55, 47:41 and 39 of a header, which no packet type uses.
 
 .. list-table:: Packet types
    :header-rows: 1
@@ -340,7 +341,10 @@ Resets
   left reset. The reset synchronizer and pipeline take 5 core cycles. After ``core_rst_n`` is
   released, ``seq_ready`` rises once every lane has finished flushing its buffer, or at most 262
   core cycles later (256 after the reset pipeline ends), whichever is first. A lane that has not
-  finished by then is down until it does.
+  finished by then is down until it does. With every lane clock running, the flushes end within
+  32 core cycles, so ``seq_ready`` rises at most 40 core cycles after ``core_rst_n`` is released.
+- A core reset clears every NCO setting to zero (increment and start phase). A tone that is not
+  written again after a reset mixes with a constant phase of zero.
 - ``lane_rst_n[k]`` resets lane k's recovered-clock domain alone. Both sides of the lane's buffer
   flush, and the lane is down until the flush handshake completes.
 - Either reset, of any width, leaves both buffer pointers at zero together.
@@ -350,7 +354,9 @@ Scan
 ----
 
 ``scan_mode`` is static. In scan, every flop is clocked by ``scan_clk`` and the memories are held
-off. To leave scan, ``core_rst_n`` must be asserted before ``scan_mode`` falls and held for at
+off: a memory write or read attempted while ``scan_mode`` is high does nothing, and the stored
+words are unchanged. With ``scan_en`` low the unit otherwise works as usual on ``scan_clk``: beats
+are taken, and ``seq_ready`` rises within 40 clock cycles of a core reset's release. To leave scan, ``core_rst_n`` must be asserted before ``scan_mode`` falls and held for at
 least 16 ``core_clk`` cycles after it. The memory enables are held off by the core reset
 synchronizer, which is not in a chain, so the weights and test records survive a scan session.
 The NCO settings must be written again.

@@ -358,8 +358,11 @@ width and spacing rule. Near branches are delayed to match the far ones.
 synchronizers, so each partition's lane tree is small.
 
 Scan is full, with SDFH flops. Each clock domain has its own chains, so no chain crosses a tree.
-A chain holds at most 1,000 flops, chains of one level are balanced within 5%, and no chain ends
-on a synchronizer's first stage. In ``shift`` every flop runs on ``scan_clk``.
+A chain holds at most 1,000 flops, every chain of a level is within 5% of the level's mean chain
+length, and no chain ends on a synchronizer's first stage. The partition has one lane-clock chain
+(455 flops, all the lane-clock flops but the two reset synchronizer flops) and seven core-clock
+chains of 479 or 480, so the lane chain is 4.5% under the mean of 476.5. The top's own flops form
+four core-clock chains of 889 or 890, and the partitions' 64 chains pass through the top's ports. In ``shift`` every flop runs on ``scan_clk``.
 
 Clock gates sit on each tone's NCO accumulator, mixer slot registers and integrator. A tone's gate
 is open while its qubit is armed and has no result.
@@ -400,11 +403,14 @@ estimate. They will be fixed at RTL freeze.
 Partition
 ~~~~~~~~~
 
-The first synthesis of ``mru_lane`` at ``TONES`` = 8 gave 22,394 cells and 3,133 um2 of cell area
-(the plan expected 30,000 cells). At 60% starting utilization the core is 5,222 um2, and at 1.5:1
-(height to width) it is 59.0 x 88.5 um, in a die of 61.16 x 90.66 um. ``TONES`` is already at the
-top of its range, so the partition stays about a quarter under the plan's cell count. Nothing is
-added to make up the difference.
+The first synthesis of ``mru_lane`` at ``TONES`` = 8 gave 22,274 cells and 3,123 um2 of cell area
+(the plan expected 30,000 cells). ``TONES`` is already at the top of its range, so the partition
+stays about a quarter under the plan's cell count, and nothing is added to make up the difference.
+
+Starting utilization counts the scan flops. The scan swap after the floorplan replaces every flop
+by its SDFH twin and adds 9% of cell area (3,123 to 3,401 um2), so the core is sized at 55% of the
+synthesized area and starts at 60.1%. At 1.5:1 (height to width) the partition's die is 63.68 x
+94.45 um.
 
 The data flow runs south to north. The lane pins (``lane_rclk``, ``lane_rst_n``, ``rx_``) sit on
 the south side over the buffer, and every other pin on the north side, grouped by interface, over
@@ -415,10 +421,10 @@ Top
 ~~~
 
 The eight partitions stand in one row on the south core edge, all R0, with plain channels of
-10.12 um (the 0.432 um placement step rounds the planned 10 um up). The die is 583.6 x 205.2 um:
+about 10 um (the 0.432 um placement step rounds the planned 10 um). The die is 603.9 x 209.5 um:
 
-- width: 8 x 61.16 + 7 x 10.12 = 560.1 um for the row, plus the core margins;
-- height: 90.66 um for the row, about 100 um for the north band, where the 256x128 memories
+- width: 8 x 63.68 um of partitions and seven channels, plus the core margins;
+- height: 94.45 um for the row, about 100 um for the north band, where the 256x128 memories
   (16.72 x 84 um) stand upright, plus the margins.
 
 Weight memory k stands over the channel between lanes 2k and 2k+1, turned so that its pins (all
@@ -465,13 +471,20 @@ order, strides and readouts in order, nothing lost, repeated or merged.
    * - ``arm_between_markers``
      - a start that reaches the lanes between the markers of one group
    * - ``stride_limits``
-     - minimum stride 1 and maximum stride 16
+     - minimum stride 1 and maximum stride 16, and readouts that name only qubit 31, only 63, or
+       both
    * - ``threshold_edges``
-     - thresholds exactly at the model's likelihood, so that each comparison is decided by one LSB
+     - thresholds one LSB either side of the model's likelihood, with a scale at which one LSB of
+       snapshot moves it; repeated after a core reset with no NCO rewrite, so every tone mixes at
+       phase 0
    * - ``weight_rewrite``
-     - a weight word rewritten and read back through a readout
+     - a weight word rewritten and read back through a readout; eight scan sessions, each with a
+       core reset in scan and a weight write offered on ``scan_clk``, after which the old weights
+       must still be read
    * - ``stopped_lane_clock``
-     - one lane's clock stopped across a core reset; the other seven work
+     - lane clocks stopped outside a window (at two phases) and across a core reset, giving
+       stride-0 errors while the running lanes release normally; a clock stopped inside a window,
+       giving an error at the end of the stride
 
 The workload run prints three figures, which the specification's goals read:
 
@@ -487,5 +500,11 @@ The workload run prints three figures, which the specification's goals read:
    * - ``decision_latency_cycles``
      - at most 48
 
-The bench does not cover ``TONES`` = 7, scan (the scan shift simulation does), or a deliberate
-buffer overflow, which the occupancy assertion in the buffer would stop.
+Every run also checks that ``seq_ready`` rises within 40 core cycles of a core reset while every
+lane clock runs (262 otherwise), and that a stride's last result comes at most 48 cycles after its
+last sample whenever ``res_ready`` stayed high and every named lane was released.
+
+The bench does not cover ``TONES`` = 7, scan shifting through the chains (the scan shift
+simulation does), or a deliberate buffer overflow, which the occupancy assertion in the buffer
+would stop. The heartbeat watch of a stopped lane clock is seen only outside a window, because
+inside one the buffer's underflow reports the stop first.

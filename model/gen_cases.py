@@ -35,6 +35,8 @@ OP_LANE_OFFSET = 0x0E
 OP_SEQ_READY_WINDOW = 0x0F
 OP_END = 0x10
 OP_SEQ_GAPS = 0x11
+OP_SCAN_ENTER = 0x12
+OP_SCAN_EXIT = 0x13
 
 READY_HIGH, READY_LOW, READY_RANDOM = 0, 1, 2
 
@@ -288,8 +290,9 @@ class Scenario:
     def seq_gaps(self, enabled):
         self.op(OP_SEQ_GAPS, a=int(enabled))
 
-    def lane_clock(self, lane, running):
-        self.op(OP_LANE_CLOCK, a=lane, b=int(running))
+    def lane_clock(self, lane, running, phase=None):
+        # With a phase, the clock stops once the lane's count of rising edges is that value mod 4.
+        self.op(OP_LANE_CLOCK, a=lane, b=int(running), data=0 if phase is None else phase + 1)
 
     def lane_markers(self, lane, enabled):
         self.op(OP_LANE_MARKERS, a=lane, b=int(enabled))
@@ -299,6 +302,20 @@ class Scenario:
 
     def seq_ready_window(self, earliest, latest):
         self.op(OP_SEQ_READY_WINDOW, data=(earliest << 32) | latest)
+
+    def scan_session(self, beats, edges):
+        """Scan mode with the beats offered on scan_clk, then a core reset before scan_mode falls.
+
+        The memories are held off in scan, so the beats are not decoded by the model. The session
+        stops the scan clock `edges` cycles after the last beat is taken.
+        """
+        self.parse()
+        assert not self.open_readouts, "%s: a scan session must follow the last readout" % self.name
+        self.op(OP_SCAN_ENTER)
+        for beat in beats:
+            self.op(OP_SEQ, data=beat)
+        self.op(OP_SCAN_EXIT, data=edges)
+        self.unit.core_reset()
 
     def end(self):
         self.parse()
@@ -395,8 +412,11 @@ def differs(readout):
     return len(set(sets)) == len(sets) or not decided
 
 
-def changed(scenario, index, change):
-    """True when a change of the unit's state before readout `index` would change its beats."""
+def changed(scenario, index, change, every_epoch=False):
+    """True when a change of the unit's state before readout `index` would change its beats.
+
+    With every_epoch, the beats must change whichever marker group the readout takes.
+    """
     readout = scenario.readouts[index]
     unit = scenario.state_before[index].clone()
     change(unit)
@@ -404,7 +424,10 @@ def changed(scenario, index, change):
     scenario.unit = unit
     other = scenario.expect(readout["tag"], readout["mask"], scenario.status_of[index])
     scenario.unit = saved
-    return other["alternatives"] != readout["alternatives"]
+    if not every_epoch:
+        return other["alternatives"] != readout["alternatives"]
+    return all(mine != theirs for ours, others in zip(readout["alternatives"], other["alternatives"])
+               for mine, theirs in zip(ours, others))
 
 
 def negated_word(word):
@@ -417,12 +440,12 @@ def negated_word(word):
     return result
 
 
-def sensitive_segment(scenario, index, lane):
+def sensitive_segment(scenario, index, lane, every_epoch=False):
     """First segment of `lane` whose inverted weights change the beats of readout `index`."""
     for segment in range(SEGMENTS):
         def rewrite(unit):
             unit.weights[lane][segment] = negated_word(unit.weights[lane][segment])
-        if changed(scenario, index, rewrite):
+        if changed(scenario, index, rewrite, every_epoch):
             return segment
     raise AssertionError("%s: no weight word changes readout %d" % (scenario.name, index))
 
@@ -682,34 +705,47 @@ def test_stride_limits(signals, calibration):
     sc.write_records(first_last)
     sc.readout()
     sc.wait_done(sc.readout(mask=0x8421_8421_8421_8421))
+
+    # The last tone of the last lane of each pipeline alone, where nothing else holds a stride open
+    sc.readout(mask=1 << 31)
+    sc.readout(mask=1 << 63)
+    sc.wait_done(sc.readout(mask=(1 << 31) | (1 << 63)))
     sc.end()
     return sc
 
 
-def edge_records(unit, samples, rng):
-    """Records whose thresholds sit exactly at, or one short of, the model's likelihood.
+def placed_scale(snapshot, fraction):
+    """Scale near the top of its range for which scale x snapshot lies `fraction` past a step of L."""
+    best = None
+    for scale in range(32767, 32767 - 2048, -1):
+        distance = abs((scale * snapshot) % 2**22 - fraction)
+        if best is None or distance < best[0]:
+            best = (distance, scale)
+    return best[1]
 
-    Lane k is on the edge for the data of epoch k mod 4, so that a likelihood off by one changes a
-    decision whichever marker group a readout takes.
+
+def edge_records(unit, samples, rng, shift=0):
+    """Records whose thresholds sit one LSB either side of the model's likelihood.
+
+    Lane k is on the edge for the data of epoch k mod 4, so that a likelihood off by one either way
+    changes a decision whichever marker group a readout takes. The scale puts the product just
+    past a step of L for one tone of each pair and just short of one for the other, so a
+    snapshot off by one LSB moves L one way and off by 128 moves it either way.
     """
     records = []
     for lane in range(LANES):
         epoch = lane % EPOCHS
         snaps = unit.lane_snapshots(samples[epoch][lane], lane, ("epoch", epoch))
         for tone in range(TONES):
-            stride = 1 + (2 * tone + 3 * lane) % STRIDES
-            offset = rng.randint(-300, 300)
-            edge = Record(32767, offset, 0, 0, stride - 1, 15)
-            value = model.likelihood(edge, snaps[tone][stride - 1], stride)
-            kind = tone % 4
-            if kind == 0:
-                edge.upper, edge.lower = value, -8388608
-            elif kind == 1:
-                edge.upper, edge.lower = value + 1, -8388608
-            elif kind == 2:
-                edge.upper, edge.lower = 8388607, value
-            else:
-                edge.upper, edge.lower = 8388607, value - 1
+            # Early strides carry too few samples for a small arithmetic error to show. The sign
+            # rule decides at the next stride, so every window closes by stride 12 and the next
+            # readout can take the next marker group.
+            stride = 5 + (2 * tone + 3 * lane + shift) % 7
+            snapshot = snaps[tone][stride - 1]
+            fraction = 2**14 if (tone + shift) % 2 else 2**22 - 2**14
+            edge = Record(placed_scale(snapshot, fraction), rng.randint(-300, 300), 0, 0, stride - 1, stride)
+            value = model.likelihood(edge, snapshot, stride)
+            edge.upper, edge.lower = value + 1, value - 1
             records.append(edge)
     return records
 
@@ -718,6 +754,13 @@ def test_threshold_edges(signals, calibration):
     sc = Scenario("threshold_edges", STEADY, signals, seed=21)
     sc.configure()
     sc.write_records(edge_records(sc.unit, sc.samples, sc.rng))
+    for _ in range(EPOCHS):
+        last = sc.readout()
+    sc.wait_done(last)
+
+    # The NCO settings are not written again after this reset, so every tone mixes with phase 0.
+    sc.core_reset(20)
+    sc.write_records(edge_records(sc.unit, sc.samples, sc.rng, shift=3))
     for _ in range(EPOCHS):
         last = sc.readout()
     sc.wait_done(last)
@@ -744,6 +787,22 @@ def test_weight_rewrite(signals, calibration):
     assert changed(sc, rewritten, lambda unit: unit.weights[lane].__setitem__(segment, original))
     sc.push(model.weight_write(lane, segment, original))
     sc.wait_done(sc.readout())
+
+    # Weight writes offered in scan mode must leave the memories as they were. Each session stops
+    # the scan clock at its own point of the write, then leaves scan under a core reset. Every
+    # memory gets one session that ends before its write and one that ends after it.
+    targets = []
+    for lane in range(LANES):
+        edges = (lane // 2) % 3 if lane % 2 == 0 else 4 + lane // 2
+        segment = sensitive_segment(sc, first, lane, every_epoch=True)
+        targets.append((lane, segment))
+        sc.scan_session(model.weight_write(lane, segment, negated_word(sc.unit.weights[lane][segment])), edges)
+    sc.write_nco()
+    check = sc.readout()
+    sc.wait_done(check)
+    for lane, segment in targets:
+        assert changed(sc, check, lambda unit: unit.weights[lane].__setitem__(
+            segment, negated_word(unit.weights[lane][segment])), every_epoch=True)
     sc.end()
     return sc
 
@@ -757,12 +816,39 @@ def test_stopped_lane_clock(signals, calibration):
     sc.lane_clock(5, False)
     sc.wait_cycles(50)
     sc.core_reset(30)
-    sc.seq_ready_window(256, 256 + 32)
+    sc.seq_ready_window(256, 262)
     sc.write_nco()
     sc.wait_done(sc.readout(status={5: "down"}))
 
     sc.lane_clock(5, True)
     sc.wait_cycles(400)
+    sc.wait_done(sc.readout())
+
+    # Clocks stopped outside a window, with no reset. The stopped lanes are down before the start
+    # and are not armed, so the running lane releases on the first marker group after the start.
+    # Lane 0 stops at two clock phases two edges apart.
+    for phase, stopped in ((0, range(7)), (2, range(7)), (0, [7])):
+        for lane in stopped:
+            sc.lane_clock(lane, False, phase if lane == stopped[0] else None)
+        sc.wait_cycles(40)
+        running = [lane for lane in range(LANES) if lane not in stopped][0]
+        sc.align(running, 100)
+        index = sc.readout(status={lane: "down" for lane in stopped})
+        sc.at_stride(index, 1, 0)
+        sc.wait_done(index)
+        for lane in stopped:
+            sc.lane_clock(lane, True)
+        sc.wait_cycles(100)
+
+    # A clock stopped early in stride 4 underflows the buffer, so that lane's qubits without a
+    # result get errors at the end of stride 4.
+    sc.align(0, 100)
+    inside = sc.readout(status={0: 4})
+    sc.at_stride(inside, 4, 10)
+    sc.lane_clock(0, False)
+    sc.wait_done(inside)
+    sc.lane_clock(0, True)
+    sc.wait_cycles(100)
     sc.wait_done(sc.readout())
     sc.end()
     return sc

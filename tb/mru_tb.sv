@@ -16,10 +16,15 @@ module mru_tb;
     localparam int DESKEW_LATENCY = 8;
 
     localparam int RESET_OUTPUT_CYCLES = 0;     // sample points after core_rst_n falls before the outputs must be low
-    localparam int READY_LIMIT = 256 + 32;      // core cycles from the end of a core reset to seq_ready
+    localparam int READY_LIMIT = 262;           // core cycles from the end of a core reset to seq_ready
+    localparam int READY_LIMIT_RUNNING = 40;    // the same, with every lane clock running
     localparam int HUNT_LIMIT = 8192;           // core cycles from arming to errors when no lane is ready
     localparam int BUFFER_ENTRIES_MAX = 14;     // entries a lane may hold at release, at legal skew
+    localparam int LATENCY_LIMIT = 48;          // core cycles from a stride's last sample to its last result
     localparam real DRIVE_DELAY_LANE = 0.4;     // ns after lane_rclk, inside the 120 ps to 850 ps window
+    localparam real SCAN_PERIOD = 10.0;         // ns
+    localparam int SCAN_BEAT_LIMIT = 64;        // scan clock cycles a beat may wait in scan mode
+    localparam int SCAN_RESET_CYCLES = 20;      // reset cycles in scan, and core cycles after scan_mode falls
 
     localparam int MAX_READOUTS = 16;
     localparam int MAX_ALTERNATIVES = 2;
@@ -48,6 +53,8 @@ module mru_tb;
     localparam int OP_SEQ_READY_WINDOW = 8'h0F;
     localparam int OP_END = 8'h10;
     localparam int OP_SEQ_GAPS = 8'h11;
+    localparam int OP_SCAN_ENTER = 8'h12;
+    localparam int OP_SCAN_EXIT = 8'h13;
 
     localparam int READY_HIGH = 0;
     localparam int READY_LOW = 1;
@@ -69,6 +76,9 @@ module mru_tb;
     wire                     res_valid;
     logic                    res_ready = 1'b0;
     wire [QUBITS-1:0]        tone_cut;
+    logic                    scan_clk = 1'b0;
+    logic                    scan_mode = 1'b0;
+    logic                    scan_en = 1'b0;
 
     sheratan_mru dut (
         .core_clk   (core_clk),
@@ -86,9 +96,9 @@ module mru_tb;
         .res_valid  (res_valid),
         .res_ready  (res_ready),
         .tone_cut   (tone_cut),
-        .scan_clk   (1'b0),
-        .scan_mode  (1'b0),
-        .scan_en    (1'b0),
+        .scan_clk   (scan_clk),
+        .scan_mode  (scan_mode),
+        .scan_en    (scan_en),
         .scan_in    ('0),
         .scan_out   ()
     );
@@ -133,6 +143,7 @@ module mru_tb;
     int failures = 0;
     bit finished = 1'b0;
     int ready_mode = READY_HIGH;
+    longint ready_low_cycle = -1;       // last cycle with res_ready low
     logic [31:0] ready_lfsr = 32'h1D872B41;
     logic [31:0] gap_lfsr = 32'h6B43A9B5;
     bit seq_gaps = 1'b0;
@@ -143,6 +154,8 @@ module mru_tb;
     longint reset_fall_cycle = 0;
     longint reset_release_cycle = 0;
     longint ready_rise_cycle = 0;
+    int ready_limit = READY_LIMIT;
+    bit scan_phase = 1'b0;
     int reset_sample_points = 0;
     bit reset_reported = 1'b0;
     logic [QUBITS-1:0] tone_cut_last = '0;
@@ -342,10 +355,12 @@ module mru_tb;
             @(posedge core_clk);
             cycle++;
             #(drive_delay);
-            drive_ports();
+            if (!scan_phase)
+                drive_ports();
             -> drive_point;
             #(core_period - 2.0 * drive_delay);
-            sample_ports();
+            if (!scan_phase)
+                sample_ports();
             if (cycle > WATCHDOG_CYCLES) begin
                 fail("watchdog: the run did not finish");
                 finish_run();
@@ -382,8 +397,8 @@ module mru_tb;
             ready_rise_cycle = cycle;
             if (tone_cut !== '0)
                 fail($sformatf("tone_cut %016h not cleared by the core reset", tone_cut));
-        end else if (cycle - reset_release_cycle == READY_LIMIT) begin
-            fail($sformatf("seq_ready still low %0d cycles after the core reset", READY_LIMIT));
+        end else if (cycle - reset_release_cycle == ready_limit) begin
+            fail($sformatf("seq_ready still low %0d cycles after the core reset", ready_limit));
         end
     endfunction
 
@@ -410,6 +425,10 @@ module mru_tb;
     task automatic core_reset_release();
         core_rst_n = 1'b1;
         reset_release_cycle = cycle;
+        ready_limit = READY_LIMIT_RUNNING;
+        for (int lane = 0; lane < LANES; lane++)
+            if (!lane_running[lane])
+                ready_limit = READY_LIMIT;
     endtask
 
     // TONE CUT
@@ -493,7 +512,7 @@ module mru_tb;
     function automatic void push_beat(logic [63:0] beat, int readout);
         seq_queue.push_back(beat);
         seq_queue_readout.push_back(readout);
-        if (!offered)
+        if (!offered && !scan_phase)
             offer();
     endfunction
 
@@ -734,6 +753,11 @@ module mru_tb;
                     last = rise_cycle[q];
             if (last - stride_end(r, release_at, stride) > worst_latency)
                 worst_latency = last - stride_end(r, release_at, stride);
+            // The bound holds while the decoder takes every beat and every named lane was released.
+            if (last - stride_end(r, release_at, stride) > LATENCY_LIMIT && ready_low_cycle < start_cycle[r]
+                    && readout_timing[r] == named_lanes(r))
+                fail($sformatf("readout %0d: last result of stride %0d %0d cycles after its last sample", r,
+                               stride, last - stride_end(r, release_at, stride)));
         end
         check_buffer_depth(r, release_at);
 
@@ -749,6 +773,13 @@ module mru_tb;
             evaluations += QUBITS * STRIDES;
             evaluation_cycles += 64 * STRIDES;
         end
+    endfunction
+
+    function automatic logic [7:0] named_lanes(int r);
+        logic [7:0] lanes;
+        for (int lane = 0; lane < LANES; lane++)
+            lanes[lane] = |readout_mask[r][lane*TONES +: TONES];
+        return lanes;
     endfunction
 
     // Between its marker and the release a lane's buffer only fills, so the samples captured up
@@ -781,6 +812,8 @@ module mru_tb;
             take_sequencer_beat();
         if (res_taken)
             take_result(res_data);
+        if (!res_ready)
+            ready_low_cycle = cycle;
         tone_cut_last = tone_cut;
     endfunction
 
@@ -856,11 +889,98 @@ module mru_tb;
             wait_cycle();
     endtask
 
+    // SCAN SESSION
+    // scan_mode changes while core_clk is low, so the clock mux makes no short pulse.
+    // In scan every flop, the lanes' included, runs on scan_clk, so a core reset in scan must see
+    // seq_ready within the bound that holds with every lane clock running.
+    task automatic scan_enter();
+        int waited;
+        while (seq_queue.size() != 0)
+            wait_cycle();
+        wait_cycle();
+        scan_phase = 1'b1;
+        seq_valid = 1'b0;
+        offered = 1'b0;
+        @(negedge core_clk);
+        #(drive_delay);
+        scan_en = 1'b0;
+        scan_clk = 1'b0;
+        scan_mode = 1'b1;
+
+        core_reset_assert();
+        repeat (SCAN_RESET_CYCLES)
+            scan_cycle();
+        #(SCAN_PERIOD / 4.0);
+        core_rst_n = 1'b1;
+        waited = 0;
+        while (seq_ready !== 1'b1 && waited <= READY_LIMIT) begin
+            scan_cycle();
+            waited++;
+        end
+        if (waited > READY_LIMIT_RUNNING)
+            fail($sformatf("seq_ready rose %0d scan clock cycles after a core reset in scan", waited));
+    endtask
+
+    task automatic scan_cycle();
+        #(SCAN_PERIOD / 2.0);
+        scan_clk = 1'b1;
+        #(SCAN_PERIOD / 2.0);
+        scan_clk = 1'b0;
+    endtask
+
+    // The beats are offered on scan_clk. After the last one is taken the scan clock runs for
+    // `edges` more cycles, and the core reset is asserted before scan_mode falls.
+    task automatic scan_exit(int edges);
+        int waited;
+        waited = 0;
+        while (seq_queue.size() != 0) begin
+            seq_data = seq_queue[0];
+            seq_valid = 1'b1;
+            #(SCAN_PERIOD / 2.0);
+            scan_clk = 1'b1;
+            if (seq_ready === 1'b1) begin
+                void'(seq_queue.pop_front());
+                void'(seq_queue_readout.pop_front());
+                waited = 0;
+            end else begin
+                waited++;
+            end
+            #(SCAN_PERIOD / 2.0);
+            scan_clk = 1'b0;
+            seq_valid = 1'b0;
+            if (waited > SCAN_BEAT_LIMIT) begin
+                fail($sformatf("sequencer beat %016h not taken in scan mode", seq_queue[0]));
+                seq_queue.delete();
+                seq_queue_readout.delete();
+            end
+        end
+        seq_data = '0;
+        repeat (edges)
+            scan_cycle();
+        #(SCAN_PERIOD / 2.0);
+        core_reset_assert();
+        @(negedge core_clk);
+        #(drive_delay);
+        scan_mode = 1'b0;
+        scan_phase = 1'b0;
+        repeat (SCAN_RESET_CYCLES)
+            wait_cycle();
+        core_reset_release();
+    endtask
+
     task automatic lane_reset(int lane, longint lane_cycles);
         lane_rst_n[lane] = 1'b0;
         #(real'(lane_cycles) * lane_period[lane]);
         lane_rst_n[lane] = 1'b1;
         wait_cycle();
+    endtask
+
+    // A phase other than 0 stops the clock once the lane's rising edges number phase - 1 mod 4.
+    task automatic lane_clock(int lane, bit running, int phase);
+        if (!running && phase != 0)
+            while (lane_rises[lane] % 4 != phase - 1)
+                wait_cycle();
+        lane_running[lane] = running;
     endtask
 
     task automatic seq_ready_window(longint earliest, longint latest);
@@ -916,11 +1036,13 @@ module mru_tb;
                 OP_RES_READY: ready_mode = int'(a);
                 OP_ALIGN: align(int'(a), longint'(data));
                 OP_AT_STRIDE: at_stride(int'(b), int'(a), longint'(data));
-                OP_LANE_CLOCK: lane_running[a] = b[0];
+                OP_LANE_CLOCK: lane_clock(int'(a), b[0], int'(data));
                 OP_LANE_MARKERS: lane_markers[a] = b[0];
                 OP_LANE_OFFSET: lane_offset[a] = int'(data);
                 OP_SEQ_READY_WINDOW: seq_ready_window(longint'(data[63:32]), longint'(data[31:0]));
                 OP_SEQ_GAPS: seq_gaps = a[0];
+                OP_SCAN_ENTER: scan_enter();
+                OP_SCAN_EXIT: scan_exit(int'(data));
                 OP_END: finish_when_idle();
                 default: begin
                     fail($sformatf("unknown script operation %02h at line %0d", operation, line - 1));
