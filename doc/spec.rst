@@ -434,6 +434,30 @@ at the middle of the north edge, each lane's ``tone_cut`` lines above the lane t
 and ``core_clk`` at the northwest corner. The top routes M1 to M7. M8 and M9 carry a power mesh
 fed from bumps on M9, joined to the partitions' M5 straps by stacked vias.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit e603415. The outlines below are fixed with it, and the sign-off
+configuration of each level holds its die area as a goal. After the freeze an RTL change needs a
+reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die area (um2)
+     - derivation
+   * - ``mru_lane``
+     - 63.684 x 94.446
+     - 6,014.7
+     - 3,401 um2 of cells with scan flops at 60% starting utilization, 1.5:1
+   * - ``sheratan_mru``
+     - 603.936 x 209.520
+     - 126,536.7
+     - eight partitions and seven channels of about 10 um wide, partition row plus a north band
+       of about 100 um tall
+
 Verification
 ------------
 

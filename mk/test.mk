@@ -6,7 +6,7 @@ include tools/ci.mk
 # Threads of any one step
 TEST_JOBS ?= 4
 TEST_DIR := build/test
-TEST_CHECKS := lock,design,bench,mutants
+TEST_CHECKS := lock,design,bench,coverage,mutants
 TEST_STEPS := function-sheratan_mru function-mru_lane flow-mru_lane equivalence-mru_lane \
 	early-mru_lane synthesis-sheratan_mru early-sheratan_mru floorplan-mru_lane
 
