@@ -126,6 +126,17 @@ view scripts of these runs came after that commit (marked e5aae0e+).
      - 3,621
      - e5aae0e+
      - this page
+   * - lane-so5
+     - ``mru_lane``
+     - sign-off of lane-3, recorded: PASS
+     - 25.7
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 3,621
+     - e5aae0e+
+     - this page
    * - top-1
      - ``sheratan_mru``
      - clock tree
@@ -238,12 +249,12 @@ view scripts of these runs came after that commit (marked e5aae0e+).
      - ``top_clock_root.rst``
    * - top-so3
      - ``sheratan_mru``
-     - sign-off of top-5, recorded: TBD
-     - TBD
+     - sign-off of top-5, recorded: FAIL
+     - 40.5
      - 0
-     - TBD
+     - 8.5
      - 0
-     - TBD
+     - 0
      - 3,459
      - e5aae0e+
      - ``top_ir.rst``
@@ -257,8 +268,16 @@ Sign-off runs without a record of their own:
   project lacks ``build/mru_lane/place.def``, which its command reads. Its slack (25.7 ps setup,
   9.8 ps hold), clocks (189 ps latency, 51 ps skew, 34 ps port skew), DRC, LVS, crossings and IR
   drop (0.22% at the feed points) passed, and it renewed the partition's row of ``signoff.csv``.
+- lane-so5 repeated lane-so4 after the design files gave ``scan_clk`` its period and the fault
+  entry named the files it needs: SIGNOFF PASS, 28 checks passed, in both modes. It renewed the
+  partition's row of ``signoff.csv``.
 - top-so2 was stopped when the partition's core was resized, since its database was then out of
   date.
+- top-so3 passed 24 checks, slack (40.5 ps setup, 8.5 ps hold), clocks (400 ps latency of the
+  top's own registers, 12 ps skew, 5 ps port skew), DRC and LVS among them, and wrote the top's
+  row of ``signoff.csv``. It failed ir (``top_ir.rst``) and levels, and bench, structure and
+  mutants on design and bench files that were corrected while it ran. The RTL was then frozen with
+  a change in ``mru_result_tx``, so the top's layout must be rebuilt from a new synthesis.
 
 Open items are in ``signoff/pending``. The layout pictures ``mru_lane.png`` and
 ``sheratan_mru.png`` are drawn from the final DEF of lane-3 and top-5 (``make picture-mru_lane``,

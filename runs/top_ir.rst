@@ -60,11 +60,18 @@ clean again.
      - 24.4, 11.0
      - 29.8, 10.6
 
+After the partition's core was resized (``lane_utilization.rst``), the top grew to 603.9 x
+209.5 um, and its whole sign-off run (top-so3, on top-5) read 4.44% on VDD (31.1 mV) and 5.35% on
+VSS (37.4 mV), again at a record memory. The partitions' region read up to 15.7 mV and the strip
+along the north edge up to 21 mV on VDD. With the die 21 um wider and 4 um taller, the bumps of
+the assumed map moved against the memories, so the figures are not directly comparable with
+top-4.
+
 Still open
 ----------
 
-The drop is still about twice the limit at the record memories and just over it above the
-partitions (14.7 mV against 14 mV). The next steps are a grid of their own for the record
+The drop is still more than twice the limit at the record memories and just over it above the
+partitions (15.7 mV against 14 mV). The next steps are a grid of their own for the record
 memories, with M6 and M7 straps over each one so that their current reaches M7 without running
 along M6, and a bump map fixed with the package, which we took here as an assumption. The
 partition's own drop (0.23% at its feed points) comes on top of the top's.
