@@ -36,6 +36,13 @@ set_input_delay {*}$scan_edge -min 0 $inputs
 set_output_delay {*}$scan_edge -max 5000 $outputs
 set_output_delay {*}$scan_edge -min 0 $outputs
 
+# HELD INPUTS
+# In shift every scan flop takes SI, so the lane data reach only D pins that
+# no flop samples, and the lane reset only asserts, asynchronously, as in the
+# functional mode. The scan shift simulation changes both on every cycle
+# while the chains shift.
+set_false_path -hold -from [get_ports {lane_rst_n rx_*}]
+
 # CROSSINGS
 # Every crossing sits in the elastic buffer, and each one is named here.
 set buffer u_buffer

@@ -38,3 +38,11 @@ set_input_delay {*}$scan_edge -max 5000 $inputs
 set_input_delay {*}$scan_edge -min 0 $inputs
 set_output_delay {*}$scan_edge -max 5000 $outputs
 set_output_delay {*}$scan_edge -min 0 $outputs
+
+# HELD INPUTS
+# In shift every scan flop takes SI, so the lane data reach only D pins that
+# no flop samples, and the resets only assert, asynchronously, as in the
+# functional mode (the core reset is asserted before scan_mode falls). The
+# scan shift simulation changes the lane data and lane resets on every cycle
+# while the chains shift.
+set_false_path -hold -from [get_ports {core_rst_n lane_rst_n[*] rx_*}]

@@ -19,6 +19,7 @@ module scan_tb;
     logic [CHAINS-1:0] scan_in = '0;
     wire  [CHAINS-1:0] scan_out;
     logic              core_clk = 1'b0;
+    logic              shifting = 1'b0;     // chains under test
 
     always begin
         #470 core_clk = 1'b1;
@@ -29,6 +30,7 @@ module scan_tb;
     // TOP LEVEL
     localparam string LEVEL = "sheratan_mru";
     logic [7:0]  lane_rclk = '0;
+    logic [7:0]  lane_rst_n = '1;
     logic [95:0] rx_i;
     logic [95:0] rx_q;
     logic [7:0]  rx_marker;
@@ -45,18 +47,23 @@ module scan_tb;
         end
     end
 
+    // The shift constraints take the lane data and lane resets as held by the
+    // tester, because in shift every scan flop takes SI. They change here on
+    // every core cycle while the chains shift, and every chain must still
+    // read back exactly.
     always @(posedge core_clk) begin
-        rx_i      <= {3{$urandom}};
-        rx_q      <= {3{$urandom}};
-        rx_marker <= '0;
-        rx_valid  <= 8'hff;
+        rx_i       <= {3{$urandom}};
+        rx_q       <= {3{$urandom}};
+        rx_marker  <= '0;
+        rx_valid   <= 8'hff;
+        lane_rst_n <= shifting ? 8'($urandom) : 8'hff;
     end
 
     sheratan_mru dut (
         .core_clk   (core_clk),
         .core_rst_n (core_rst_n),
         .lane_rclk  (lane_rclk),
-        .lane_rst_n (8'hff),
+        .lane_rst_n (lane_rst_n),
         .rx_i       (rx_i),
         .rx_q       (rx_q),
         .rx_marker  (rx_marker),
@@ -82,6 +89,9 @@ module scan_tb;
     // In shift the top drives the scan clock into the partition's core_clk pin as well.
     localparam string LEVEL = "mru_lane";
     logic        lane_rclk = 1'b0;
+    logic        lane_rst_n = 1'b1;
+    logic [11:0] rx_i = 12'h5a3;
+    logic [11:0] rx_q = 12'h0c6;
     wire  [31:0] snap_data;
     wire         snap_valid;
     wire         sts_lane_up;
@@ -90,13 +100,20 @@ module scan_tb;
 
     always #941 lane_rclk = ~lane_rclk;
 
+    // Lane data and lane reset change while the chains shift, as at the top
+    always @(posedge lane_rclk) begin
+        rx_i       <= shifting ? 12'($urandom) : 12'h5a3;
+        rx_q       <= shifting ? 12'($urandom) : 12'h0c6;
+        lane_rst_n <= shifting ? 1'($urandom) : 1'b1;
+    end
+
     mru_lane dut (
         .core_clk         (scan_clk),
         .core_rst_n       (core_rst_n),
         .lane_rclk        (lane_rclk),
-        .lane_rst_n       (1'b1),
-        .rx_i             (12'h5a3),
-        .rx_q             (12'h0c6),
+        .lane_rst_n       (lane_rst_n),
+        .rx_i             (rx_i),
+        .rx_q             (rx_q),
         .rx_marker        (1'b0),
         .rx_valid         (1'b1),
         .scan_clk         (scan_clk),
@@ -152,6 +169,7 @@ module scan_tb;
             mismatches[chain] = 0;
         end
 
+        shifting = 1'b1;
         for (int count = 1; count <= SHIFTS; count++) begin
             for (int chain = 0; chain < CHAINS; chain++) begin
                 sent[chain][count] = 1'($urandom);
@@ -168,6 +186,7 @@ module scan_tb;
                 end
             end
         end
+        shifting = 1'b0;
 
         for (int chain = 0; chain < CHAINS; chain++) begin
             bit pass = first_known[chain] == CHAIN_LENGTH[chain] && mismatches[chain] == 0 && compared[chain] > 0;
