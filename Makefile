@@ -29,5 +29,5 @@ signoff:
 	-$(MAKE) signoff-mru_lane
 	$(MAKE) gds-sheratan_mru
 	-$(MAKE) signoff-sheratan_mru
-	$(MAKE) checks flat-timing
+	$(MAKE) checks flat-timing SCAN_STAGE=eco GRAY_STAGE=final
 	python3 -c "import json, sys; verdicts = [json.load(open(f'build/signoff/{level}/report.json'))['verdict'] for level in ('mru_lane', 'sheratan_mru')]; print('sign-off verdicts:', verdicts); sys.exit(0 if all(v == 'PASS' for v in verdicts) else 1)"

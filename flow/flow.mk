@@ -224,18 +224,33 @@ bump-points: build/sheratan_mru/floorplan.def
 	BUMP_OUT=build/sheratan_mru/bump_points.toml $(ROUTER) flow/scripts/bump_points.tcl
 
 # Flat timing of the top with every partition's netlist and parasitics,
-# one corner a session. It reads what the finish stages left and rebuilds
-# nothing.
+# one mode and corner a session. It reads what the finish stages left and
+# rebuilds nothing. In the functional mode it also lists the core clock
+# tree, and the skew script holds the tree to the specification's limits of
+# insertion delay and skew across the hierarchy (Clocks and test).
 FLAT_DIR := build/flat
-flat-timing: flow/scripts/flat_timing.tcl
+CLOCK_INSERTION_LIMIT := 595
+CLOCK_SKEW_LIMIT := 100
+flat-timing: flow/scripts/flat_timing.tcl scripts/clock_skew.py
 	mkdir -p $(FLAT_DIR)
-	for corner in WC BC; do \
-	  $(mru_lane_FLOW) run RUN_SCRIPT=flow/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$$corner \
-	    FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_DIR)/$$corner.txt FLAT_SDC=constraints/sheratan_mru.func.sdc \
+	status=0; \
+	for mode in func shift; do for corner in WC BC; do \
+	  tree=$$([ $$mode = func ] && echo $(FLAT_DIR)/tree_$$corner.tsv); \
+	  $(mru_lane_FLOW) run RUN_SCRIPT=flow/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$${mode}_$$corner \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_DIR)/$${mode}_$$corner.txt FLAT_TREE=$$tree \
+	    FLAT_SDC=constraints/sheratan_mru.$$mode.sdc FLAT_LANE_SDC=constraints/mru_lane.$$mode.sdc \
 	    FLAT_TOP_NETLIST=$(sheratan_mru_RESULTS)/6_final.v FLAT_TOP_SPEF=$(sheratan_mru_RESULTS)/6_final.spef \
 	    FLAT_LANE_NETLIST=$(mru_lane_RESULTS)/6_final.v FLAT_LANE_SPEF=$(mru_lane_RESULTS)/6_final.spef \
 	    FLAT_MACRO_LEFS="$(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram_32x46.lef" \
-	    FLAT_MACRO_LIBS="$(sheratan_mru_MACRO_LIBS)" || exit 1; \
-	done
+	    FLAT_MACRO_LIBS="$(sheratan_mru_MACRO_LIBS)" > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^flat (func|shift) ' $(FLAT_DIR)/$${mode}_$$corner.log || status=1; \
+	  grep -q '^flat timing check: PASS$$' $(FLAT_DIR)/$${mode}_$$corner.log || status=1; \
+	  if [ -n "$$tree" ]; then \
+	    python3 scripts/clock_skew.py $$tree --corner $$corner --insertion-limit $(CLOCK_INSERTION_LIMIT) \
+	      --skew-limit $(CLOCK_SKEW_LIMIT) | tee $(FLAT_DIR)/clock_$$corner.txt; \
+	    grep -q '^clock check: PASS$$' $(FLAT_DIR)/clock_$$corner.txt || status=1; \
+	  fi; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "flat timing: FAIL, see $(FLAT_DIR)"; exit 1; fi; echo "flat timing: PASS"
 
 .PHONY: views feed-points bump-points flat-timing

@@ -18,12 +18,21 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# The crossings inside each partition are bounded by the partition's own
-# constraints and sign-off. This flat view times only the paths within one
-# clock, so the lane clocks and the core clock are unrelated here.
+# The crossings inside each partition get the partition's own exceptions
+# of the same mode, from its constraints' crossing section.
+set lane_sdc [open $::env(FLAT_LANE_SDC)]
+set lane_constraints [read $lane_sdc]
+close $lane_sdc
+set start [string first "# CROSSINGS" $lane_constraints]
+if {$start < 0} {
+    error "no crossing section in $::env(FLAT_LANE_SDC)"
+}
+set crossings [string range $lane_constraints $start end]
+if {[string first "set buffer u_buffer\n" $crossings] < 0} {
+    error "the crossing section of $::env(FLAT_LANE_SDC) does not name the buffer"
+}
 for {set lane 0} {$lane < 8} {incr lane} {
-    set_false_path -from [get_clocks lane_rclk_$lane] -to [get_clocks core_clk]
-    set_false_path -from [get_clocks core_clk] -to [get_clocks lane_rclk_$lane]
+    eval [string map [list "set buffer u_buffer" "set buffer u_lane_$lane/u_buffer"] $crossings]
 }
 
 # PARASITICS
@@ -44,6 +53,7 @@ foreach command {
     {report_worst_slack -min}
     {report_checks -path_delay max -group_path_count 3 -format end}
     {report_checks -path_delay min -group_path_count 3 -format end}
+    {report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -format end -slack_max 0}
 } {
     sta::redirect_string_begin
     {*}$command
@@ -51,3 +61,62 @@ foreach command {
 }
 close $out
 puts [exec cat $::env(FLAT_REPORT)]
+
+# VERDICT
+set scene [lindex [sta::scenes] 0]
+set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+set hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+puts [format "flat %s %s: setup %.1f ps, hold %.1f ps" $::env(FLAT_MODE) $corner $setup $hold]
+if {$setup < 0 || $hold < 0} {
+    puts "flat timing check: FAIL"
+} else {
+    puts "flat timing check: PASS"
+}
+
+# CORE CLOCK TREE
+# In the functional mode only: each register and memory clock pin on
+# core_clk, and each cell output of the tree above it, with its late and
+# early arrival and the cell output that drives it. The skew script removes
+# the pessimism of the common path of each pair from these figures.
+proc driver_of {pin} {
+    set net [get_nets -of_objects $pin]
+    set iterator [$net connected_pin_iterator]
+    set driver ""
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {[get_property $other direction] eq "output" && ![get_property $other is_hierarchical]} {
+            set driver $other
+        }
+    }
+    $iterator finish
+    return $driver
+}
+
+proc on_core_clock {pin} {
+    return [expr {[lsearch [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] >= 0}]
+}
+
+if {$::env(FLAT_TREE) ne ""} {
+    set tree [open $::env(FLAT_TREE) w]
+    array set listed {}
+    foreach sink [all_registers -clock_pins] {
+        if {![on_core_clock $sink]} continue
+        set driver [driver_of $sink]
+        puts $tree [join [list sink [get_full_name $sink] [get_property $sink arrival_max_rise] \
+            [get_property $sink arrival_min_rise] [get_full_name $driver]] "\t"]
+        while {$driver ne "" && ![info exists listed([get_full_name $driver])]} {
+            set listed([get_full_name $driver]) 1
+            set above ""
+            foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"] {
+                if {[on_core_clock $input]} {
+                    set above [driver_of $input]
+                    break
+                }
+            }
+            puts $tree [join [list cell [get_full_name $driver] [get_property $driver arrival_max_rise] \
+                [get_property $driver arrival_min_rise] [expr {$above eq "" ? "-" : [get_full_name $above]}]] "\t"]
+            set driver $above
+        }
+    }
+    close $tree
+}
