@@ -61,6 +61,8 @@ PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/scan_enable.tcl \
 mru_lane_PLACE_SCRIPTS := $(PLACE_SCRIPTS)
 sheratan_mru_PLACE_SCRIPTS := $(PLACE_SCRIPTS) flow/scripts/clock_root.tcl
 CTS_SCRIPTS := flow/scripts/cts_wires.tcl flow/scripts/cts_repair.tcl
+mru_lane_CTS_SCRIPTS := $(CTS_SCRIPTS)
+sheratan_mru_CTS_SCRIPTS := $(CTS_SCRIPTS) flow/scripts/scan_clock.tcl
 GRT_SCRIPTS :=
 ROUTE_SCRIPTS :=
 ECO_SCRIPTS := flow/scripts/eco_hold.tcl
@@ -141,7 +143,7 @@ abstract-$(1):
 	    ABSTRACT_STAGE=$$(ABSTRACT_STAGE) VIEWS_DIR=build/$(1)/views || exit 1; \
 	done
 
-build/$(1)/cts.def: build/$(1)/place.def $$(CTS_SCRIPTS)
+build/$(1)/cts.def: build/$(1)/place.def $$($(1)_CTS_SCRIPTS)
 	rm -f $$(addprefix $$($(1)_RESULTS)/,4_* 5_* 6_*)
 	$$($(1)_FLOW) cts
 	DB_IN=$$($(1)_RESULTS)/4_cts.odb DEF_OUT=$$@ $$(ROUTER) flow/scripts/write_def.tcl

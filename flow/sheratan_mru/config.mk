@@ -61,7 +61,14 @@ export SCAN_DOMAINS = core_clk 4
 # CLOCK TREE
 # Timing is repaired in the tree's own hook, after the constraints are read
 # again against the built tree.
-export PRE_CTS_TCL = flow/scripts/cts_wires.tcl
+# Before the tree, the scan clock's trunk to the partitions' scan_clk pins.
+# Along the trunk the pins saw scan_clk at about 84 + 44 k ps at SS for
+# partition k (flat timing in shift), and the lanes' own scan trees add about
+# 130 ps. Small buffers of about 24 ps each delay the near partitions toward
+# 300 ps, so that their shift registers are clocked near the mean arrival of
+# the top's registers, against which the scan ports are timed.
+export PRE_CTS_TCL = flow/scripts/scan_clock.tcl
+export SCAN_CLOCK_PADS = 9 7 5 3 2 0 0 0
 # The tree runs about 640 um from the northwest corner to the farthest
 # partition pin, so it is built of SLVT buffers to stay in its budget.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
