@@ -143,6 +143,45 @@ abstract-$(1):
 	    ABSTRACT_STAGE=$$(ABSTRACT_STAGE) VIEWS_DIR=build/$(1)/views || exit 1; \
 	done
 
+# The same views as files, from the final database. The three sessions run
+# together whenever one view is missing or older than the final GDS; the top
+# also reads the memories' and the partition's Liberty views of each corner.
+$(1)_VIEWS := build/$(1)/views/$(1).lef $$(foreach role,slow typical fast,build/$(1)/views/$(1)_$$(role).lib)
+$$($(1)_VIEWS) &: $$($(1)_RESULTS)/6_final.gds flow/scripts/abstract.tcl $$($(1)_VIEW_INPUTS)
+	$$(MAKE) --no-print-directory abstract-$(1) ABSTRACT_STAGE=6_final
+
+# Hand-off of a level: GDS, abstract LEF, a Liberty view for each corner,
+# final netlist and parasitics, and the SDC of both modes. The netlist and
+# parasitics come out of the finish stage with the GDS, so they hang on it.
+$(1)_HANDOFF := $$(addprefix $$(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef \
+	$(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc)
+
+$$(HANDOFF_DIR)/$(1)/$(1).gds: $$($(1)_RESULTS)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$$(HANDOFF_DIR)/$(1)/$(1).v: $$($(1)_RESULTS)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$($(1)_RESULTS)/6_final.v $$@
+
+$$(HANDOFF_DIR)/$(1)/$(1).spef: $$($(1)_RESULTS)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$($(1)_RESULTS)/6_final.spef $$@
+
+$$(HANDOFF_DIR)/$(1)/%.lef: build/$(1)/views/%.lef
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$$(HANDOFF_DIR)/$(1)/%.lib: build/$(1)/views/%.lib
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$$(HANDOFF_DIR)/$(1)/%.sdc: constraints/%.sdc
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+handoff-$(1): $$($(1)_HANDOFF)
+
 build/$(1)/cts.def: build/$(1)/place.def $$($(1)_CTS_SCRIPTS)
 	rm -f $$(addprefix $$($(1)_RESULTS)/,4_* 5_* 6_*)
 	$$($(1)_FLOW) cts
@@ -202,17 +241,23 @@ clean-$(1):
 	rm -rf build/$(1)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) gds-$(1) picture-$(1) \
-	abstract-$(1) early-synth-$(1) early-$(1) signoff-$(1) clean-$(1)
+	abstract-$(1) handoff-$(1) early-synth-$(1) early-$(1) signoff-$(1) clean-$(1)
 endef
 
 ABSTRACT_STAGE ?= 6_final
+HANDOFF_DIR := build/handoff
+# The top's timing views read the memories' and the partition's Liberty views.
+mru_lane_VIEW_INPUTS :=
+sheratan_mru_VIEW_INPUTS := $(sheratan_mru_MACRO_LIBS) \
+	$(foreach role,slow typical fast,$(LANE_VIEWS_DIR)/mru_lane_$(role).lib)
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
-# Views of the routed partition that the top reads
-$(LANE_VIEWS_DIR)/mru_lane.lef: $(mru_lane_RESULTS)/6_final.gds flow/scripts/abstract.tcl
-	$(MAKE) --no-print-directory abstract-mru_lane
+# Views of the routed partition that the top reads (the rule of each
+# level's views is in level_rules)
+views: $(LANE_VIEWS_DIR)/mru_lane.lef $(foreach role,slow typical fast,$(LANE_VIEWS_DIR)/mru_lane_$(role).lib)
 
-views: $(LANE_VIEWS_DIR)/mru_lane.lef
+# Hand-off views of both levels, in build/handoff/LEVEL/
+handoff: $(foreach level,$(FLOW_LEVELS),handoff-$(level))
 
 # Supply feed points of the partition, from the top's floorplan, for the
 # partition's IR drop analysis
@@ -255,4 +300,4 @@ flat-timing: flow/scripts/flat_timing.tcl scripts/clock_skew.py
 	done; done; \
 	if [ $$status -ne 0 ]; then echo "flat timing: FAIL, see $(FLAT_DIR)"; exit 1; fi; echo "flat timing: PASS"
 
-.PHONY: views feed-points bump-points flat-timing
+.PHONY: views handoff feed-points bump-points flat-timing

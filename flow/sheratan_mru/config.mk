@@ -20,11 +20,13 @@ MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
               $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib
 
 # LIBRARIES
-# The memories have a typical view only, which serves both corners.
+# The memories have a typical view only, which serves every corner. The
+# flow times WC and BC; TC is read only by the typical abstract view.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS_DIR)/mru_lane_slow.lib
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS_DIR)/mru_lane_typical.lib
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS_DIR)/mru_lane_fast.lib
 
 # FLOORPLAN

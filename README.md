@@ -68,4 +68,5 @@ programs that `tools/README.rst` lists for synthesis, place and route, simulatio
 - `make test` runs what CI runs (`.ci/run` calls it).
 - `make bench` runs the sign-off command's design and testbench checks at both levels.
 - `make place-LEVEL`, `make gds-LEVEL` build a level through placement or to GDS under `build/`; `make checks` runs the project's own checks (reset, scan, Gray bus, SLVT), and `make flat-timing` times the whole hierarchy.
+- `make handoff` (or `make handoff-LEVEL`) writes each level's hand-off views into `build/handoff/LEVEL/`; `doc/integration.rst` says how to integrate the unit with them.
 - Tools and which program runs each step: see `tools/README.rst`.
