@@ -29,7 +29,7 @@ source /opt/signoff/sdc.tcl
 # PORTS
 # Every port has half the scan period each way.
 set scan_edge [at_mean_arrival scan_clk]
-set inputs [get_ports {lane_rclk lane_rst_n rx_* core_rst_n scan_mode scan_en scan_in[*] ctl_* cfg_* wgt_* snap_req}]
+set inputs [get_ports {lane_rclk core_rst_n scan_mode scan_en scan_in[*] ctl_* cfg_* wgt_* snap_req}]
 set outputs [all_outputs]
 set_input_delay {*}$scan_edge -max 5000 $inputs
 set_input_delay {*}$scan_edge -min 0 $inputs
@@ -39,12 +39,18 @@ set_output_delay {*}$scan_edge -min 0 $outputs
 # HELD INPUTS
 # In shift every scan flop takes SI, so the lane data reach only D pins that
 # no flop samples, and the lane reset only asserts, asynchronously, as in the
-# functional mode. The scan shift simulation changes both on every cycle
-# while the chains shift.
-set_false_path -hold -from [get_ports {lane_rst_n rx_*}]
+# functional mode. Both are asynchronous inputs here, bounded like the ports.
+# The scan shift simulation changes both on every cycle while the chains
+# shift.
+set held_inputs [get_ports {lane_rst_n rx_*}]
+set_max_delay 5000 -ignore_clock_latency -from $held_inputs
+set_false_path -hold -from $held_inputs
 
 # CROSSINGS
-# Every crossing sits in the elastic buffer, and each one is named here.
+# Every crossing sits in the elastic buffer, and each one is named here. In
+# shift both ends run on scan_clk, and the hold exceptions stand because
+# every scan flop takes SI while scan_en is 1: the scan shift simulation
+# reads every chain back exactly while the crossing registers change.
 set buffer u_buffer
 
 # Gray write pointer, lane to core

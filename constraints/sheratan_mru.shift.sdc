@@ -30,9 +30,9 @@ source /opt/signoff/sdc.tcl
 
 # PORTS
 # Every port has half the scan period each way, the functional clock pins
-# and resets included, since the tester drives them all from scan_clk.
+# included, since the tester drives them all from scan_clk.
 set scan_edge [at_mean_arrival scan_clk]
-set inputs [get_ports {core_clk core_rst_n lane_rclk[*] lane_rst_n[*] rx_* seq_data[*] seq_valid res_ready scan_mode scan_en scan_in[*]}]
+set inputs [get_ports {core_clk lane_rclk[*] seq_data[*] seq_valid res_ready scan_mode scan_en scan_in[*]}]
 set outputs [all_outputs]
 set_input_delay {*}$scan_edge -max 5000 $inputs
 set_input_delay {*}$scan_edge -min 0 $inputs
@@ -42,7 +42,10 @@ set_output_delay {*}$scan_edge -min 0 $outputs
 # HELD INPUTS
 # In shift every scan flop takes SI, so the lane data reach only D pins that
 # no flop samples, and the resets only assert, asynchronously, as in the
-# functional mode (the core reset is asserted before scan_mode falls). The
-# scan shift simulation changes the lane data and lane resets on every cycle
-# while the chains shift.
-set_false_path -hold -from [get_ports {core_rst_n lane_rst_n[*] rx_*}]
+# functional mode (the core reset is asserted before scan_mode falls). All
+# are asynchronous inputs here, bounded like the ports. The scan shift
+# simulation changes the lane data and lane resets on every cycle while the
+# chains shift.
+set held_inputs [get_ports {core_rst_n lane_rst_n[*] rx_*}]
+set_max_delay 5000 -ignore_clock_latency -from $held_inputs
+set_false_path -hold -from $held_inputs
