@@ -158,3 +158,22 @@ the testbench's ``+test=`` names.
        and asserts at once. The core reset must be asserted before ``scan_mode`` falls.
      - ``make check-scan-sheratan_mru`` with a final pattern that sets the enables and writes;
        ``weight_rewrite`` (writes offered in scan are lost, stored words kept)
+   * - D7
+     - In ``shift`` the partitions' lane trees took ``scan_clk`` through a chain of small repair
+       buffers, so it reached the far partition's shift registers 1.27 ns after the clock pin, far
+       later than its core registers and the scan ports' reference. Flat timing in ``shift`` missed
+       hold by 720 ps at SS.
+     - serious
+     - A trunk of strong buffers above the partitions drives their ``scan_clk`` pins, with delay
+       buffers on the near taps. The lane data and resets have no hold relation in ``shift``.
+     - ``make flat-timing`` (``shift``, SS and FF); ``make check-scan-sheratan_mru`` with the lane
+       data and lane resets changing while the chains shift
+   * - D8
+     - The static drop at the top read 4.4% on VDD and 5.4% on VSS against 2%, with the worst at
+       the record memories, because M7 to M9 were sparse and every layer from M5 up has about the
+       same sheet resistance.
+     - serious
+     - M7 straps twice as close, M8 and M9 straps of each rail every 5.4 um under 16 um bump pads
+       that cover three straps, and a grid of M5 and M6 straps of their own over the record
+       memories.
+     - ``signoff`` ir at the top

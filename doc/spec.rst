@@ -354,6 +354,19 @@ We budget ``core_clk`` insertion as 290 ps nominal at the top (scan mux and trun
 28 ps under the 595 ps limit. The trunk runs along the north band on M7 and M6 with a double
 width and spacing rule. Near branches are delayed to match the far ones.
 
+Skew across the hierarchy is taken between any two register or memory clock pins on ``core_clk``,
+at the top and in every partition. It is the late arrival at one, less the early arrival at the
+other, both with the sign-off derates, less the difference between late and early arrival at the
+last tree cell that the two share. That last term is the pessimism that static timing removes on
+any path between the two, because the shared cells cannot be slow and fast at once.
+
+In ``shift`` the top's root mux puts ``scan_clk`` on the core tree, so it reaches each partition's
+``core_clk`` pin with the functional balance. Each partition's lane tree takes ``scan_clk`` through
+the partition's own ``scan_clk`` pin instead. The top drives those eight pins from a trunk of
+strong buffers in the channel above the partitions, with delay buffers on the near taps, so that
+every partition sees ``scan_clk`` at its ``scan_clk`` pin within about 60 ps of the others and
+near the time its core tree gets it.
+
 ``lane_rclk`` clocks only the capture registers, the buffer storage, the write pointer and its
 synchronizers, so each partition's lane tree is small.
 
@@ -392,7 +405,11 @@ The only clock-domain crossings are inside the lanes:
      - 470 ps
 
 The same exceptions apply in ``shift``, because the scan flops' data arcs are timed whatever
-``scan_en`` holds.
+``scan_en`` holds. In ``shift`` the lane data (``rx_``) and the resets have no hold relation to
+``scan_clk``. The lane data reach only data pins that no scan flop samples while ``scan_en`` is 1,
+and the resets only assert in ``shift``, asynchronously, as in the functional mode. The scan shift
+simulation changes the lane data and the lane resets on every cycle while the chains shift, and
+every chain must still read back exactly.
 
 Floorplan
 ---------

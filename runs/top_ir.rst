@@ -67,13 +67,67 @@ along the north edge up to 21 mV on VDD. With the die 21 um wider and 4 um talle
 the assumed map moved against the memories, so the figures are not directly comparable with
 top-4.
 
-Still open
-----------
+Upper grid and bump pads (top-7)
+--------------------------------
 
-The drop is still more than twice the limit at the record memories and just over it above the
-partitions (15.7 mV against 14 mV). The next steps are a grid of their own for the record
-memories, with M6 and M7 straps over each one so that their current reaches M7 without running
-along M6, and a bump map fixed with the package, which we took here as an assumption. The
-partition's own drop (0.23% at its feed points) comes on top of the top's.
+The top was rebuilt from the frozen RTL (top-6) and read the same drop with the old grid and bump
+map: 4.45% (31.1 mV) on VDD and 5.35% on VSS (top-ir6, ``--only ir``). Sign-off's own analysis
+script showed the resistances it uses: about 0.4 ohm a square on every metal from M5 to M9, and
+6.3 to 11.8 ohm a cut from V5 up. The M9 straps, 1.6 um wide every 50 um, and the M8 straps every
+25 um were therefore as resistive as the M6 and M7 straps below them, and a 1.6 um strap under a
+16 um pad took the bump's current through one narrow strip.
+
+Before the next layout we compared grids with the router's static power analysis in scratch
+sessions on the top-6 database, with sign-off's resistances, its power of each instance and the
+bump pads as feed points. Those sessions are not part of the flow and their scripts are not
+committed. Worst drop on VDD:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - worst VDD drop
+   * - M8 and M9 straps of each rail every 5.4 um, bumps as 16 um pads over them
+     - 2.12% (14.8 mV)
+   * - and M7 straps every 5.4 um instead of 10.8 um
+     - 1.29% (9.0 mV), worst at the record memories, 4.7 mV elsewhere
+   * - and M5 and M6 straps of their own over the memories
+     - 1.02% (7.1 mV)
+
+Memory-grid M6 straps over the 84 um tall weight memories would take M6 tracks that the top routes
+over them, so only the record memories got them. The change to ``flow/scripts/top_pdn.tcl`` and
+``flow/scripts/bump_points.tcl``:
+
+- M7 straps 0.544 um wide, one of each rail every 5.4 um.
+- M8 and M9 straps 1.6 um wide, one of each rail every 5.4 um, 1.1 um apart.
+- Record memories: M5 and M6 straps of their own, 1.35 um apart, with cuts from M6 up to M7.
+- Bumps: one a rail every 50 um both ways, ``VSS`` half a pitch from ``VDD`` both ways, each a
+  16 um pad that feeds every M9 strap of its rail under it, one feed point a strap width apart
+  (48 ``VDD`` and 44 ``VSS`` bumps).
+
+top-7 routed with no overflow and no router violations, M7 at 1.75% signal use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-6 (top-ir6)
+     - top-7 (top-ir7)
+   * - VDD drop, worst
+     - 4.45%, 31.1 mV
+     - 1.15%, 8.0 mV
+   * - VSS drop, worst
+     - 5.35%, 37.5 mV
+     - 0.94%, 6.6 mV
+
+The partition's own drop at its feed points comes on top, within its 1% share. The bump map is
+still our assumption, and the integration notes say so.
+
+Earlier next steps
+------------------
+
+top-so3 had left the drop at more than twice the limit at the record memories, and just over it
+above the partitions. The two steps it named, a grid of their own for the record memories and a
+bump map of our own stated assumption, are the ones taken in top-7.
 
 The run's DRC started before the top was rebuilt as top-4 and read the GDS of top-3.
