@@ -39,11 +39,11 @@ set_output_delay {*}$scan_edge -min 0 $outputs
 # HELD INPUTS
 # In shift every scan flop takes SI, so the lane data reach only D pins that
 # no flop samples, and the lane reset only asserts, asynchronously, as in the
-# functional mode. Both are asynchronous inputs here, bounded like the ports.
-# The scan shift simulation changes both on every cycle while the chains
-# shift.
+# functional mode. Both are asynchronous inputs here, with the functional
+# mode's bound. The scan shift simulation changes both on every cycle while
+# the chains shift.
 set held_inputs [get_ports {lane_rst_n rx_*}]
-set_max_delay 5000 -ignore_clock_latency -from $held_inputs
+set_max_delay 470 -ignore_clock_latency -from $held_inputs
 set_false_path -hold -from $held_inputs
 
 # CROSSINGS

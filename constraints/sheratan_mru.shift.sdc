@@ -43,9 +43,9 @@ set_output_delay {*}$scan_edge -min 0 $outputs
 # In shift every scan flop takes SI, so the lane data reach only D pins that
 # no flop samples, and the resets only assert, asynchronously, as in the
 # functional mode (the core reset is asserted before scan_mode falls). All
-# are asynchronous inputs here, bounded like the ports. The scan shift
-# simulation changes the lane data and lane resets on every cycle while the
-# chains shift.
+# are asynchronous inputs here, with the functional mode's bound. The scan
+# shift simulation changes the lane data and lane resets on every cycle
+# while the chains shift.
 set held_inputs [get_ports {core_rst_n lane_rst_n[*] rx_*}]
-set_max_delay 5000 -ignore_clock_latency -from $held_inputs
+set_max_delay 470 -ignore_clock_latency -from $held_inputs
 set_false_path -hold -from $held_inputs
