@@ -60,7 +60,7 @@ proc add_buffer {master name x y input_net} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set output_net [odb::dbNet_create $block $name]
+    set output_net [odb::dbNet_create $block ${name}_clock]
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm Y] connect $output_net
     return $output_net
@@ -99,7 +99,7 @@ foreach pin $pins count $::env(SCAN_CLOCK_PADS) partition {0 1 2 3 4 5 6 7} {
 # The functional constraints see no timing on the trunk, so repair would
 # shrink its buffers and split its wires: it is left alone.
 set_dont_touch [get_cells {scan_clock_trunk_* scan_clock_pad_*}]
-set_dont_touch [get_nets {scan_clock_trunk_* scan_clock_pad_*}]
+set_dont_touch [get_nets {scan_clock_trunk_*_clock scan_clock_pad_*_clock}]
 global_connect
 detailed_placement
 utl::info FLW 911 "Scan clock: trunk of $stage buffers"
