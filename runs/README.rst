@@ -9,8 +9,10 @@ taps, and at the top the memories and partitions add 50,109 um2 of macros (54,00
 on). DRC counts the router's markers on flow rows and sign-off's DRC markers beyond a stock
 block's on sign-off rows. Flat rows time the top with the routed partitions in one netlist.
 
-All runs use the RTL and constraints of commit e5aae0e. The flow's clock-tree, routing, ECO and
-view scripts of these runs came after that commit (marked e5aae0e+).
+Runs up to top-so3 use the RTL and constraints of commit e5aae0e, with clock-tree, routing, ECO
+and view scripts that came after it (marked e5aae0e+). Runs from lane-4 and top-6 on use the
+frozen RTL (e603415). A commit marked with + had uncommitted flow changes that its record
+describes and a later commit holds.
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +260,170 @@ view scripts of these runs came after that commit (marked e5aae0e+).
      - 3,459
      - e5aae0e+
      - ``top_ir.rst``
+   * - lane-4
+     - ``mru_lane``
+     - GDS, frozen RTL
+     - 20.5
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 3,617
+     - a0a32a1
+     -
+   * - lane-so6
+     - ``mru_lane``
+     - sign-off of lane-4: FAIL
+     - 25.7
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 3,618
+     - 856b64c
+     -
+   * - top-6
+     - ``sheratan_mru``
+     - GDS, frozen RTL, old grid
+     - 34.0 (flow)
+     -
+     -
+     -
+     -
+     -
+     - 17f6243
+     - ``top_ir.rst``, ``flat_timing.rst``
+   * - top-ir6
+     - ``sheratan_mru``
+     - ``--only ir`` on top-6: FAIL
+     -
+     -
+     -
+     -
+     -
+     -
+     - 17f6243
+     - ``top_ir.rst``
+   * - top-7
+     - ``sheratan_mru``
+     - GDS, new grid
+     - 37.3 (flow)
+     -
+     -
+     - 0
+     - 0
+     -
+     - 17f6243+
+     - ``top_ir.rst``
+   * - top-ir7
+     - ``sheratan_mru``
+     - ``--only ir`` on top-7: 1.15%
+     -
+     -
+     -
+     -
+     -
+     -
+     - 17f6243+
+     - ``top_ir.rst``
+   * - top-8, 9
+     - ``sheratan_mru``
+     - GDS, scan clock trunk
+     - 32.6, 15.5 (flow)
+     -
+     -
+     - 0
+     - 0
+     -
+     - 17f6243+
+     - ``flat_timing.rst``
+   * - top-10
+     - ``sheratan_mru``
+     - GDS, trunk with delay pads
+     - 52.0
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - 3,554
+     - a0a32a1
+     - ``flat_timing.rst``
+   * - flat-10
+     - both
+     - flat timing of lane-4 and top-10: PASS
+     - 20.5
+     - 0
+     - 10.0
+     -
+     -
+     -
+     - a0a32a1
+     - ``flat_timing.rst``
+   * - lane-so7
+     - ``mru_lane``
+     - sign-off of lane-4, recorded: PASS
+     - 25.7
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 3,618
+     - 3302a76
+     -
+   * - top-11
+     - ``sheratan_mru``
+     - GDS, trunk nets renamed
+     - 52.0
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - 3,554
+     - 861d1ee
+     - ``flat_timing.rst``
+   * - top-so5
+     - ``sheratan_mru``
+     - sign-off of top-11, recorded: PASS
+     - 61.6
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 3,555
+     - 861d1ee
+     -
+   * - flat-11
+     - both
+     - flat timing of lane-4 and top-11: PASS
+     - 20.5
+     - 0
+     - 10.0
+     -
+     -
+     -
+     - 861d1ee
+     - ``flat_timing.rst``
 
 Sign-off runs without a record of their own:
+
+- lane-so6 ran on lane-4 with the first form of the held inputs in ``shift`` (hold cut, setup
+  timed against ``scan_clk``). It failed ``constrained`` (27 ports timed for setup with hold cut)
+  and ``record`` (29 exceptions and 236 excepted endpoints against 28 and 208 recorded). A second
+  try with a 5 ns bound on those inputs was stopped when ``sdc`` failed it against the 0.47 ns
+  limit on ``set_max_delay``. Both are fixed in a0a32a1 and 3302a76.
+- lane-so7 repeated it on the same layout with the held inputs as asynchronous inputs under the
+  functional 470 ps bound: SIGNOFF PASS, 28 checks passed, in both modes, with slack of 25.7 ps
+  setup and 9.8 ps hold, clocks of 189 ps latency, 51 ps skew and 34 ps port skew, IR drop 0.22%,
+  mutants 90% and 95%, coverage 98.8% of lines and 98.9% of branches. It renewed the partition's
+  row of ``signoff.csv``.
+- top-so5 ran on top-11 with ``--record``: SIGNOFF PASS, 29 checks passed, in both modes, with
+  slack of 61.6 ps setup and 9.9 ps hold, clocks of 412 ps latency at the top's own registers,
+  19 ps skew and 10 ps port skew, IR drop 1.42% (9.9 mV), power 116.7 mW (108.1 mW of it in the
+  memories and partitions), mutants 96.7% and 75%, coverage 99.0% of lines and 98.7% of branches.
+  It renewed the top's row of ``signoff.csv``.
+- top-so4 ran on top-10 and was stopped after ``parasitics`` failed: 35 loaded nets without
+  parasitics, the nets of the scan clock trunk, which had the names of their buffers (fixed in
+  861d1ee, top-11).
 
 - lane-so3 passed 26 checks and failed only ``faults``, whose command had no make rule yet. It
   wrote the partition's first row of ``signoff.csv``.
@@ -280,5 +444,5 @@ Sign-off runs without a record of their own:
   a change in ``mru_result_tx``, so the top's layout must be rebuilt from a new synthesis.
 
 Open items are in ``signoff/pending``. The layout pictures ``mru_lane.png`` and
-``sheratan_mru.png`` are drawn from the final DEF of lane-3 and top-5 (``make picture-mru_lane``,
+``sheratan_mru.png`` are drawn from the final DEF of lane-4 and top-11 (``make picture-mru_lane``,
 ``make picture-sheratan_mru``).

@@ -2,32 +2,32 @@ name,figure,value
 mru_lane,bench_decision_latency_cycles,44
 mru_lane,bench_evals_per_64_cycles,64
 mru_lane,bench_samples_dropped,0
-mru_lane,cell_area_um2,3620.87
+mru_lane,cell_area_um2,3617.55
 mru_lane,core_area_um2,5662.86
 mru_lane,die_area_um2,6014.7
-mru_lane,excepted_endpoints,208
-mru_lane,exceptions,28
+mru_lane,excepted_endpoints,264
+mru_lane,exceptions,30
 mru_lane,hold_slack_ns,0.009804
 mru_lane,max_delays_ns,0.47
 mru_lane,period_ns,0.941
-mru_lane,power_mw,7.76753
+mru_lane,power_mw,7.76139
 mru_lane,setup_slack_ns,0.025722
 mru_lane,synth_cells,22274
 mru_lane,timed_endpoints,15358
-mru_lane,wire_length_um,98234.6
+mru_lane,wire_length_um,98202.5
 sheratan_mru,bench_decision_latency_cycles,44
 sheratan_mru,bench_evals_per_64_cycles,64
 sheratan_mru,bench_samples_dropped,0
-sheratan_mru,cell_area_um2,3459.18
+sheratan_mru,cell_area_um2,3554.53
 sheratan_mru,core_area_um2,123041
 sheratan_mru,die_area_um2,126537
-sheratan_mru,excepted_endpoints,20
-sheratan_mru,exceptions,10
-sheratan_mru,hold_slack_ns,0.008508
+sheratan_mru,excepted_endpoints,24
+sheratan_mru,exceptions,12
+sheratan_mru,hold_slack_ns,0.00995
 sheratan_mru,max_delays_ns,0.47
 sheratan_mru,period_ns,0.941
-sheratan_mru,power_mw,116.531
-sheratan_mru,setup_slack_ns,0.040516
-sheratan_mru,synth_cells,14238
+sheratan_mru,power_mw,116.716
+sheratan_mru,setup_slack_ns,0.061645
+sheratan_mru,synth_cells,14193
 sheratan_mru,timed_endpoints,19286
-sheratan_mru,wire_length_um,374215
+sheratan_mru,wire_length_um,376651

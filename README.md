@@ -10,10 +10,13 @@ Verilog to GDS in two modes (`func`, `shift`).
 
 ![Routed top with its eight partitions](runs/sheratan_mru.png)
 
-The design is **not signed off**. The lane partition passes its whole sign-off run (SIGNOFF PASS,
-run lane-so5 in `runs/README.rst`). The top is routed and clean in timing, DRC and LVS, but its
-static IR drop is over its share, and its layout predates the RTL freeze (commit e603415), so it
-must be rebuilt and signed off again. Open items are in `signoff/pending`.
+Both levels pass their whole sign-off run: the lane partition (SIGNOFF PASS, run lane-so7 on
+commit 3302a76) and the top with its eight partitions and memories (SIGNOFF PASS, run top-so5 on
+commit 861d1ee), in both modes. The project's own checks pass: the scan shift simulation through
+every chain of the netlists after the routing ECO, the four-state reset simulation, the Gray-bus
+report, the SLVT share, and flat timing across the hierarchy (run flat-11). These runs were made stage by stage in one build folder; a single
+`make signoff` from a clean checkout is the run that signs the design off, and the section
+Sign-off runs in `runs/README.rst` says whether it has been made. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -21,26 +24,38 @@ Run names refer to `runs/README.rst`. Sign-off figures are the sign-off command'
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| sign-off, lane partition | SIGNOFF PASS | **PASS**, both modes | 233c35d flow on e5aae0e+ RTL, lane-so5 |
-| sign-off, top | SIGNOFF PASS | open: IR drop; layout to rebuild after the freeze | top-so3 |
-| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +40.5 / +8.5 ps; flat across the hierarchy +13 / +10.1 ps | lane-so5, top-so3, `make flat-timing` |
-| core_clk insertion | at most 595 ps | latest register 476 ps across the hierarchy (derated) | `make flat-timing` on top-5 |
-| core_clk skew across the hierarchy | at most 100 ps | **118 ps at SS (open)**, 76 ps at FF | `make flat-timing` on top-5 |
-| lane_rclk insertion and skew | 350 ps, 80 ps | 106 to 129 ps arrival (derated) | lane-so5 |
-| Gray-bus delay and spread | 470 ps, 120 ps | 127 ps and 8 ps (write), 112 ps and 3 ps (read) | `make gray-bus-report` on lane-2 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.22%; **top 4.44% VDD, 5.35% VSS (open)** | lane-so5, top-so3 |
-| SLVT share | at most 25% | lane 9.6%, top 3.2% | lane-3, top-5 |
-| sustained evaluations | at least 64 per 64 cycles | 64 | bench `workload`, lane-so5 |
-| samples dropped | 0 | 0 | bench `workload` |
-| decision latency | at most 48 cycles | 44 | bench `workload` |
-| coverage | 90% lines and branches | 98.8% and 98.9% | lane-so5 |
-| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% | lane-so5; 233c35d, `--only mutants` |
+| sign-off, lane partition | SIGNOFF PASS | **PASS**, 28 checks, both modes | 3302a76, lane-so7 |
+| sign-off, top | SIGNOFF PASS | **PASS**, 29 checks, both modes | 861d1ee, top-so5 |
+| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +61.6 / +9.9 ps; flat across the hierarchy +20.5 / +10.0 ps | lane-so7, top-so5, flat-11 (`make flat-timing`) |
+| core_clk insertion | at most 595 ps | latest register 495 ps across the hierarchy (late derate) | flat-11 |
+| core_clk skew across the hierarchy | at most 100 ps | 98.9 ps at SS, 66.0 ps at FF, common-path pessimism removed (1.1 ps of margin) | flat-11 |
+| lane_rclk insertion and skew | 350 ps, 80 ps | 106 to 129 ps arrival, 23 ps spread (derated) | lane-4 stage report |
+| Gray-bus delay and spread | 470 ps, 120 ps | 123 ps and 4.5 ps (write), 110 ps and 2.3 ps (read) | lane-4, `make gray-bus-report GRAY_STAGE=final` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.42% (9.9 mV) | lane-so7, top-so5 |
+| SLVT share | at most 25% | lane 9.7%, top's own cells 9.4% | lane-4, top-10 stage reports |
+| sustained evaluations | at least 64 per 64 cycles | 64 | bench `workload`, top-so5 |
+| samples dropped | 0 | 0 | bench `workload`, top-so5 |
+| decision latency | at most 48 cycles | 44 | bench `workload`, top-so5 |
+| coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.0% and 98.7% | lane-so7, top-so5 |
+| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% | lane-so7, top-so5 |
 | lane partition size | about 30,000 cells | 22,274 synthesized at `TONES` = 8, the top of its range (see `runs/synthesis.rst`) | e5aae0e |
-| top logic size | about 16,000 cells | 14,238 synthesized | top-so3 |
-| outlines | 1.5:1 at 60% start | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um | lane-3, top-5 |
+| top logic size | about 16,000 cells | 14,193 synthesized | top-so5 |
+| outlines | 1.5:1 at 60% start | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um | lane-4, top-11 |
+| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 0 failed, 13.5 minutes | 3ca1028, a clean clone |
 
 Figures that rest on the memories' typical-only Liberty view are estimates. The top's bump map is
-assumed (one bump a rail every 50 um on the M9 straps), since the requirements give none.
+assumed (one bump a rail every 50 um both ways, each a 16 um pad over the M9 straps), since the
+requirements give none.
+
+## Known weaknesses
+
+- The core clock skew across the hierarchy has 1.1 ps of margin at SS, and moved between 89.6 and
+  99.9 ps over the layouts of `runs/flat_timing.rst`. A small change to the top can miss it.
+- The partitions' timing views cover `func` only, so the top's sign-off in `shift` does not see the
+  partitions' shift registers. Only `make flat-timing` times the scan ports into their chains.
+- The hand-off SDC files source the sign-off installation's port-budget helper, which is not part
+  of the hand-off (`doc/integration.rst`).
+- The memories have no layout and a typical Liberty view only.
 
 ## Layout of the repository
 
