@@ -406,6 +406,13 @@ describes and a later commit holds.
 
 Sign-off runs without a record of their own:
 
+- signoff-1 was ``make signoff`` in a clean checkout of 87f0e4a, beside the locked limits, with no
+  build folder: both levels from RTL to GDS, the sign-off command at each level, then the project's
+  checks and flat timing. It took 51 minutes and ended with both verdicts PASS (partition 29
+  checks passed, top 30, the record check now comparing with ``signoff.csv``). Setup and hold
+  (25.7 and 9.8 ps at the partition, 61.6 and 9.9 ps at the top), IR drop (0.22% and 1.42%),
+  mutants, the flat figures (skew 98.9 ps at SS) and the Gray-bus figures equal those of lane-so7,
+  top-so5 and flat-11, so the flow rebuilds the same layouts.
 - lane-so6 ran on lane-4 with the first form of the held inputs in ``shift`` (hold cut, setup
   timed against ``scan_clk``). It failed ``constrained`` (27 ports timed for setup with hold cut)
   and ``record`` (29 exceptions and 236 excepted endpoints against 28 and 208 recorded). A second

@@ -10,13 +10,12 @@ Verilog to GDS in two modes (`func`, `shift`).
 
 ![Routed top with its eight partitions](runs/sheratan_mru.png)
 
-Both levels pass their whole sign-off run: the lane partition (SIGNOFF PASS, run lane-so7 on
-commit 3302a76) and the top with its eight partitions and memories (SIGNOFF PASS, run top-so5 on
-commit 861d1ee), in both modes. The project's own checks pass: the scan shift simulation through
-every chain of the netlists after the routing ECO, the four-state reset simulation, the Gray-bus
-report, the SLVT share, and flat timing across the hierarchy (run flat-11). These runs were made stage by stage in one build folder; a single
-`make signoff` from a clean checkout is the run that signs the design off, and the section
-Sign-off runs in `runs/README.rst` says whether it has been made. `signoff/pending` is empty.
+The design is **signed off**. One `make signoff` from a clean checkout of commit 87f0e4a (run
+signoff-1 in `runs/README.rst`, 51 minutes) rebuilt both levels to GDS and gave SIGNOFF PASS for the
+lane partition and for the top, in both modes, and the project's own checks passed: the scan shift
+simulation through every chain after the routing ECO, the four-state reset simulation, the
+Gray-bus report, the SLVT share and flat timing across the hierarchy. Its figures equal those of
+the stage-by-stage runs in the table below (lane-so7, top-so5, flat-11). `signoff/pending` is empty.
 
 ## Targets and results
 
