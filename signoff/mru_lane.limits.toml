@@ -29,3 +29,8 @@ top_supply_layer = "M5"
 
 [limits]
 ir_drop_pct = 1.0                # the partition's share of the 3% static drop per rail
+
+# Outline frozen with the RTL: 63.684 x 94.446 um (1.5:1 at 60% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 6015

@@ -90,3 +90,8 @@ max = 0
 [[goal]]
 figure = "bench_decision_latency_cycles"
 max = 48
+
+# Outline frozen with the RTL: 603.936 x 209.520 um
+[[goal]]
+figure = "die_area_um2"
+max = 126537
