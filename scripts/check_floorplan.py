@@ -11,11 +11,15 @@ class ReadError(Exception):
 
 
 # LEVELS
-# The outline is set from 60% of the synthesized area and frozen at RTL freeze.
-# We allow 3 points either way, because rounding to rows and sites moves it by
-# under a point and later RTL fixes move the cell area by a few percent. A
-# figure outside the band means the outline was sized from another netlist
-# (for example one without the scan flops).
+# Dies frozen with the RTL (the specification, section RTL freeze), in um
+FROZEN_DIE = {
+    "mru_lane": (63.684, 94.446),
+    "sheratan_mru": (603.936, 209.520),
+}
+# The partition's outline was sized at 60% of the cell area with scan flops.
+# We allow 3 points either way, because later RTL fixes move the cell area by
+# a few percent. A figure outside the band means the netlist has grown or
+# shrunk enough that the frozen outline needs a review.
 PARTITION = {
     "utilization": (60.0, 57.0, 63.0),
     "aspect": (1.5, 0.02),
@@ -507,36 +511,41 @@ def matches(name, patterns):
     return any(re.fullmatch(pattern.replace("*", ".*"), base) for pattern in patterns)
 
 
-def check_utilization(report, layout, floorplan, settings, config):
+def check_die(report, layout, level):
+    width, height = FROZEN_DIE[level]
+    x0, y0, x1, y1 = layout.design.die
+    found = (layout.microns(x1 - x0), layout.microns(y1 - y0))
+    passed = (x0, y0) == (0, 0) and all(abs(a - b) < 0.0005 for a, b in zip(found, (width, height)))
+    report.rule("frozen outline", passed,
+                f"die {found[0]:.3f} x {found[1]:.3f} um from ({layout.microns(x0):g}, {layout.microns(y0):g}),"
+                f" frozen {width:.3f} x {height:.3f} um from the origin")
+
+
+def check_utilization(report, layout, floorplan):
     target, low, high = PARTITION["utilization"]
-    set_value = float(setting(settings, "CORE_UTILIZATION", config))
     core = core_box(floorplan.design)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / layout.dbu ** 2
     cell_area = sum(floorplan.macros[c.master].width * floorplan.macros[c.master].height
                     for c in standard_cells(floorplan))
     share = 100.0 * cell_area / core_area
-    # The setting applies to the netlist before the scan swap, which only adds
-    # area, so a setting above the band can never give a floorplan inside it.
-    passed = low <= share <= high and set_value <= high
+    passed = low <= share <= high
     report.rule("utilization", passed,
                 f"{share:.1f}% of the core ({cell_area:.0f} of {core_area:.0f} um2) at the floorplan,"
-                f" band {low:.0f} to {high:.0f}% around {target:g}%; CORE_UTILIZATION = {set_value:g}")
+                f" band {low:.0f} to {high:.0f}% around {target:g}%")
 
 
-def check_partition_outline(report, layout, settings, config):
+def check_partition_outline(report, layout):
     target, tolerance = PARTITION["aspect"]
-    set_value = float(setting(settings, "CORE_ASPECT_RATIO", config))
     core = core_box(layout.design)
     width = layout.microns(core[2] - core[0])
     height = layout.microns(core[3] - core[1])
     ratio = height / width
-    passed = abs(ratio - target) <= tolerance * target and set_value == target
+    passed = abs(ratio - target) <= tolerance * target
     blocks_found = [c.name for c in blocks(layout)]
     passed = passed and not blocks_found
     report.rule("outline", passed,
                 f"core {width:.2f} x {height:.2f} um, height to width {ratio:.3f} (planned {target:g}"
-                f" within {100 * tolerance:.0f}%); CORE_ASPECT_RATIO = {set_value:g};"
-                f" {len(blocks_found)} macros")
+                f" within {100 * tolerance:.0f}%); {len(blocks_found)} macros")
 
 
 def check_partition_pins(report, layout):
@@ -954,10 +963,12 @@ def main():
 
         if kind == "partition":
             floorplan = Layout(read_def(floorplan_path), macros, routing_layers)
-            check_utilization(report, placed, floorplan, settings, config)
-            check_partition_outline(report, placed, settings, config)
+            check_die(report, placed, level)
+            check_utilization(report, placed, floorplan)
+            check_partition_outline(report, placed)
             check_partition_pins(report, placed)
         else:
+            check_die(report, placed, level)
             lanes = check_top_outline(report, placed)
             check_top_pins(report, placed, lanes)
             check_keep_outs(report, placed, lanes)

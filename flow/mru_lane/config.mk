@@ -15,12 +15,12 @@ export TC_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # FLOORPLAN
-# Core of 1.5:1 (height to width) at 60% starting utilization. The scan
-# swap adds 9% to the synthesized cell area after the core is sized, so the
-# core is sized at 55% of the synthesized area to start at 60% with scan.
-export CORE_UTILIZATION = 55
-export CORE_ASPECT_RATIO = 1.5
-export CORE_MARGIN = 1.08
+# Outline frozen with the RTL: 1.5:1 at 60% starting utilization with the
+# scan flops. The top, the feed points and the abstract are built around
+# it, so it stays fixed whatever the netlist. The 1.08 um margin is four
+# rows, so the core starts on the row and site grid.
+export DIE_AREA = 0 0 63.684 94.446
+export CORE_AREA = 1.08 1.08 62.604 93.366
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export FOOTPRINT_TCL = flow/scripts/lane_pins.tcl
