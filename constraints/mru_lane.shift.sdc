@@ -1,8 +1,13 @@
 # CLOCKS
 # In shift the top drives the scan clock into both core_clk and scan_clk.
-create_clock -name scan_clk -period 10000 [get_ports {scan_clk core_clk}]
-set_clock_uncertainty -setup 100 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+# Each pin gets a clock of its own name, so that the partition's timing
+# views relate the core chains to core_clk and the lane chain to scan_clk.
+# The two have one source and one waveform, so paths between them are
+# timed as paths within one clock.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+create_clock -name scan_core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 100 [get_clocks {scan_clk scan_core_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {scan_clk scan_core_clk}]
 
 # MODE
 # Scan mode: the lane clock mux passes scan_clk.
@@ -27,14 +32,23 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # PORTS
-# Every port has half the scan period each way.
-set scan_edge [at_mean_arrival scan_clk]
-set inputs [get_ports {lane_rclk core_rst_n scan_mode scan_en scan_in[*] ctl_* cfg_* wgt_* snap_req}]
-set outputs [all_outputs]
-set_input_delay {*}$scan_edge -max 5000 $inputs
-set_input_delay {*}$scan_edge -min 0 $inputs
-set_output_delay {*}$scan_edge -max 5000 $outputs
-set_output_delay {*}$scan_edge -min 0 $outputs
+# Every port has half the scan period each way. Chain 0 and the lane clock
+# pin belong to the lane domain, every other port to the core domain, as in
+# the functional mode.
+set lane_edge [at_mean_arrival scan_clk]
+set lane_inputs [get_ports {lane_rclk scan_in[0]}]
+set_input_delay {*}$lane_edge -max 5000 $lane_inputs
+set_input_delay {*}$lane_edge -min 0 $lane_inputs
+set_output_delay {*}$lane_edge -max 5000 [get_ports {scan_out[0]}]
+set_output_delay {*}$lane_edge -min 0 [get_ports {scan_out[0]}]
+
+set core_edge [at_mean_arrival scan_core_clk]
+set core_inputs [get_ports {core_rst_n scan_mode scan_en scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] ctl_* cfg_* wgt_* snap_req}]
+set core_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] snap_data[*] snap_valid sts_*}]
+set_input_delay {*}$core_edge -max 5000 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max 5000 $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
 
 # HELD INPUTS
 # In shift every scan flop takes SI, so the lane data reach only D pins that

@@ -134,19 +134,22 @@ build/$(1)/place.def: build/$(1)/floorplan.def $$($(1)_PLACE_SCRIPTS)
 	DB_IN=$$($(1)_RESULTS)/3_place.odb DEF_OUT=$$@ $$(ROUTER) flow/scripts/write_def.tcl
 
 # Abstract of a hardened level from the stage that ABSTRACT_STAGE names,
-# the routed database by default: its LEF and a timing view for each corner,
-# each view written in a session of its own.
+# the routed database by default: its LEF and a timing view for each mode
+# and corner, each view written in a session of its own. The functional
+# view reads the stage's own constraints, the others the mode's file; the
+# top reads the partition's views of the same mode.
 abstract-$(1):
-	for view in WC:slow TC:typical BC:fast; do \
-	  $$($(1)_FLOW) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$${view#*:} \
-	    CORNERS=$$$${view%:*} VIEW_ROLE=$$$${view#*:} \
+	for mode in $$(VIEW_MODES); do for view in WC:slow TC:typical BC:fast; do \
+	  sdc=$$$$([ $$$$mode = func ] || echo constraints/$(1).$$$$mode.sdc); \
+	  $$($(1)_FLOW) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$${mode}_$$$${view#*:} \
+	    CORNERS=$$$${view%:*} VIEW_NAME=$$$${mode}_$$$${view#*:} VIEW_SDC=$$$$sdc LANE_VIEW_MODE=$$$$mode \
 	    ABSTRACT_STAGE=$$(ABSTRACT_STAGE) VIEWS_DIR=build/$(1)/views || exit 1; \
-	done
+	done; done
 
-# The same views as files, from the final database. The three sessions run
+# The same views as files, from the final database. The sessions run
 # together whenever one view is missing or older than the final GDS; the top
 # also reads the memories' and the partition's Liberty views of each corner.
-$(1)_VIEWS := build/$(1)/views/$(1).lef $$(foreach role,slow typical fast,build/$(1)/views/$(1)_$$(role).lib)
+$(1)_VIEWS := build/$(1)/views/$(1).lef $$(VIEW_LIBS:%=build/$(1)/views/$(1)_%.lib)
 $$($(1)_VIEWS) &: $$($(1)_RESULTS)/6_final.gds flow/scripts/abstract.tcl $$($(1)_VIEW_INPUTS)
 	$$(MAKE) --no-print-directory abstract-$(1) ABSTRACT_STAGE=6_final
 
@@ -154,7 +157,7 @@ $$($(1)_VIEWS) &: $$($(1)_RESULTS)/6_final.gds flow/scripts/abstract.tcl $$($(1)
 # final netlist and parasitics, and the SDC of both modes. The netlist and
 # parasitics come out of the finish stage with the GDS, so they hang on it.
 $(1)_HANDOFF := $$(addprefix $$(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef \
-	$(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc)
+	$$(VIEW_LIBS:%=$(1)_%.lib) $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc)
 
 $$(HANDOFF_DIR)/$(1)/$(1).gds: $$($(1)_RESULTS)/6_final.gds
 	mkdir -p $$(@D)
@@ -203,7 +206,7 @@ build/$(1)/route.def: build/$(1)/grt.def $$(ROUTE_SCRIPTS)
 build/$(1)/eco.def: build/$(1)/route.def $$(ECO_SCRIPTS) constraints/$(1).shift.sdc
 	rm -f $$(addprefix $$($(1)_RESULTS)/,6_*)
 	$$($(1)_FLOW) run RUN_SCRIPT=flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_SDC=constraints/$(1).shift.sdc
+	    ECO_SDC=constraints/$(1).shift.sdc LANE_VIEW_MODE=shift
 	DB_IN=$$($(1)_RESULTS)/5_route.odb DEF_OUT=$$@ $$(ROUTER) flow/scripts/write_def.tcl
 
 # Fill, final report, GDS. The final DEF and GDS are what sign-off reads.
@@ -246,15 +249,16 @@ endef
 
 ABSTRACT_STAGE ?= 6_final
 HANDOFF_DIR := build/handoff
+VIEW_MODES := func shift
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach role,slow typical fast,$(mode)_$(role)))
 # The top's timing views read the memories' and the partition's Liberty views.
 mru_lane_VIEW_INPUTS :=
-sheratan_mru_VIEW_INPUTS := $(sheratan_mru_MACRO_LIBS) \
-	$(foreach role,slow typical fast,$(LANE_VIEWS_DIR)/mru_lane_$(role).lib)
+sheratan_mru_VIEW_INPUTS := $(sheratan_mru_MACRO_LIBS) $(VIEW_LIBS:%=$(LANE_VIEWS_DIR)/mru_lane_%.lib)
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
 # Views of the routed partition that the top reads (the rule of each
 # level's views is in level_rules)
-views: $(LANE_VIEWS_DIR)/mru_lane.lef $(foreach role,slow typical fast,$(LANE_VIEWS_DIR)/mru_lane_$(role).lib)
+views: $(LANE_VIEWS_DIR)/mru_lane.lef $(VIEW_LIBS:%=$(LANE_VIEWS_DIR)/mru_lane_%.lib)
 
 # Hand-off views of both levels, in build/handoff/LEVEL/
 handoff: $(foreach level,$(FLOW_LEVELS),handoff-$(level))

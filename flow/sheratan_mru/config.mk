@@ -21,13 +21,16 @@ MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 
 # LIBRARIES
 # The memories have a typical view only, which serves every corner. The
-# flow times WC and BC; TC is read only by the typical abstract view.
+# flow times WC and BC; TC is read only by the typical abstract view. The
+# partition's views are those of the functional mode, except where a stage
+# in shift asks for the shift views.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = WC BC
-export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS_DIR)/mru_lane_slow.lib
-export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS_DIR)/mru_lane_typical.lib
-export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS_DIR)/mru_lane_fast.lib
+LANE_VIEW_MODE ?= func
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS_DIR)/mru_lane_$(LANE_VIEW_MODE)_slow.lib
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS_DIR)/mru_lane_$(LANE_VIEW_MODE)_typical.lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS_DIR)/mru_lane_$(LANE_VIEW_MODE)_fast.lib
 
 # FLOORPLAN
 # Core: the row of eight partitions with 10 um channels and 10 um at each
