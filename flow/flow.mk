@@ -62,10 +62,12 @@ mru_lane_PLACE_SCRIPTS := $(PLACE_SCRIPTS)
 sheratan_mru_PLACE_SCRIPTS := $(PLACE_SCRIPTS) flow/scripts/clock_root.tcl
 CTS_SCRIPTS := flow/scripts/cts_wires.tcl flow/scripts/cts_repair.tcl
 mru_lane_CTS_SCRIPTS := $(CTS_SCRIPTS)
-sheratan_mru_CTS_SCRIPTS := $(CTS_SCRIPTS) flow/scripts/scan_clock.tcl
+sheratan_mru_CTS_SCRIPTS := $(CTS_SCRIPTS) flow/scripts/scan_clock.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_pads.tcl
 GRT_SCRIPTS :=
 ROUTE_SCRIPTS :=
 ECO_SCRIPTS := flow/scripts/eco_hold.tcl
+mru_lane_ECO_SCRIPTS := $(ECO_SCRIPTS)
+sheratan_mru_ECO_SCRIPTS := $(ECO_SCRIPTS) flow/scripts/clock_trim.tcl flow/scripts/clock_pads.tcl
 mru_lane_FINISH_SCRIPTS :=
 sheratan_mru_FINISH_SCRIPTS := flow/scripts/final_layers.tcl
 
@@ -203,7 +205,7 @@ build/$(1)/route.def: build/$(1)/grt.def $$(ROUTE_SCRIPTS)
 # ECO on the routed database: hold repair in scan shift, which the flow's
 # own repairs do not time. It replaces the routed database that the finish
 # stage reads, and starts again from the flow's copy each time.
-build/$(1)/eco.def: build/$(1)/route.def $$(ECO_SCRIPTS) constraints/$(1).shift.sdc
+build/$(1)/eco.def: build/$(1)/route.def $$($(1)_ECO_SCRIPTS) constraints/$(1).shift.sdc
 	rm -f $$(addprefix $$($(1)_RESULTS)/,6_*)
 	$$($(1)_FLOW) run RUN_SCRIPT=flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_SDC=constraints/$(1).shift.sdc LANE_VIEW_MODE=shift

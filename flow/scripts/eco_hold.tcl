@@ -40,11 +40,14 @@ extract_and_report before
 
 # REPAIR
 # Cells that stand stay where they are: the repair moves none, and they are
-# locked through legalization, so that only the new hold buffers move and
-# only their nets are routed again.
+# locked through legalization, so that only the new hold buffers, and any
+# clock pad that the trim swaps, move and have their nets routed again.
 set standing {}
 foreach inst [$block getInsts] {
     dict set standing [$inst getName] [[$inst getMaster] getName]
+}
+if {[info exists ::env(CLOCK_TRIM_TCL)]} {
+    source $::env(CLOCK_TRIM_TCL)
 }
 remove_fillers
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down -skip_cell_moves
@@ -61,8 +64,10 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO added or resized [llength $added] cells, $resized of them resized"
+set moving [lmap inst $added { $inst getName }]
 foreach inst [$block getInsts] {
-    if {[dict exists $standing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $standing [$inst getName]] && [$inst getName] ni $moving
+        && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }

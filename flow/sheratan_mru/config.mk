@@ -78,14 +78,24 @@ export SCAN_CLOCK_PADS = 9 7 5 3 2 0 0 0
 # partition pin, so it is built of SLVT buffers to stay in its budget.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/scripts/cts_repair.tcl
+# After the tree, delay pads bring the partitions' core_clk pins to the
+# latest one, and the top's own registers to that pin's arrival plus 200 ps,
+# all at SS. The partition's own insertion is 189 ps in its sign-off; the
+# extra 11 ps centre the top's registers between the partitions' earliest
+# and latest registers (runs/clock_skew.rst).
+export POST_CTS_TCL = flow/scripts/clock_balance.tcl
+export CLOCK_BALANCE_CORNER = WC
+export CLOCK_BALANCE_TOLERANCE = 2
+export CORE_CLOCK_PARTITION_LATENCY = 200
 export LEVEL_SDC = constraints/sheratan_mru.func.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # ECO
 # Hold in scan shift is repaired on the routed database, with half the
-# functional margin.
+# functional margin. Ahead of it the clock pads are trimmed on the
+# extracted wires.
 export ECO_HOLD_MARGIN = 5
+export CLOCK_TRIM_TCL = flow/scripts/clock_trim.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_layers.tcl
