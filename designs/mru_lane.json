@@ -69,6 +69,7 @@
     "instance": "dut.u_lane_0",
     "plusargs": [
       "+test=workload",
+      "+test=clock_offset",
       "+test=core_reset",
       "+test=lane_reset",
       "+test=result_stall",

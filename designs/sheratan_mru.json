@@ -103,6 +103,7 @@
     "timescale": "1ns/1fs",
     "plusargs": [
       "+test=workload",
+      "+test=clock_offset",
       "+test=core_reset",
       "+test=lane_reset",
       "+test=result_stall",

@@ -460,6 +460,29 @@ STEADY = [Lane(40, 0.1, 0), Lane(-50, 0.6, 1), Lane(10, 0.3, 2), Lane(-20, 0.9, 
 WORKLOAD = [Lane(100, 0.00, 0), Lane(-100, 0.30, 1), Lane(60, 0.55, 2), Lane(-35, 0.80, 1),
             Lane(100, 0.90, 3), Lane(20, 0.15, 2), Lane(-80, 0.65, 1), Lane(85, 0.40, 2)]
 
+# Lane 6 (+100 ppm) captures its first marker 3.99999 samples after lane 1 (-100 ppm), and the
+# others sit between them in order of frequency, the faster the later. Every pair of lanes then
+# closes up as the run goes on, by at most 0.115 samples a marker group, so group 0 carries the
+# largest skew of the run. The skew passes four samples again only at group 70, about 85,700
+# core cycles in and far beyond the bench's watchdog (60,000). The markers start near sample
+# 2516 (about core cycle 5,035), after the configuration, so the first readout takes group 0.
+CLOCK_OFFSET = [Lane(43, 133 / 256, 2519), Lane(-100, 77 / 256, 2516), Lane(71, 39 / 256, 2520),
+                Lane(-14, 61 / 256, 2518), Lane(14, 222 / 256, 2518), Lane(-71, 244 / 256, 2516),
+                Lane(100, 206 / 256, 2520), Lane(-43, 150 / 256, 2517)]
+SKEW_LIMIT = 4.0          # samples between the markers of one group
+SKEW_GROUPS = 70
+
+
+def marker_skew(lanes, group, core_period=0.941):
+    """Spread of one group's marker captures in samples, timed as the bench times them."""
+    sample = 2 * core_period
+    times = []
+    for lane in lanes:
+        period = sample / (1 + lane.ppm * 1e-6)
+        start = 1.0 + round(lane.phase * 256) / 256 * period
+        times.append(start + (group * MARKER_PERIOD + lane.offset + 1) * period)
+    return (max(times) - min(times)) / sample
+
 
 # TESTS
 
@@ -470,6 +493,24 @@ def test_workload(signals, calibration):
     sc.readout()
     sc.readout()
     sc.write_records(last_stride_records(sc.rng, calibration))
+    sc.readout()
+    sc.write_records(spread_records(sc.rng, calibration))
+    sc.readout()
+    last = sc.readout()
+    sc.wait_done(last)
+    sc.end()
+    return sc
+
+
+def test_clock_offset(signals, calibration):
+    skews = [marker_skew(CLOCK_OFFSET, group) for group in range(SKEW_GROUPS)]
+    assert SKEW_LIMIT - 0.001 < skews[0] <= SKEW_LIMIT and max(skews) == skews[0]
+    assert len({lane.ppm for lane in CLOCK_OFFSET}) == LANES
+
+    # Every qubit stays armed to stride 16 in the first window, at the full skew
+    sc = Scenario("clock_offset", CLOCK_OFFSET, signals, seed=22)
+    sc.write_records(last_stride_records(sc.rng, calibration))
+    sc.configure()
     sc.readout()
     sc.write_records(spread_records(sc.rng, calibration))
     sc.readout()
@@ -854,9 +895,9 @@ def test_stopped_lane_clock(signals, calibration):
     return sc
 
 
-TESTS = [test_workload, test_core_reset, test_lane_reset, test_result_stall, test_held_packets,
-         test_bad_lanes, test_arm_between_markers, test_stride_limits, test_threshold_edges,
-         test_weight_rewrite, test_stopped_lane_clock]
+TESTS = [test_workload, test_clock_offset, test_core_reset, test_lane_reset, test_result_stall,
+         test_held_packets, test_bad_lanes, test_arm_between_markers, test_stride_limits,
+         test_threshold_edges, test_weight_rewrite, test_stopped_lane_clock]
 
 
 def main():

@@ -22,6 +22,7 @@ module mru_tb;
     localparam int BUFFER_ENTRIES_MAX = 14;     // entries a lane may hold at release, at legal skew
     localparam int LATENCY_LIMIT = 48;          // core cycles from a stride's last sample to its last result
     localparam real DRIVE_DELAY_LANE = 0.4;     // ns after lane_rclk, inside the 120 ps to 850 ps window
+    localparam real LANE_START = 1.0;           // ns, first lane_rclk rise at phase 0
     localparam real SCAN_PERIOD = 10.0;         // ns
     localparam int SCAN_BEAT_LIMIT = 64;        // scan clock cycles a beat may wait in scan mode
     localparam int SCAN_RESET_CYCLES = 20;      // reset cycles in scan, and core cycles after scan_mode falls
@@ -183,6 +184,10 @@ module mru_tb;
     longint evaluation_cycles = 0;
     longint worst_latency = -1;
     longint samples_dropped = 0;
+    int beats_compared = 0;
+    int decisions_compared = 0;
+    int errors_compared = 0;
+    int tone_cuts_compared = 0;
 
     // CHECKS
 
@@ -642,6 +647,11 @@ module mru_tb;
             samples_dropped += 32;
             return;
         end
+        beats_compared++;
+        if (beat[23])
+            errors_compared++;
+        else
+            decisions_compared += $countones(beat[15:8]);
         if (stride < last_stride[r])
             fail($sformatf("readout %0d: stride %0d after stride %0d", r, stride, last_stride[r]));
         if (readout_timeout[r] && cycle < start_cycle[r] + HUNT_LIMIT)
@@ -732,9 +742,13 @@ module mru_tb;
         bit all_last;
         done[r] = 1'b1;
         current = r + 1;
-        for (int q = 0; q < QUBITS; q++)
-            if (readout_mask[r][q] && rises[q] != 1)
+        for (int q = 0; q < QUBITS; q++) begin
+            if (!readout_mask[r][q])
+                continue;
+            tone_cuts_compared++;
+            if (rises[q] != 1)
                 fail($sformatf("readout %0d: tone_cut[%0d] rose %0d times", r, q, rises[q]));
+        end
         $display("readout %0d tag %02h: %0d beats, marker group %0d, epoch %0d, alternative %0d",
                  r, readout_tag[r], expected_count[r][a][e], group_of[r], e, a);
         if (group_of[r] < 0)
@@ -1068,13 +1082,13 @@ module mru_tb;
         if (finished)
             return;
         finished = 1'b1;
-        if (test_name == "workload") begin
-            for (int lane = 0; lane < LANES; lane++) begin
-                automatic real period = (lane_last_rise[lane] - lane_first_rise[lane]) / real'(lane_rises[lane] - 1);
-                $display("lane %0d period %.4f ps, %.1f ppm from %.4f ps", lane, period * 1000.0,
-                         (2.0 * core_period / period - 1.0) * 1.0e6, 2000.0 * core_period);
-            end
+        if (test_name == "workload" || test_name == "clock_offset") begin
+            report_lanes();
             report_skew();
+            $display("compared with the model: %0d result beats (%0d decisions, %0d error beats), %0d tone_cut lines",
+                     beats_compared, decisions_compared, errors_compared, tone_cuts_compared);
+        end
+        if (test_name == "workload") begin
             // The throughput figure is 64 x E / C. E counts one evaluation of each armed qubit at
             // every stride up to its result, and C runs from the first sample integrated (R+8) to
             // the last one of stride 16 (R+64x16+7). Only readouts that keep all 64 qubits armed
@@ -1094,12 +1108,30 @@ module mru_tb;
         $finish;
     endfunction
 
+    // Period and phase as measured from the lane's own rising edges
+    function automatic void report_lanes();
+        for (int lane = 0; lane < LANES; lane++) begin
+            automatic real period = (lane_last_rise[lane] - lane_first_rise[lane]) / real'(lane_rises[lane] - 1);
+            $display("lane %0d period %.4f ps, %.1f ppm from %.4f ps, start phase %.3f (first rise %.1f ps)",
+                     lane, period * 1000.0, (2.0 * core_period / period - 1.0) * 1.0e6, 2000.0 * core_period,
+                     (lane_first_rise[lane] - LANE_START) / period, lane_first_rise[lane] * 1000.0);
+        end
+    endfunction
+
     function automatic void report_skew();
         real worst;
+        int worst_readout;
+        int early_lane;
+        int late_lane;
         worst = 0.0;
+        worst_readout = -1;
+        early_lane = 0;
+        late_lane = 0;
         for (int r = 0; r < started; r++) begin
             automatic real first = 0.0;
             automatic real last = 0.0;
+            automatic int first_lane = 0;
+            automatic int last_lane = 0;
             automatic bit any = 1'b0;
             if (group_of[r] < 0)
                 continue;
@@ -1107,14 +1139,28 @@ module mru_tb;
                 automatic real t = marker_time[lane][group_of[r]];
                 if (!readout_timing[r][lane])
                     continue;
-                if (!any || t < first) first = t;
-                if (!any || t > last) last = t;
+                if (!any || t < first) begin
+                    first = t;
+                    first_lane = lane;
+                end
+                if (!any || t > last) begin
+                    last = t;
+                    last_lane = lane;
+                end
                 any = 1'b1;
             end
-            if ((last - first) / (2.0 * core_period) > worst)
+            if (worst_readout < 0 || (last - first) / (2.0 * core_period) > worst) begin
                 worst = (last - first) / (2.0 * core_period);
+                worst_readout = r;
+                early_lane = first_lane;
+                late_lane = last_lane;
+            end
         end
-        $display("largest lane-to-lane marker skew %.2f samples", worst);
+        if (worst_readout < 0)
+            $display("largest lane-to-lane marker skew: no readout released");
+        else
+            $display("largest lane-to-lane marker skew %.3f samples, readout %0d, marker group %0d, lane %0d to lane %0d",
+                     worst, worst_readout, group_of[worst_readout], early_lane, late_lane);
     endfunction
 
     // START
@@ -1132,7 +1178,7 @@ module mru_tb;
         for (int lane = 0; lane < LANES; lane++) begin
             automatic int ppm = int'($signed(lane_words[lane][15:0]));
             lane_period[lane] = 2.0 * core_period / (1.0 + real'(ppm) * 1.0e-6);
-            lane_start[lane] = 1.0 + real'(lane_words[lane][23:16]) / 256.0 * lane_period[lane];
+            lane_start[lane] = LANE_START + real'(lane_words[lane][23:16]) / 256.0 * lane_period[lane];
             lane_offset[lane] = int'(lane_words[lane][47:32]);
             lane_markers[lane] = !lane_words[lane][48];
             lane_running[lane] = 1'b1;
