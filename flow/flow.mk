@@ -181,10 +181,6 @@ $$(HANDOFF_DIR)/$(1)/%.lib: build/$(1)/views/%.lib
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$$(HANDOFF_DIR)/$(1)/%.sdc: constraints/%.sdc
-	mkdir -p $$(@D)
-	cp $$< $$@
-
 handoff-$(1): $$($(1)_HANDOFF)
 
 build/$(1)/cts.def: build/$(1)/place.def $$($(1)_CTS_SCRIPTS)
@@ -234,7 +230,7 @@ picture-$(1): runs/$(1).png
 
 # Whole sign-off run of a level, alone on the machine
 signoff-$(1):
-	signoff run signoff/$(1).toml -j $$(NUM_CORES) --out build/signoff/$(1)
+	signoff run signoff/$(1).toml -j $$(NUM_CORES) $$(SIGNOFF_FLAGS) --out build/signoff/$(1)
 
 early-synth-$(1): build/$(1)/synth/$(1).v
 	signoff run signoff/$(1).toml --early build/$(1)/synth/$(1).v --out build/signoff/$(1).early
@@ -277,21 +273,23 @@ bump-points: build/sheratan_mru/floorplan.def
 	BUMP_OUT=build/sheratan_mru/bump_points.toml $(ROUTER) flow/scripts/bump_points.tcl
 
 # Flat timing of the top with every partition's netlist and parasitics,
-# one mode and corner a session. It reads what the finish stages left and
-# rebuilds nothing. In the functional mode it also lists the core clock
+# one mode and corner a session. It reads what the finish stages left, with
+# the top's hand-off constraints, whose port budgets count from the top's
+# own registers as its sign-off does. In the functional mode it also lists the core clock
 # tree, and the skew script holds the tree to the specification's limits of
 # insertion delay and skew across the hierarchy (Clocks and test).
 FLAT_DIR := build/flat
 CLOCK_INSERTION_LIMIT := 595
 CLOCK_SKEW_LIMIT := 100
-flat-timing: flow/scripts/flat_timing.tcl scripts/clock_skew.py
+flat-timing: flow/scripts/flat_timing.tcl scripts/clock_skew.py \
+		$(HANDOFF_DIR)/sheratan_mru/sheratan_mru.func.sdc $(HANDOFF_DIR)/sheratan_mru/sheratan_mru.shift.sdc
 	mkdir -p $(FLAT_DIR)
 	status=0; \
 	for mode in func shift; do for corner in WC BC; do \
 	  tree=$$([ $$mode = func ] && echo $(FLAT_DIR)/tree_$$corner.tsv); \
 	  $(mru_lane_FLOW) run RUN_SCRIPT=flow/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$${mode}_$$corner \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_DIR)/$${mode}_$$corner.txt FLAT_TREE=$$tree \
-	    FLAT_SDC=constraints/sheratan_mru.$$mode.sdc FLAT_LANE_SDC=constraints/mru_lane.$$mode.sdc \
+	    FLAT_SDC=$(HANDOFF_DIR)/sheratan_mru/sheratan_mru.$$mode.sdc FLAT_LANE_SDC=constraints/mru_lane.$$mode.sdc \
 	    FLAT_TOP_NETLIST=$(sheratan_mru_RESULTS)/6_final.v FLAT_TOP_SPEF=$(sheratan_mru_RESULTS)/6_final.spef \
 	    FLAT_LANE_NETLIST=$(mru_lane_RESULTS)/6_final.v FLAT_LANE_SPEF=$(mru_lane_RESULTS)/6_final.spef \
 	    FLAT_MACRO_LEFS="$(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram_32x46.lef" \

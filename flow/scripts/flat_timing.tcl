@@ -14,6 +14,11 @@ foreach lib [concat $::env(${corner}_LIB_FILES) $::env(FLAT_MACRO_LIBS)] {
 read_verilog $::env(FLAT_LANE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier sheratan_mru
+# The top's port budgets count from its own registers' clock arrival, which
+# a flat netlist would take over the partitions' registers as well. The
+# hand-off constraints carry the top's arrivals as numbers, one set a
+# corner, so the flat run reads those.
+set ::handoff_corner [dict get {WC slow BC fast} $corner]
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
