@@ -2,14 +2,18 @@
 
 LEVELS := mru_lane sheratan_mru
 
-.PHONY: all test bench early signoff clean
+.PHONY: all test bench early signoff release clean
 
 all: test
 
 include tools/tools.mk
 include flow/flow.mk
 include mk/checks.mk
+include mk/worst_paths.mk
+include mk/handoff.mk
+include mk/gray.mk
 include mk/test.mk
+include mk/bench.mk
 
 # SIGN-OFF FUNCTION CHECKS
 bench:
@@ -22,12 +26,21 @@ clean:
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, the partition first, then the sign-off command and
-# the project's own checks. Each step runs whatever an earlier verdict, and the last line fails unless both are PASS.
+# the project's own checks. Each step runs whatever an earlier verdict, and the last line fails
+# unless both are PASS. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_RUN ?= make signoff
 signoff:
 	$(MAKE) gds-mru_lane
 	$(MAKE) views
 	-$(MAKE) signoff-mru_lane
 	$(MAKE) gds-sheratan_mru
 	-$(MAKE) signoff-sheratan_mru
-	$(MAKE) checks flat-timing SCAN_STAGE=eco GRAY_STAGE=final
+	$(MAKE) checks flat-timing handoff-sdc-check bench-netlist SCAN_STAGE=eco GRAY_STAGE=final
+	$(MAKE) gray-report GRAY_LAYOUT_RUN="$(SIGNOFF_RUN)" GRAY_LAYOUT_COMMIT=$$(git rev-parse --short HEAD)
 	python3 -c "import json, sys; verdicts = [json.load(open(f'build/signoff/{level}/report.json'))['verdict'] for level in ('mru_lane', 'sheratan_mru')]; print('sign-off verdicts:', verdicts); sys.exit(0 if all(v == 'PASS' for v in verdicts) else 1)"
+
+# RELEASE
+# The whole sign-off under the release bars, then the hand-off views of both levels.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN="make release"
+	$(MAKE) handoff
