@@ -35,13 +35,18 @@ worst_sdc_mru_lane := mru_lane
 worst_sdc_sheratan_mru := sheratan_mru
 worst_sdc_flat := sheratan_mru
 worst_inputs_mru_lane = $(WORST_LANE_ODB) $(WORST_LANE_SPEF)
-worst_inputs_sheratan_mru = $(WORST_TOP_ODB) $(WORST_TOP_SPEF) $(WORST_LANE_VIEWS)/mru_lane_slow.lib \
-	$(WORST_LANE_VIEWS)/mru_lane_fast.lib
-worst_inputs_flat = $(WORST_TOP_NETLIST) $(WORST_TOP_SPEF) $(WORST_LANE_NETLIST) $(WORST_LANE_SPEF)
+worst_inputs_sheratan_mru = $(WORST_TOP_ODB) $(WORST_TOP_SPEF) \
+	$(foreach mode,func shift,$(foreach view,slow fast,$(WORST_LANE_VIEWS)/mru_lane_$(mode)_$(view).lib))
+worst_inputs_flat = $(WORST_TOP_NETLIST) $(WORST_TOP_SPEF) $(WORST_LANE_NETLIST) $(WORST_LANE_SPEF) \
+	$(foreach mode,func shift,$(HANDOFF_DIR)/sheratan_mru/sheratan_mru.$(mode).sdc)
 
-# $(call worst_libs,LEVEL,CORNER)
-worst_libs = $(worst_cells_$(2)) $(if $(filter mru_lane,$(1)),,$(sheratan_mru_MACRO_LIBS)) \
-	$(if $(filter sheratan_mru,$(1)),$(WORST_LANE_VIEWS)/mru_lane_$(worst_view_$(2)).lib)
+# $(call worst_libs,LEVEL,MODE,CORNER): the top reads the partition's views of the same mode
+worst_libs = $(worst_cells_$(3)) $(if $(filter mru_lane,$(1)),,$(sheratan_mru_MACRO_LIBS)) \
+	$(if $(filter sheratan_mru,$(1)),$(WORST_LANE_VIEWS)/mru_lane_$(2)_$(worst_view_$(3)).lib)
+
+# The flat netlist reads the top's hand-off constraints, as flat timing does, so that the top's
+# port budgets count from the top's own registers.
+worst_sdc_file = $(if $(filter flat,$(1)),$(HANDOFF_DIR)/sheratan_mru/sheratan_mru.$(2).sdc,$(WORST_SDC_DIR)/$(worst_sdc_$(1)).$(2).sdc)
 
 worst_design_mru_lane = WORST_ODB=$(WORST_LANE_ODB) WORST_SPEF=$(WORST_LANE_SPEF)
 worst_design_sheratan_mru = WORST_ODB=$(WORST_TOP_ODB) WORST_SPEF=$(WORST_TOP_SPEF)
@@ -56,8 +61,8 @@ worst-paths-$(1)-$(2)-$(3):
 	mkdir -p $$(WORST_DIR)
 	rm -f $$(WORST_DIR)/$(1)_$(2)_$(3).*
 	@WORST_LEVEL=$(1) WORST_MODE=$(2) WORST_CORNER=$(3) WORST_DIR=$$(WORST_DIR) \
-	WORST_LIBS="$$(call worst_libs,$(1),$(3))" $$(worst_design_$(1)) \
-	WORST_SDC=$$(WORST_SDC_DIR)/$$(worst_sdc_$(1)).$(2).sdc WORST_LANE_SDC=$$(WORST_SDC_DIR)/mru_lane.$(2).sdc \
+	WORST_LIBS="$$(call worst_libs,$(1),$(2),$(3))" $$(worst_design_$(1)) \
+	WORST_SDC=$$(call worst_sdc_file,$(1),$(2)) WORST_LANE_SDC=$$(WORST_SDC_DIR)/mru_lane.$(2).sdc \
 	$$(CHECK_ROUTER) flow/scripts/worst_paths.tcl > $$(WORST_DIR)/$(1)_$(2)_$(3).log 2>&1 \
 	|| { tail -20 $$(WORST_DIR)/$(1)_$(2)_$(3).log; exit 1; }
 	@grep '^worst paths ' $$(WORST_DIR)/$(1)_$(2)_$(3).log

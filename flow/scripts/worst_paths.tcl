@@ -19,6 +19,7 @@ if {$level eq "flat"} {
 } else {
     read_db $::env(WORST_ODB)
 }
+set ::handoff_corner [dict get {WC slow BC fast} $corner]
 set ::clock_tree_built 1
 read_sdc $::env(WORST_SDC)
 set_propagated_clock [all_clocks]
