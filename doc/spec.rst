@@ -494,8 +494,13 @@ order, strides and readouts in order, nothing lost, repeated or merged.
    * - run
      - what it shows
    * - ``workload``
-     - eight lanes with independent phase, offsets up to 100 ppm each way and four samples of skew,
+     - eight lanes with independent phase, offsets up to 100 ppm each way and 3.9 samples of skew,
        all 64 qubits, readouts back to back; prints the lane periods and the figures
+   * - ``clock_offset``
+     - eight lanes at -100, -71, -43, -14, +14, +43, +71 and +100 ppm with independent phases and
+       exactly four samples of skew at the first marker group, which only closes over the run;
+       prints each lane's period, offset and phase, the largest skew and the decisions compared.
+       It also runs on the final netlists of both levels (``make bench-netlist``)
    * - ``core_reset``
      - core reset alone in mid-traffic, long and one cycle, also inside a sequencer packet; a start
        offered in the first cycle after the reset

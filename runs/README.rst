@@ -403,9 +403,138 @@ describes and a later commit holds.
      -
      - 861d1ee
      - ``flat_timing.rst``
+   * - lane-5
+     - ``mru_lane``
+     - GDS, frozen outline as coordinates
+     - 20.5
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 3,618
+     - bbdd61c
+     -
+   * - lane-6
+     - ``mru_lane``
+     - GDS, shift clocks named by pin
+     - 20.5
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 3,618
+     - 607f2e2
+     -
+   * - lane-so8
+     - ``mru_lane``
+     - sign-off of lane-6, ``--release``: PASS
+     - 25.7
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 3,618
+     - 607f2e2
+     -
+   * - top-12
+     - ``sheratan_mru``
+     - GDS, clock pads on estimates
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - 607f2e2+
+     - ``clock_skew.rst``
+   * - flat-12
+     - both
+     - flat timing of lane-6 and top-12: FAIL
+     - -45.0
+     -
+     - 10.0
+     -
+     -
+     -
+     - 607f2e2+
+     - ``clock_skew.rst``
+   * - top-13
+     - ``sheratan_mru``
+     - GDS, pads trimmed on the routed database
+     - 50.7
+     - 0
+     - 12.3
+     - 0
+     - 0
+     -
+     - 607f2e2+
+     - ``clock_skew.rst``
+   * - flat-13
+     - both
+     - flat timing of lane-6 and top-13: PASS
+     - 20.5
+     - 0
+     - 0.8
+     -
+     -
+     -
+     - 607f2e2+
+     - ``clock_skew.rst``
+   * - top-14
+     - ``sheratan_mru``
+     - GDS, middle pads at the top's root
+     - 23.4
+     - 0
+     - 12.5
+     - 0
+     - 0
+     -
+     - 607f2e2+
+     - ``clock_skew.rst``
+   * - flat-14
+     - both
+     - flat timing of lane-6 and top-14: FAIL
+     - 20.5
+     - 0
+     - -5.1
+     -
+     -
+     -
+     - 607f2e2+
+     - ``clock_skew.rst``
+   * - top-15
+     - ``sheratan_mru``
+     - GDS, target 200 ps
+     - 18.8
+     - 0
+     - 13.0
+     - 0
+     - 0
+     - 3,543
+     - 3b767a7
+     - ``clock_skew.rst``
+   * - flat-15
+     - both
+     - flat timing of lane-6 and top-15 with the hand-off SDC: PASS
+     - 19.4
+     - 0
+     - 10.1
+     -
+     -
+     -
+     - ce3c35a
+     - ``clock_skew.rst``
 
 Sign-off runs without a record of their own:
 
+- lane-so8 ran on lane-6 with ``--release``: SIGNOFF PASS, 29 checks passed, in both modes, in 15
+  minutes. Slack 25.7 ps setup and 9.8 ps hold, clocks of 189 ps latency, 26.5 ps skew and 14.4 ps
+  port skew (the scan clock at ``core_clk`` now has a name of its own, so the skew no longer mixes
+  the core and lane trees in shift), IR drop 0.22%, power 7.76 mW, mutants 90% and 95%, coverage
+  98.8% of lines and 98.9% of branches. The release bars added nothing that failed.
+- lane-5 rebuilt the partition with its die and core given as coordinates; its final DEF, netlist
+  and SPEF equal lane-4's. lane-6 rebuilt it from the ECO after the shift constraints named the
+  scan clock at ``core_clk`` apart; the ECO chose other hold buffers, with the same figures.
 - signoff-1 was ``make signoff`` in a clean checkout of 87f0e4a, beside the locked limits, with no
   build folder: both levels from RTL to GDS, the sign-off command at each level, then the project's
   checks and flat timing. It took 51 minutes and ended with both verdicts PASS (partition 29
