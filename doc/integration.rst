@@ -82,23 +82,73 @@ Clocks and modes
      - 100 / 8 ps
 
 The lane clocks are unrelated to the core clock and to each other; the only crossings are inside
-the partitions. ``core_clk`` insertion inside the block is up to 495 ps (late derate, across the
-hierarchy, on layout top-10), against the limit of 595 ps.
+the partitions, in each lane's elastic buffer. The figures below are clock arrivals from the pin,
+with the 5% late derate at SS and the early derate at FF, on the layouts of the README's release
+(flat-15 for the whole hierarchy, the top's own timing for the partition pins, lane-so8 inside the
+partition).
+
+.. list-table:: Clock insertion
+   :header-rows: 1
+
+   * - clock
+     - point
+     - SS, late (ps)
+     - FF, early (ps)
+   * - ``core_clk``
+     - each partition's ``core_clk`` pin
+     - 280.5 to 285.2
+     - 167.5 to 178.4
+   * - ``core_clk``
+     - the partition's registers, from its pin
+     - 189 mean
+     - 101 mean
+   * - ``core_clk``
+     - the top's own registers
+     - 472.6 to 492.9
+     - 276.3 to 288.8
+   * - ``core_clk``
+     - every register and memory of the block
+     - 460.8 to 498.7 (limit 595)
+     - 247.7 to 289.1
+   * - ``lane_rclk_k``
+     - partition k's ``lane_rclk`` pin
+     - 3.3
+     - 1.4
+   * - ``lane_rclk_k``
+     - the partition's registers, from its pin
+     - 117 mean
+     - 66 mean
+   * - ``scan_clk`` (shift)
+     - each partition's ``scan_clk`` pin, from the scan trunk
+     - 257.5 to 340.9
+     - 156.7 to 212.9
+   * - ``scan_clk`` (shift)
+     - each partition's ``core_clk`` pin, through the core tree
+     - 285.5 to 290.2
+     - 168.7 to 179.7
+   * - ``scan_clk`` (shift)
+     - the top's own registers
+     - 477.6 to 498.0
+     - 277.5 to 290.3
+
+The skew of ``core_clk`` across the hierarchy, with the pessimism of the common path removed, is
+81.2 ps at SS and 67.4 ps at FF against 100 ps (``runs/clock_skew.rst``). The partitions' pins are
+held to within 3 ps of each other at SS by delay pads that are trimmed on the routed database; at
+FF the unpadded far pair (lanes 6 and 7) comes 10 ps after the others.
 
 We constrain two modes, each with its own SDC:
 
-- ``func`` (``sheratan_mru.func.sdc``): ``scan_mode`` and ``scan_en`` at 0, and ``scan_clk`` held
-  low. The chip must hold ``scan_clk`` low in this mode, because the clock muxes would otherwise
-  let it reach the flops.
-- ``shift`` (``sheratan_mru.shift.sdc``): ``scan_mode`` and ``scan_en`` at 1, every flop on
-  ``scan_clk``, and ``core_clk`` and every ``lane_rclk`` held low. Every port gets half the scan
-  period each way. The lane data and the resets have no hold relation to ``scan_clk``: the tester
-  must hold the lane data steady or let them change freely, since no scan flop samples them, and
-  the resets only assert in this mode.
+- ``func``: ``scan_mode`` and ``scan_en`` at 0, and ``scan_clk`` held low. The chip must hold
+  ``scan_clk`` low in this mode, because the clock muxes would otherwise let it reach the flops.
+- ``shift``: ``scan_mode`` and ``scan_en`` at 1, every flop on ``scan_clk``, and ``core_clk`` and
+  every ``lane_rclk`` held low. Every port gets half the scan period each way. The lane data and
+  the resets are asynchronous held inputs here, bounded at 470 ps like the resets in ``func`` and
+  with no hold relation to ``scan_clk``: no scan flop samples the lane data in shift, and the resets
+  only assert.
 
 Both assume a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output, and derate cells
-and nets by 5% (the memories by 10%). In ``func`` the block takes the I/O budgets below, as
-input or output delays after the clock; the full list is in the SDC.
+and nets by 5% (the memories by 10%). In ``func`` the block takes the I/O budgets below, as input
+or output delays after the clock.
 
 .. list-table::
    :header-rows: 1
@@ -115,17 +165,53 @@ input or output delays after the clock; the full list is in the SDC.
    * - ``tone_cut`` (out)
      - ``core_clk``
      - 375 / 0 ps
-   * - ``rx_i``, ``rx_q``, ``rx_marker``, ``rx_valid`` of lane k (in)
+   * - ``scan_in``, ``scan_out`` of chains 64 to 67 and of every chain 8k+1 to 8k+7
+     - ``core_clk``
+     - 470 / 0 ps
+   * - ``scan_in[8k]``, ``scan_out[8k]``
      - ``lane_rclk_k``
+     - 470 / 0 ps
+   * - ``rx_i``, ``rx_q``, ``rx_marker``, ``rx_valid`` of lane k (in)
+     - ``lane_rclk_k``, at the pin
      - 850 / 120 ps
    * - ``core_rst_n``, ``lane_rst_n[k]`` (in)
      - asynchronous
      - at most 470 ps to the synchronizer or the partition's pin
 
-The ``core_clk`` and scan budgets are taken from the clock's arrival at a register near the
-block's mean insertion (``-reference_pin``), through ``at_mean_arrival``, which both SDC files get
-from ``source /opt/signoff/sdc.tcl``. That file belongs to our sign-off installation and is not in
-the hand-off, so an integrator without it must replace those lines with a clock reference of their
+The ``core_clk`` and scan budgets count from the clock's arrival at a register of the top near the
+mean insertion of its tree, as the hand-off constraints below write it out.
+
+Hand-off constraints
+--------------------
+
+The SDC files of the hand-off read no file of ours. Where our sign-off constraints take a port
+budget's clock reference from a procedure of the sign-off installation (``at_mean_arrival``, a
+register near the mean arrival as ``-reference_pin``), the hand-off files count the budget from
+that register's measured arrival as a number. ``make handoff-sdc`` measures the arrivals on each
+level's final layout with its extracted parasitics, the clocks propagated and the derates applied,
+one corner a session, and writes every level and mode.
+
+Because the arrivals differ by corner, each file holds the slow, typical and fast figures in a
+table headed ``CLOCK ARRIVALS`` and chooses them by the Tcl variable ``handoff_corner``, which must
+be ``slow``, ``typical`` or ``fast`` and is ``slow`` when unset:
+
+.. code-block:: tcl
+
+   set handoff_corner fast
+   read_sdc sheratan_mru.func.sdc
+
+An input budget adds the late arrival to its ``-max`` delay and the early arrival to its ``-min``
+delay. An output budget is a required time, so it takes the early arrival off its ``-max`` delay
+and the late one off its ``-min`` delay. With a reference pin the timer also credits an output path
+with the clock path that its register shares with the reference register; a number can only carry
+the part that every register shares, from the clock pin to the first branch, so the output budgets
+keep that part and are up to 47 ps more pessimistic than in our sign-off, never less.
+
+``make handoff-sdc-check`` times each level, mode and corner once with the sign-off constraints and
+once with the hand-off constraints, and fails if the worst setup or hold slack, or the slack of any
+input port group, differ by more than 1 ps, or if an output group is more optimistic in the
+hand-off. On the release layouts every worst slack agreed to 0.001 ps. The eight ``lane_rclk_k``
+budgets of the top count from the clock edge, since those clocks reach no register of the top's
 own.
 
 Reset and start-up
@@ -150,63 +236,124 @@ From the interface note (Resets, Scan) and the specification (Resets and mode ch
 6. ``scan_mode`` is static. To leave scan, assert ``core_rst_n`` before ``scan_mode`` falls and hold
    it for at least 16 ``core_clk`` cycles after.
 
+Scan
+----
+
+The block has 68 scan chains on ``scan_in[67:0]`` and ``scan_out[67:0]``, all north-edge pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - domain in ``func``
+   * - 8k (k = 0 to 7)
+     - 455 in partition k
+     - ``lane_rclk_k``
+   * - 8k+1 to 8k+7
+     - 479 or 480 in partition k
+     - ``core_clk``
+   * - 64 to 67
+     - 889 or 890 in the top
+     - ``core_clk``
+
+Every scan flop has an inverting output, so a chain of odd length (455, 479, 889) returns the
+complement of what was shifted in. A scan session runs as follows:
+
+1. Set ``scan_mode`` to 1 and keep it there for the whole session. Every flop then runs on
+   ``scan_clk``, and the memories are held off: their contents cannot change.
+2. Hold ``core_clk`` and every ``lane_rclk`` low.
+3. Shift with ``scan_en`` at 1 at up to 100 MHz, and capture with ``scan_en`` at 0.
+4. To leave scan, assert ``core_rst_n`` before ``scan_mode`` falls and hold it for at least 16
+   ``core_clk`` cycles after. Release the lane resets as after power-up.
+
+The weights and test records survive a scan session and need no reload. The NCO settings must be
+written again, since the reset that ends the session clears them. ``make check-scan-LEVEL`` shifts
+through every chain of the routed netlists and checks that the memories are unchanged.
+
+Power
+-----
+
+The top's sign-off measured 116.7 mW at TT for the workload run of the testbench (every lane
+busy, all 64 qubits, readouts back to back), of which 108.1 mW is the memories and the
+partitions (7.76 mW for each partition, lane-so8). The memories are counted at the specification's
+4.0 mW for each 256x128 and 1.5 mW for each 32x46 macro. The static drop is 1.30% (9.1 mV) at the top
+(top-so6) with the bump map of Supply, and 0.22% inside a partition fed at the top's via stacks
+(lane-so8), against shares of 2% and 1% of the 3% budget.
+
 Hand-off views
 --------------
 
-``make handoff`` builds both levels into ``build/handoff/LEVEL/``; ``make handoff-sheratan_mru``
-or ``make handoff-mru_lane`` builds one. The rules depend on each level's final GDS, so from a
-clean checkout they run the whole flow first; when the layout is up to date they only write the
-missing views and copy. The timing views are written by ``abstract.tcl`` from the final database
-and extraction, one session a corner, into ``build/LEVEL/views/`` (the top's apart from the
-partition's, which the top's layout reads).
+``make handoff`` builds both levels into ``build/handoff/LEVEL/``; ``make release`` runs the whole
+sign-off under the release bars first. The rules depend on each level's final GDS, so from a clean
+checkout they run the whole flow; when the layout is up to date they only write what is missing.
+The timing views are written by ``flow/scripts/abstract.tcl`` from the final database and
+extraction, one session for each mode and corner.
 
-.. list-table:: ``build/handoff/sheratan_mru/``
+.. list-table:: ``build/handoff/sheratan_mru/`` (``mru_lane`` has the same files)
    :header-rows: 1
 
    * - file
-     - contents
+     - what it is
+     - caveats
    * - ``sheratan_mru.gds``
-     - final layout, the partitions merged in; the memories are empty cells (below)
+     - final layout, the partitions merged in
+     - the memories are empty cells
    * - ``sheratan_mru.lef``
      - abstract: outline, pins, supply straps, M1 to M9 blocked
-   * - ``sheratan_mru_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models at SS 0.63 V, TT 0.70 V, FF 0.77 V, each read with the memories' and the
-       partition's view of the same corner
+     -
+   * - ``sheratan_mru_func_slow.lib``, ``_func_typical.lib``, ``_func_fast.lib``
+     - timing models of ``func`` at SS 0.63 V, TT 0.70 V and FF 0.77 V
+     - memory arcs from a typical view, so estimates
+   * - ``sheratan_mru_shift_slow.lib``, ``_shift_typical.lib``, ``_shift_fast.lib``
+     - timing models of ``shift``, with the scan ports and each chain on the clock pin that clocks it
+     - as above
    * - ``sheratan_mru.v``
-     - final netlist of the top, with ``mru_lane`` and the memories as instances
+     - final netlist, with ``mru_lane`` and the memories as instances
+     -
    * - ``sheratan_mru.spef``
-     - parasitics of the top's own nets
+     - parasitics of the top's own nets, from the router's extraction
+     -
    * - ``sheratan_mru.func.sdc``, ``sheratan_mru.shift.sdc``
-     - constraints of both modes, as above
+     - constraints of both modes, stand-alone (Hand-off constraints)
+     - output budgets up to 47 ps pessimistic
 
-``build/handoff/mru_lane/`` holds the same files for the partition. How we read them:
+The views are built by the release run named in the README, from its commit. The models carry no
+driver on the inputs, no load on the outputs and zero source latency on the clocks: the chip's own
+drivers, loads and clock arrival apply. The top reads each partition's model of the same mode. For
+timing through the hierarchy, read both netlists with their SPEF (the partition's once for each of
+``u_lane_0`` to ``u_lane_7``) as ``flow/scripts/flat_timing.tcl`` does. The memories' LEF and
+Liberty files are the kit's ``fakeram_256x128`` and ``fakeram_32x46``, which the hand-off does not
+copy.
 
-- For the chip floorplan and block-level timing, the LEF and one Liberty view a corner. The models
-  come from ``func`` only, with the block's outputs unloaded, no driver on its inputs and zero
-  source latency on its clocks: the chip's own drivers, loads and clock arrival apply. ``scan_clk``,
-  ``scan_en`` and ``scan_mode`` carry no arcs.
-- For ``shift``, and for timing through the hierarchy, the netlists of both levels with their
-  SPEF (the partition's read once for each of ``u_lane_0`` to ``u_lane_7``), the kit's cell and
-  memory views, and the SDC of the mode, as ``flow/scripts/flat_timing.tcl`` does.
-- For the memories, the kit's ``fakeram_256x128`` and ``fakeram_32x46`` LEF and Liberty files,
-  which the hand-off does not copy.
+Estimates and assumptions
+-------------------------
 
-Estimates
----------
+- Every figure through the memories rests on their typical Liberty view, which serves all three
+  corners with a 10% derate (early 0.90, late 1.10) in place of the 5% of the rest.
+- The memories have no layout, so the GDS keeps them as empty cells, and their power is the
+  specification's figure.
+- The bump map, and with it the IR drop figures, is our assumption.
+- The timing models leave out path exceptions with ``-through`` or ``-to`` (the tool warned at every
+  corner), so they may be tighter than the netlist.
 
-- Every figure through the memories: they have a typical Liberty view only, which serves all three
-  corners with a 10% derate (early 0.90, late 1.10) in place of the 5% of the rest. The top's slow
-  and fast views therefore carry estimated memory timing.
-- The memories have no layout, so the GDS keeps them as empty cells. Their power (4.0 mW for each
-  256x128 and 1.5 mW for each 32x46) is the specification's figure.
-- The bump map, and with it the IR drop figures.
-- The partition's timing models: the tool warned, for each corner, that the model leaves out path
-  exceptions with ``-through`` or ``-to`` and may be too tight.
+Known weaknesses
+----------------
+
+- The skew across the hierarchy is now set by the partitions' own tree: their gated integrator
+  registers come about 30 ps after their earliest registers, and the derates count on some 300 ps of
+  tree that two partitions do not share. The margin is 18.8 ps at SS.
+- In a flat netlist the top's reset bound ``set_max_delay -to u_lane_k/lane_rst_n`` names a
+  hierarchical pin and matches no path, so flat timing checks the lane resets only as recovery on
+  their lane clock. Each level bounds its own half: the top from the port to the partition's pin,
+  the partition from its pin to its synchronizer.
+- Hold at the partitions' boundary is timed by the models at the top and by flat timing; the
+  worst hold paths of every level are scan links straight from Q to SI, at 10 to 15 ps, close to
+  the 10 ps margin of hold repair (``runs/worst_paths.rst``).
 
 Sign-off state
 --------------
 
 The README's table of targets gives the sign-off verdict of each level with its run and commit,
 and ``signoff/pending`` lists whatever is still open. Only a run that ends in SIGNOFF PASS at both
-levels, with the project's own checks passing (``make signoff``), signs the design off. The views
-above are written from the layout of the runs that the README names.
+levels, with the project's own checks passing (``make signoff``), signs the design off.

@@ -524,9 +524,28 @@ describes and a later commit holds.
      -
      - ce3c35a
      - ``clock_skew.rst``
+   * - top-so6
+     - ``sheratan_mru``
+     - sign-off of top-15, ``--release``: FAIL (record only)
+     - 23.2
+     - 0
+     - 12.7
+     - 0
+     - 0
+     - 3,543
+     - 4d39b82
+     -
 
 Sign-off runs without a record of their own:
 
+- top-so6 ran on top-15 with ``--release``, the partitions' views of each mode read through the
+  corners of that mode: 30 checks passed in both modes, in 38 minutes, and ``record`` failed on two
+  figures that this milestone moved on purpose, setup slack (23.2 ps against 61.6 ps recorded, the
+  clock balance) and excepted endpoints (456 against 24, the partitions' shift views). Hold 12.7 ps,
+  clocks of 453 ps latency at the top's own registers, 19 ps skew and 10 ps port skew, IR drop
+  1.30% (9.1 mV), power 116.7 mW (108.1 mW of it in the memories and partitions), mutants 96.7% and
+  75%, coverage 99.0% of lines and 98.7% of branches, DRC clean. top-rec then renewed the slack,
+  sdc, exceptions and constrained figures in ``signoff.csv`` with ``--only ... --record``.
 - lane-so8 ran on lane-6 with ``--release``: SIGNOFF PASS, 29 checks passed, in both modes, in 15
   minutes. Slack 25.7 ps setup and 9.8 ps hold, clocks of 189 ps latency, 26.5 ps skew and 14.4 ps
   port skew (the scan clock at ``core_clk`` now has a name of its own, so the skew no longer mixes

@@ -21,13 +21,13 @@ sheratan_mru,bench_samples_dropped,0
 sheratan_mru,cell_area_um2,3554.53
 sheratan_mru,core_area_um2,123041
 sheratan_mru,die_area_um2,126537
-sheratan_mru,excepted_endpoints,24
+sheratan_mru,excepted_endpoints,456
 sheratan_mru,exceptions,12
-sheratan_mru,hold_slack_ns,0.00995
+sheratan_mru,hold_slack_ns,0.012655
 sheratan_mru,max_delays_ns,0.47
 sheratan_mru,period_ns,0.941
 sheratan_mru,power_mw,116.716
-sheratan_mru,setup_slack_ns,0.061645
+sheratan_mru,setup_slack_ns,0.023232
 sheratan_mru,synth_cells,14193
-sheratan_mru,timed_endpoints,19286
+sheratan_mru,timed_endpoints,19518
 sheratan_mru,wire_length_um,376651

@@ -10,12 +10,12 @@ Verilog to GDS in two modes (`func`, `shift`).
 
 ![Routed top with its eight partitions](runs/sheratan_mru.png)
 
-The design is **signed off**. One `make signoff` from a clean checkout of commit 87f0e4a (run
-signoff-1 in `runs/README.rst`, 51 minutes) rebuilt both levels to GDS and gave SIGNOFF PASS for the
-lane partition and for the top, in both modes, and the project's own checks passed: the scan shift
-simulation through every chain after the routing ECO, the four-state reset simulation, the
-Gray-bus report, the SLVT share and flat timing across the hierarchy. Its figures equal those of
-the stage-by-stage runs in the table below (lane-so7, top-so5, flat-11). `signoff/pending` is empty.
+The design is **signed off** for release 1.0 by the run named in the release section below. Under
+the release bars the partition gave SIGNOFF PASS (lane-so8) and the top passed all 30 of its
+checks but the record of its figures (top-so6), which the clock balance of this milestone moved
+(setup slack 61.6 to 23.2 ps, 456 excepted endpoints now that the top reads the partitions' shift
+views) and which was then renewed in `runs/signoff.csv`. The project's own checks pass, flat timing
+across the hierarchy included. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -23,37 +23,49 @@ Run names refer to `runs/README.rst`. Sign-off figures are the sign-off command'
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| sign-off, lane partition | SIGNOFF PASS | **PASS**, 28 checks, both modes | 3302a76, lane-so7 |
-| sign-off, top | SIGNOFF PASS | **PASS**, 29 checks, both modes | 861d1ee, top-so5 |
-| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +61.6 / +9.9 ps; flat across the hierarchy +20.5 / +10.0 ps | lane-so7, top-so5, flat-11 (`make flat-timing`) |
-| core_clk insertion | at most 595 ps | latest register 495 ps across the hierarchy (late derate) | flat-11 |
-| core_clk skew across the hierarchy | at most 100 ps | 98.9 ps at SS, 66.0 ps at FF, common-path pessimism removed (1.1 ps of margin) | flat-11 |
-| lane_rclk insertion and skew | 350 ps, 80 ps | 106 to 129 ps arrival, 23 ps spread (derated) | lane-4 stage report |
-| Gray-bus delay and spread | 470 ps, 120 ps | 123 ps and 4.5 ps (write), 110 ps and 2.3 ps (read) | lane-4, `make gray-bus-report GRAY_STAGE=final` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.42% (9.9 mV) | lane-so7, top-so5 |
-| SLVT share | at most 25% | lane 9.7%, top's own cells 9.4% | lane-4, top-10 stage reports |
-| sustained evaluations | at least 64 per 64 cycles | 64 | bench `workload`, top-so5 |
-| samples dropped | 0 | 0 | bench `workload`, top-so5 |
-| decision latency | at most 48 cycles | 44 | bench `workload`, top-so5 |
-| coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.0% and 98.7% | lane-so7, top-so5 |
-| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% | lane-so7, top-so5 |
+| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | 607f2e2, lane-so8 |
+| sign-off, top | SIGNOFF PASS under the release bars | 30 checks passed in both modes; the record of figures failed on the moved figures and was renewed | 4d39b82, top-so6 |
+| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat across the hierarchy +19.4 / +10.1 ps | lane-so8, top-so6, flat-15 (`make flat-timing`) |
+| core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 3b767a7, flat-15 |
+| core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS (81.5 ps on the layout before), 67.4 ps at FF, common-path pessimism removed | flat-14, flat-15, `runs/clock_skew.rst` |
+| lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated) | lane-so8, lane-6 stage report |
+| Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS (write pointer), 55.8 ps and 1.9 ps at FF | lane-6 and top-15, `runs/gray_bus.rst` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.30% (9.1 mV) | lane-so8, top-so6 |
+| SLVT share | at most 25% | lane 9.7%, top's own cells 3.4% | lane-6, top-15 stage reports |
+| sustained evaluations | at least 64 per 64 cycles | 64 | bench `workload`, top-so6 |
+| samples dropped | 0 | 0 | bench `workload`, top-so6 |
+| decision latency | at most 48 cycles | 44 | bench `workload`, top-so6 |
+| eight lanes at independent phase, +-100 ppm, four samples of skew | decisions match the model | 106 beats (192 decisions) and 192 tone-cut lines match, 4.000 samples of skew, on the RTL and on both final netlists | bench `clock_offset`, `runs/clock_offset.rst` |
+| coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.0% and 98.7% | lane-so8, top-so6 |
+| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% | lane-so8, top-so6 |
 | lane partition size | about 30,000 cells | 22,274 synthesized at `TONES` = 8, the top of its range (see `runs/synthesis.rst`) | e5aae0e |
-| top logic size | about 16,000 cells | 14,193 synthesized | top-so5 |
-| outlines | 1.5:1 at 60% start | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um | lane-4, top-11 |
-| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 0 failed, 13.5 minutes | 3ca1028, a clean clone |
+| top logic size | about 16,000 cells | 14,193 synthesized | top-so6 |
+| outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | bbdd61c, lane-5, top-15 |
+| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 0 failed, 13.9 minutes (beside a sign-off run) | 60b7eb7, a clean clone |
 
 Figures that rest on the memories' typical-only Liberty view are estimates. The top's bump map is
 assumed (one bump a rail every 50 um both ways, each a 16 um pad over the M9 straps), since the
 requirements give none.
 
+## Release 1.0
+
+Release 1.0 is the design at RTL freeze (e603415) with the layouts, constraints and checks of this
+repository: both levels signed off, the hand-off views of `make handoff` (GDS, LEF, Liberty for each
+mode and corner, netlist, SPEF, stand-alone SDC for `func` and `shift`), the sixteen-bus Gray-bus
+report (`runs/gray_bus.rst`) and the eight-lane clock-offset run (`runs/clock_offset.rst`). It is
+built from a clean checkout with one command, `make release`, whose record is `runs/release_1.rst`.
+
 ## Known weaknesses
 
-- The core clock skew across the hierarchy has 1.1 ps of margin at SS, and moved between 89.6 and
-  99.9 ps over the layouts of `runs/flat_timing.rst`. A small change to the top can miss it.
-- The partitions' timing views cover `func` only, so the top's sign-off in `shift` does not see the
-  partitions' shift registers. Only `make flat-timing` times the scan ports into their chains.
-- The hand-off SDC files source the sign-off installation's port-budget helper, which is not part
-  of the hand-off (`doc/integration.rst`).
+- The core clock skew across the hierarchy now has 18.5 to 18.8 ps of margin at SS. What is left is
+  set by the partitions' own tree (their gated integrators come about 30 ps after their earliest
+  registers) and by the derates on the tree that two partitions do not share.
+- The top's reset bound to each partition's `lane_rst_n` pin names a hierarchical pin, which a flat
+  netlist does not time; each level bounds its own half (`doc/integration.rst`).
+- The hand-off constraints' output budgets carry only the common part of the clock tree, so they
+  are up to 47 ps more pessimistic than our sign-off's.
+- The worst hold paths of every level are scan links from Q straight to SI, at 10 to 15 ps, close
+  to the 10 ps margin of hold repair (`runs/worst_paths.rst`).
 - The memories have no layout and a typical Liberty view only.
 
 ## Layout of the repository
@@ -63,15 +75,17 @@ requirements give none.
 | `rtl/` | Verilog, one module per file |
 | `sim/` | simulation models of the memory macros and of the kit cells that the RTL instantiates |
 | `model/` | bit-accurate reference model and the case generator |
-| `tests/cases/` | generated stimulus and expected results |
+| `tests/` | generated cases (`cases/`), fault patches, reset and scan testbenches |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | flow settings and the floorplan, pin, power-grid, scan and clock scripts |
+| `flow/` | flow settings and the floorplan, pin, power-grid, scan, clock, ECO and report scripts |
+| `mk/` | make rules of the project's own checks, records and hand-off |
+| `scripts/` | the project's own checks and report formatters |
 | `tools/` | the tool layer: which program runs each step, its options and versions |
 | `signoff/` | sign-off configuration for each level, locked limits, pending items |
 | `designs/` | design descriptions read by the sign-off command |
-| `doc/` | specification, interface note, design review |
-| `runs/` | run table, run records and layout pictures |
+| `doc/` | specification, interface note, design review, integration notes |
+| `runs/` | run table, run records, generated reports and layout pictures |
 
 ## Building and testing
 
@@ -81,6 +95,12 @@ programs that `tools/README.rst` lists for synthesis, place and route, simulatio
 
 - `make test` runs what CI runs (`.ci/run` calls it).
 - `make bench` runs the sign-off command's design and testbench checks at both levels.
-- `make place-LEVEL`, `make gds-LEVEL` build a level through placement or to GDS under `build/`; `make checks` runs the project's own checks (reset, scan, Gray bus, SLVT), and `make flat-timing` times the whole hierarchy.
-- `make handoff` (or `make handoff-LEVEL`) writes each level's hand-off views into `build/handoff/LEVEL/`; `doc/integration.rst` says how to integrate the unit with them.
+- `make place-LEVEL`, `make gds-LEVEL` build a level through placement or to GDS under `build/`.
+- `make signoff` rebuilds both levels from a clean checkout, runs the sign-off command at each and
+  then the project's own checks: reset, scan, SLVT, flat timing, the hand-off constraint check, the
+  clock-offset run on both final netlists and the sixteen-bus Gray report. `make release` does the
+  same under the release bars and then builds the hand-off.
+- `make handoff` (or `make handoff-LEVEL`) writes each level's hand-off views into
+  `build/handoff/LEVEL/`; `doc/integration.rst` says how to integrate the unit with them.
+- `make worst-paths WORST_LAYOUT_RUNS=... WORST_LAYOUT_COMMIT=...` writes `runs/worst_paths.rst`.
 - Tools and which program runs each step: see `tools/README.rst`.
