@@ -127,6 +127,12 @@ rising edge after 1 ns, as a fraction of the lane period.
      - the same
      - BENCH PASS
      - 3.4 s simulation, 6 s for the make target
+   * - final netlists, simulator
+     - lane-6 and top-15 (commit 0ae126b), from X
+     - 4.000
+     - the same
+     - BENCH PASS
+     - 6 s for the make target
 
 Both sign-off runs ended ``SIGNOFF PARTIAL`` with lock, design and bench passed. All twelve bench
 runs passed, and the bench time of all runs together rose from 11.1 s to 11.6 s at the top, well
