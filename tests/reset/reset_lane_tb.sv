@@ -93,6 +93,16 @@ module reset_lane_tb;
         assign phase_known[tone]    = !$isunknown(dut.tone_pair[tone / 2].u_nco.accumulator[tone % 2].phase);
     end
 
+    // IDLE TONE GATES
+    // A gate left open after the reset costs only power, which no functional test can see.
+    bit               gates_watched = 1'b0;
+    logic [TONES-1:0] gated_edge = '0;
+
+    for (genvar tone = 0; tone < TONES; tone++) begin : gate_watch
+        always @(posedge dut.tone_clk[tone])
+            gated_edge[tone] = 1'b1;
+    end
+
     // CHECKS
     // Outputs are read at every falling core edge from the end of SETTLE_CYCLES in reset.
     int    cycle = 0;
@@ -130,7 +140,9 @@ module reset_lane_tb;
                 observe($sformatf("tone %0d running sum", tone), sum_known[tone]);
                 observe($sformatf("tone %0d snapshot", tone), snapshot_known[tone]);
                 observe($sformatf("tone %0d NCO phase", tone), phase_known[tone]);
+                observe($sformatf("tone %0d gate closed", tone), !gates_watched || !gated_edge[tone]);
             end
+            gated_edge = '0;
             if (lane_up_cycle < 0 && sts_lane_up === 1'b1)
                 lane_up_cycle = cycle;
         end
@@ -151,8 +163,10 @@ module reset_lane_tb;
         #100;
         core_rst_n = 1'b1;
         lane_rst_n = 1'b1;
+        repeat (SETTLE_CYCLES) @(posedge core_clk);
+        gates_watched = 1'b1;
 
-        repeat (SNAPSHOT_CYCLE) @(posedge core_clk);
+        repeat (SNAPSHOT_CYCLE - SETTLE_CYCLES) @(posedge core_clk);
         #100 snap_req = 1'b1;
         @(posedge core_clk);
         #100 snap_req = 1'b0;

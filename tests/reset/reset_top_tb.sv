@@ -8,6 +8,7 @@ module reset_top_tb;
     localparam int RESET_CYCLES = 20;           // core cycles with every reset low
     localparam int SETTLE_CYCLES = 2;           // the reset synchronizer takes the hold low at once
     localparam int LANE_SETTLE_CYCLES = 8;      // synchronizer, reset pipeline, partition pin register, first gated edge
+    localparam int GATE_SETTLE_CYCLES = 10;     // from the release, the same path and the gate latch
     localparam int RUN_CYCLES = 400;            // core cycles after the resets end, past seq_ready
 
     // CLOCKS
@@ -79,13 +80,24 @@ module reset_top_tb;
     );
 
     // GATED REGISTERS OF EVERY LANE
+    // No readout is started, so every tone enable stays low and a gated edge after the reset
+    // has passed the lanes means a gate left open.
     logic [LANES*TONES-1:0] sum_known;
     logic [LANES*TONES-1:0] snapshot_known;
+    logic [LANES*TONES-1:0] gated_edge = '0;
+    bit                     gates_watched = 1'b0;
+    logic [LANES*TONES-1:0] opened_in_reset = '0;
+    bit                     second_reset = 1'b0;
 
 `define GATED_LANE(index) \
     for (genvar tone = 0; tone < TONES; tone++) begin : gated_lane_``index \
         assign sum_known[index*TONES + tone] = !$isunknown(dut.u_lane_``index.tone_sum[tone].u_integrator.sum); \
         assign snapshot_known[index*TONES + tone] = !$isunknown(dut.u_lane_``index.tone_sum[tone].u_integrator.snapshot); \
+        always @(posedge dut.u_lane_``index.tone_clk[tone]) begin \
+            gated_edge[index*TONES + tone] = 1'b1; \
+            if (second_reset) \
+                opened_in_reset[index*TONES + tone] = 1'b1; \
+        end \
     end
 
     `GATED_LANE(0)
@@ -134,7 +146,11 @@ module reset_top_tb;
             for (int lane = 0; lane < LANES; lane++) begin
                 observe($sformatf("lane %0d running sums", lane), cycle < LANE_SETTLE_CYCLES || &sum_known[lane*TONES +: TONES]);
                 observe($sformatf("lane %0d snapshots", lane), cycle < LANE_SETTLE_CYCLES || &snapshot_known[lane*TONES +: TONES]);
+                observe($sformatf("lane %0d status", lane), cycle < LANE_SETTLE_CYCLES
+                        || !$isunknown({dut.sts_lane_up[lane], dut.sts_marker_ready[lane], dut.sts_error[lane]}));
+                observe($sformatf("lane %0d gates closed", lane), !gates_watched || gated_edge[lane*TONES +: TONES] == '0);
             end
+            gated_edge = '0;
             if (ready_cycle < 0 && seq_ready === 1'b1)
                 ready_cycle = cycle;
         end
@@ -147,14 +163,32 @@ module reset_top_tb;
         #100;
         core_rst_n = 1'b1;
         lane_rst_n = '1;
-        repeat (RUN_CYCLES) @(posedge core_clk);
+        repeat (GATE_SETTLE_CYCLES) @(posedge core_clk);
+        gates_watched = 1'b1;
+        repeat (RUN_CYCLES - GATE_SETTLE_CYCLES) @(posedge core_clk);
         checking = 1'b0;
+
+        // From the unknown start an unknown tone enable clocks the gated registers anyway, so
+        // a gate that the reset fails to open is only seen in a second reset from a known state.
+        second_reset = 1'b1;
+        core_rst_n = 1'b0;
+        repeat (RESET_CYCLES) @(posedge core_clk);
+        #100;
+        core_rst_n = 1'b1;
+        second_reset = 1'b0;
 
         foreach (names[index]) begin
             $display("reset sheratan_mru %s failing cycles %4d of %4d  %s", padded(names[index], 24),
                      failing[names[index]], RUN_CYCLES + RESET_CYCLES - SETTLE_CYCLES,
                      failing[names[index]] == 0 ? "PASS" : "FAIL");
             if (failing[names[index]] != 0)
+                failures++;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+            automatic int opened = $countones(opened_in_reset[lane*TONES +: TONES]);
+            $display("reset sheratan_mru %s gates %0d of %0d  %s", padded($sformatf("lane %0d open in reset", lane), 24),
+                     opened, TONES, opened == TONES ? "PASS" : "FAIL");
+            if (opened != TONES)
                 failures++;
         end
         $display("reset sheratan_mru seq_ready rises %0d cycles after the resets end", ready_cycle - RESET_CYCLES);
