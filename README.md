@@ -66,6 +66,10 @@ built from a clean checkout with one command, `make release`, whose record is `r
   are up to 47 ps more pessimistic than our sign-off's.
 - The worst hold paths of every level are scan links from Q straight to SI, at 10 to 15 ps, close
   to the 10 ps margin of hold repair (`runs/worst_paths.rst`).
+- Ten mutants survive the sign-off command's mutant check. None changes what the ports show in a
+  two-state simulation; the four-state reset checks catch eight of them, and two (a redundant term
+  of the gather's stride decode, and a snapshot request one cycle earlier than the interface
+  allows) cannot be caught at all (`runs/mutants.rst`).
 - The memories have no layout and a typical Liberty view only.
 
 ## Layout of the repository
