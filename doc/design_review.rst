@@ -177,3 +177,21 @@ the testbench's ``+test=`` names.
        that cover three straps, and a grid of M5 and M6 straps of their own over the record
        memories.
      - ``signoff`` ir at the top
+   * - D9
+     - The core clock skew across the hierarchy read 98.9 ps at SS against 100 ps, and moved by
+       10 ps between layouts. The tree fed each pair of partitions from its own leaf, the far pair
+       25 ps after the near ones, and balanced the top's registers about 40 ps ahead of the
+       partitions' latest registers.
+     - serious
+     - Delay pads bring every partition pin to the latest one and the top's registers to that pin
+       plus 200 ps, after the tree; each pad's master is trimmed again on the routed database.
+     - ``make flat-timing`` (skew at SS and FF); ``runs/clock_skew.rst``
+   * - D10
+     - The partition's timing views in ``shift`` related every scan arc to ``scan_clk``, since one
+       clock sat on both its clock pins, while the core chains run from ``core_clk``. The top's
+       shift hold repair then padded a scan input against a hold miss that did not exist, and cost
+       45 ps of functional setup.
+     - serious
+     - The partition's shift constraints name the clock at ``core_clk`` apart (``scan_core_clk``),
+       and the top's sign-off reads the shift views through corners of the shift mode.
+     - ``signoff`` slack at the top in ``shift``; ``make flat-timing`` (``func`` and ``shift``)
