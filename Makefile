@@ -28,7 +28,7 @@ clean:
 # Every level from a clean checkout to GDS, the partition first, then the sign-off command and
 # the project's own checks. Each step runs whatever an earlier verdict, and the last line fails
 # unless both are PASS. SIGNOFF_FLAGS=--release applies the release bars.
-SIGNOFF_RUN ?= make signoff
+SIGNOFF_RUN ?= make-signoff
 signoff:
 	$(MAKE) gds-mru_lane
 	$(MAKE) views
@@ -42,5 +42,5 @@ signoff:
 # RELEASE
 # The whole sign-off under the release bars, then the hand-off views of both levels.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN="make release"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=make-release
 	$(MAKE) handoff

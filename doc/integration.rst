@@ -84,8 +84,8 @@ Clocks and modes
 The lane clocks are unrelated to the core clock and to each other; the only crossings are inside
 the partitions, in each lane's elastic buffer. The figures below are clock arrivals from the pin,
 with the 5% late derate at SS and the early derate at FF, on the layouts of the README's release
-(flat-15 for the whole hierarchy, the top's own timing for the partition pins, lane-so8 inside the
-partition).
+(flat-15 and release-1 for the whole hierarchy, the top's own timing for the partition pins,
+release-1 inside the partition).
 
 .. list-table:: Clock insertion
    :header-rows: 1
@@ -274,12 +274,12 @@ through every chain of the routed netlists and checks that the memories are unch
 Power
 -----
 
-The top's sign-off measured 116.7 mW at TT for the workload run of the testbench (every lane
-busy, all 64 qubits, readouts back to back), of which 108.1 mW is the memories and the
-partitions (7.76 mW for each partition, lane-so8). The memories are counted at the specification's
-4.0 mW for each 256x128 and 1.5 mW for each 32x46 macro. The static drop is 1.30% (9.1 mV) at the top
-(top-so6) with the bump map of Supply, and 0.22% inside a partition fed at the top's via stacks
-(lane-so8), against shares of 2% and 1% of the 3% budget.
+The top's sign-off in release-1 measured 116.7 mW at TT for the workload run of the testbench
+(every lane busy, all 64 qubits, readouts back to back), of which 108.1 mW is the memories and the
+partitions (7.76 mW for each partition). The memories are counted at the specification's 4.0 mW
+for each 256x128 and 1.5 mW for each 32x46 macro. The static drop is 1.30% (9.1 mV) at the top with
+the bump map of Supply, and 0.22% inside a partition fed at the top's via stacks, against shares of
+2% and 1% of the 3% budget.
 
 Hand-off views
 --------------
@@ -318,7 +318,8 @@ extraction, one session for each mode and corner.
      - constraints of both modes, stand-alone (Hand-off constraints)
      - output budgets up to 47 ps pessimistic
 
-The views are built by the release run named in the README, from its commit. The models carry no
+The release views were built by run release-1 (``make release`` in a fresh clone of commit a5eb737,
+``runs/release_1.rst``); every figure in these notes is from the same layouts. The models carry no
 driver on the inputs, no load on the outputs and zero source latency on the clocks: the chip's own
 drivers, loads and clock arrival apply. The top reads each partition's model of the same mode. For
 timing through the hierarchy, read both netlists with their SPEF (the partition's once for each of

@@ -535,6 +535,17 @@ describes and a later commit holds.
      - 3,543
      - 4d39b82
      -
+   * - release-1
+     - both
+     - ``make release`` in a fresh clone: PASS at both levels, own checks PASS
+     - 23.2
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 3,543
+     - a5eb737
+     - ``release_1.rst``
 
 Sign-off runs without a record of their own:
 

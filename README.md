@@ -10,12 +10,13 @@ Verilog to GDS in two modes (`func`, `shift`).
 
 ![Routed top with its eight partitions](runs/sheratan_mru.png)
 
-The design is **signed off** for release 1.0 by the run named in the release section below. Under
-the release bars the partition gave SIGNOFF PASS (lane-so8) and the top passed all 30 of its
-checks but the record of its figures (top-so6), which the clock balance of this milestone moved
-(setup slack 61.6 to 23.2 ps, 456 excepted endpoints now that the top reads the partitions' shift
-views) and which was then renewed in `runs/signoff.csv`. The project's own checks pass, flat timing
-across the hierarchy included. `signoff/pending` is empty.
+The design is **signed off** and released as **version 1.0**. One `make release` in a fresh clone
+of commit a5eb737 with an empty build folder (run release-1, `runs/release_1.rst`, 46.5 minutes)
+rebuilt both levels to GDS, gave SIGNOFF PASS under the release bars for the lane partition (29
+checks) and for the top (31 checks) in both modes, passed the project's own checks (reset, scan,
+SLVT, flat timing across the hierarchy, the hand-off constraint check, the clock-offset run on both
+final netlists, the sixteen-bus Gray report) and wrote the hand-off views. `signoff/pending` is
+empty.
 
 ## Targets and results
 
@@ -23,23 +24,23 @@ Run names refer to `runs/README.rst`. Sign-off figures are the sign-off command'
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | 607f2e2, lane-so8 |
-| sign-off, top | SIGNOFF PASS under the release bars | 30 checks passed in both modes; the record of figures failed on the moved figures and was renewed | 4d39b82, top-so6 |
-| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat across the hierarchy +19.4 / +10.1 ps | lane-so8, top-so6, flat-15 (`make flat-timing`) |
-| core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 3b767a7, flat-15 |
-| core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS (81.5 ps on the layout before), 67.4 ps at FF, common-path pessimism removed | flat-14, flat-15, `runs/clock_skew.rst` |
-| lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated) | lane-so8, lane-6 stage report |
-| Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS (write pointer), 55.8 ps and 1.9 ps at FF | lane-6 and top-15, `runs/gray_bus.rst` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.30% (9.1 mV) | lane-so8, top-so6 |
+| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | a5eb737, release-1 (also lane-so8) |
+| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | a5eb737, release-1 |
+| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat across the hierarchy +19.4 / +10.1 ps | release-1 (`make flat-timing`) |
+| core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | release-1, flat-15 |
+| core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS (81.5 ps on the layout before), 67.4 ps at FF, common-path pessimism removed | release-1, flat-14, flat-15, `runs/clock_skew.rst` |
+| lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated) | release-1, lane-6 stage report |
+| Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS (write pointer), 55.8 ps and 1.9 ps at FF | release-1, `runs/gray_bus.rst` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.30% (9.1 mV) | release-1 |
 | SLVT share | at most 25% | lane 9.7%, top's own cells 3.4% | lane-6, top-15 stage reports |
-| sustained evaluations | at least 64 per 64 cycles | 64 | bench `workload`, top-so6 |
-| samples dropped | 0 | 0 | bench `workload`, top-so6 |
-| decision latency | at most 48 cycles | 44 | bench `workload`, top-so6 |
-| eight lanes at independent phase, +-100 ppm, four samples of skew | decisions match the model | 106 beats (192 decisions) and 192 tone-cut lines match, 4.000 samples of skew, on the RTL and on both final netlists | bench `clock_offset`, `runs/clock_offset.rst` |
-| coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.0% and 98.7% | lane-so8, top-so6 |
-| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% | lane-so8, top-so6 |
+| sustained evaluations | at least 64 per 64 cycles | 64 | bench `workload`, release-1 |
+| samples dropped | 0 | 0 | bench `workload`, release-1 |
+| decision latency | at most 48 cycles | 44 | bench `workload`, release-1 |
+| eight lanes at independent phase, +-100 ppm, four samples of skew | decisions match the model | 106 beats (192 decisions) and 192 tone-cut lines match, 4.000 samples of skew, on the RTL and on both final netlists | bench `clock_offset`, release-1, `runs/clock_offset.rst` |
+| coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.0% and 98.7% | release-1 |
+| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% (survivors in `runs/mutants.rst`) | release-1 |
 | lane partition size | about 30,000 cells | 22,274 synthesized at `TONES` = 8, the top of its range (see `runs/synthesis.rst`) | e5aae0e |
-| top logic size | about 16,000 cells | 14,193 synthesized | top-so6 |
+| top logic size | about 16,000 cells | 14,193 synthesized | release-1 |
 | outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | bbdd61c, lane-5, top-15 |
 | CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 0 failed, 13.9 minutes (beside a sign-off run) | 60b7eb7, a clean clone |
 
@@ -49,11 +50,20 @@ requirements give none.
 
 ## Release 1.0
 
-Release 1.0 is the design at RTL freeze (e603415) with the layouts, constraints and checks of this
-repository: both levels signed off, the hand-off views of `make handoff` (GDS, LEF, Liberty for each
-mode and corner, netlist, SPEF, stand-alone SDC for `func` and `shift`), the sixteen-bus Gray-bus
-report (`runs/gray_bus.rst`) and the eight-lane clock-offset run (`runs/clock_offset.rst`). It is
-built from a clean checkout with one command, `make release`, whose record is `runs/release_1.rst`.
+Version 1.0 is commit a5eb737 (tag `v1.0`): the RTL frozen at e603415, with the layouts,
+constraints and checks of this repository. It holds:
+
+- both levels signed off under the release bars, and the project's own checks passing (release-1);
+- the hand-off views of each level from `make handoff`: GDS (the top with the partitions merged),
+  LEF abstract, Liberty for `func` and `shift` at SS, TT and FF, final netlist, SPEF, and
+  stand-alone SDC for both modes (`doc/integration.rst`);
+- the Gray-bus report of all sixteen pointer buses (`runs/gray_bus.rst`);
+- the eight-lane clock-offset run, on the RTL and on both final netlists (`runs/clock_offset.rst`).
+
+`make release` rebuilds all of it from a clean checkout. Closed in this release: the frozen outlines
+as coordinates, the skew across the hierarchy with 18.8 ps of margin, the partitions' shift views
+in the top's sign-off, the stand-alone hand-off constraints, the worst-paths record
+(`runs/worst_paths.rst`). Open: the points under Known weaknesses below.
 
 ## Known weaknesses
 
