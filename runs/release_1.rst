@@ -94,7 +94,7 @@ committed; they rebuild from this commit with ``make release``.
 Not run
 -------
 
-- CI ran on a clean clone of 60b7eb7 (8 passed, 13.9 minutes); the commits after it change
-  records, documents, the reset testbenches and the top's sign-off corners.
+- CI (``.ci/run``, empty HOME) ran on a clean clone of 961accb, the commit that records this run:
+  8 passed, 0 failed, 11.6 minutes. It ran on 60b7eb7 before (8 passed).
 - The memories' figures rest on their typical-only views and are estimates, and the IR figures rest
   on the assumed bump map.

@@ -42,7 +42,7 @@ Run names refer to `runs/README.rst`. Sign-off figures are the sign-off command'
 | lane partition size | about 30,000 cells | 22,274 synthesized at `TONES` = 8, the top of its range (see `runs/synthesis.rst`) | e5aae0e |
 | top logic size | about 16,000 cells | 14,193 synthesized | release-1 |
 | outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | bbdd61c, lane-5, top-15 |
-| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 0 failed, 13.9 minutes (beside a sign-off run) | 60b7eb7, a clean clone |
+| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 0 failed, 11.6 minutes, empty HOME, with the locked limits copied | 961accb, a clean clone |
 
 Figures that rest on the memories' typical-only Liberty view are estimates. The top's bump map is
 assumed (one bump a rail every 50 um both ways, each a 16 um pad over the M9 straps), since the
