@@ -549,6 +549,8 @@ describes and a later commit holds.
 
 Sign-off runs without a record of their own:
 
+- The hand-off constraint check (``handoff_sdc.rst``) ran on lane-6 and top-15 and passed; its
+  fault target was seen to fail on an arrival moved by 5 ps.
 - top-so6 ran on top-15 with ``--release``, the partitions' views of each mode read through the
   corners of that mode: 30 checks passed in both modes, in 38 minutes, and ``record`` failed on two
   figures that this milestone moved on purpose, setup slack (23.2 ps against 61.6 ps recorded, the
