@@ -205,7 +205,8 @@ delay. An output budget is a required time, so it takes the early arrival off it
 and the late one off its ``-min`` delay. With a reference pin the timer also credits an output path
 with the clock path that its register shares with the reference register; a number can only carry
 the part that every register shares, from the clock pin to the first branch, so the output budgets
-keep that part and are up to 47 ps more pessimistic than in our sign-off, never less.
+keep that part and are up to 43 ps more pessimistic than in our sign-off on the release layouts,
+never less.
 
 ``make handoff-sdc-check`` times each level, mode and corner once with the sign-off constraints and
 once with the hand-off constraints, and fails if the worst setup or hold slack, or the slack of any
@@ -316,7 +317,7 @@ extraction, one session for each mode and corner.
      -
    * - ``sheratan_mru.func.sdc``, ``sheratan_mru.shift.sdc``
      - constraints of both modes, stand-alone (Hand-off constraints)
-     - output budgets up to 47 ps pessimistic
+     - output budgets up to 43 ps pessimistic
 
 The release views were built by run release-1 (``make release`` in a fresh clone of commit a5eb737,
 ``runs/release_1.rst``); every figure in these notes is from the same layouts. The models carry no

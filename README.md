@@ -73,7 +73,7 @@ in the top's sign-off, the stand-alone hand-off constraints, the worst-paths rec
 - The top's reset bound to each partition's `lane_rst_n` pin names a hierarchical pin, which a flat
   netlist does not time; each level bounds its own half (`doc/integration.rst`).
 - The hand-off constraints' output budgets carry only the common part of the clock tree, so they
-  are up to 47 ps more pessimistic than our sign-off's.
+  are up to 43 ps more pessimistic than our sign-off's on the release layouts.
 - The worst hold paths of every level are scan links from Q straight to SI, at 10 to 15 ps, close
   to the 10 ps margin of hold repair (`runs/worst_paths.rst`).
 - Ten mutants survive the sign-off command's mutant check. None changes what the ports show in a
