@@ -553,7 +553,7 @@ Sign-off runs without a record of their own:
   fault target was seen to fail on an arrival moved by 5 ps.
 - top-so6 ran on top-15 with ``--release``, the partitions' views of each mode read through the
   corners of that mode: 30 checks passed in both modes, in 38 minutes, and ``record`` failed on two
-  figures that this milestone moved on purpose, setup slack (23.2 ps against 61.6 ps recorded, the
+  figures that the clock balance and the shift views moved on purpose, setup slack (23.2 ps against 61.6 ps recorded, the
   clock balance) and excepted endpoints (456 against 24, the partitions' shift views). Hold 12.7 ps,
   clocks of 453 ps latency at the top's own registers, 19 ps skew and 10 ps port skew, IR drop
   1.30% (9.1 mV), power 116.7 mW (108.1 mW of it in the memories and partitions), mutants 96.7% and

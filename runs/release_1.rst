@@ -80,7 +80,7 @@ Under ``--release`` nothing may be open, extra benches do not count, and faults 
 release run as well. We have no extra bench and no fault that only a release should run: the three
 faults (``lane_pin_north``, ``lane_outline_wide``, ``gray_sync_renamed``) take under a minute each
 and run in every whole sign-off. ``signoff/pending`` is empty. The first release run of the top on
-top-15 (top-so6) failed only ``record``, on the figures that this milestone moved, which were then
+top-15 (top-so6) failed only ``record``, on the figures that the clock balance and the shift views moved, which were then
 renewed; this run compared every recorded figure and passed.
 
 Hand-off
