@@ -195,3 +195,51 @@ the testbench's ``+test=`` names.
      - The partition's shift constraints name the clock at ``core_clk`` apart (``scan_core_clk``),
        and the top's sign-off reads the shift views through corners of the shift mode.
      - ``signoff`` slack at the top in ``shift``; ``make flat-timing`` (``func`` and ``shift``)
+
+Release 1.1: error causes
+-------------------------
+
+The error cause rule (Error causes in the interface note) was worked through by a reviewer who had
+no part in it, before the patch was written, with a probe of the rule added to a copy of the 1.0
+testbench. The reviewer worked causes that meet, core and lane resets in mid-readout, and a
+stalled result stream. The rule as first written already took each lane reset into the core clock,
+because a lane shows ``sts_error`` and a low ``sts_lane_up`` in the same cycle whatever the cause,
+which the probe confirmed. The rows below are what the review found. Everything else it worked
+held, among it a core reset with error beats in the store, a lane reset at the release cycle, a
+lane down at the start next to lanes that time out, and a lane reset during a stall, which left
+the waiting beat's code unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D11
+     - The rule counted any lane reset since the readout start. A one-cycle lane reset during the
+       hunt ended and the lane recovered and was released, and its clock stopped early in stride
+       4. The underflow then reported a lane loss (5), where the same stop without the reset gave
+       an error (4).
+     - serious
+     - A lane reset counts only if the top's synchronizer showed it within the 12 core cycles up
+       to the failure. A reset reaches the failure 3 to 7 cycles after it falls.
+     - ``error_cause`` (reset during the hunt, later stopped clock, code 4; reset in the window,
+       code 5)
+   * - D12
+     - The rule said that an error followed by a lane reset in the same stride reports 4. A reset
+       that fell up to one cycle after the error reached the lane's pins still gave 5, and the
+       bench cannot see the cycle of an underflow.
+     - minor
+     - The rule gives 4 for an error that shows at the lane's pins before the reset falls, and
+       either code within a cycle of it. The bench keeps the two at least 20 cycles apart.
+     - ``error_cause`` (error, then a lane reset 20 cycles later, code 4)
+   * - D13
+     - "Next stride end" had no cut-off. A reset at R+321 gave stride 5 and one at R+323 gave
+       stride 6, where the 1.0 bench expected 5.
+     - minor
+     - The interface note gives the cut-off as the top sees it, and the band of 4 cycles in which
+       the stride depends on the lane clock's phase. The model allows either stride there.
+     - ``lane_reset``, ``error_cause``

@@ -241,13 +241,69 @@ One result beat reports one lane's qubits for one stride of one readout.
    * - 15:8
      - mask: bit t is 1 if tone t's qubit has its result in this beat
    * - 7:0
-     - values: bit t is the decision of tone t (0 in an error beat)
+     - values: bit t is the decision of tone t; in an error beat, the error cause
 
 Every qubit named by a readout start gets exactly one result, either a decision or an error, in
 exactly one beat. A lane sends no beat for a stride in which none of its qubits got a result.
 Decisions and errors never share a beat. All beats of one readout leave before any beat of the
 next. Within a readout, beats leave in order of stride. The order of lanes within one stride is
 free, and a stalled ``res_ready`` delays beats but loses, repeats or merges none.
+
+Error causes
+~~~~~~~~~~~~
+
+From release 1.1, bits 7:0 of an error beat give the cause of the error as an unsigned code.
+Release 1.0 gives 0 there. A lane sends at most one error beat in a readout, because each cause
+ends the lane's part in it, so every qubit of the beat has the same cause.
+
+.. list-table:: Error cause
+   :header-rows: 1
+
+   * - code
+     - cause
+     - stride
+   * - 1
+     - the lane was not up when the readout start was taken
+     - 0
+   * - 2
+     - the hunt timed out: no lane was released within 8,192 core cycles of arming
+     - 0
+   * - 3
+     - the lane missed the second deskew count and was dropped
+     - 0
+   * - 4
+     - the lane reported an error after its release (overflow, underflow or a stopped lane clock)
+     - next stride end
+   * - 5
+     - the lane went down after its release, because ``lane_rst_n[k]`` was asserted
+     - next stride end
+
+Codes 0 and 6 to 255 never appear in an error beat. Codes 1 to 3 are decided by the deskew
+control, which gives each armed lane exactly one outcome, so they cannot meet. A released lane
+whose errors have no other cause reports 4.
+
+The lane shows an error and a loss at its status pins in the same cycle, whatever the cause, so
+the top also takes each ``lane_rst_n[k]`` into the core clock through a synchronizer of its own,
+which stretches a pulse of any width. For a released lane, the code is fixed in the core cycle in
+which the top first sees the lane fail (``sts_error`` high or ``sts_lane_up`` low). It is 5 if the
+top's synchronizer has shown lane k's reset in any of the 12 core cycles up to and including that
+cycle, and 4 otherwise. A lane reset shows at the top's synchronizer within 2 core cycles of
+``lane_rst_n[k]`` falling, and at the lane's status pins 3 to 5 cycles after it, so a failure that
+a lane reset causes always reports 5. The rule has these consequences:
+
+- An error that shows at the lane's status pins before ``lane_rst_n[k]`` falls reports 4, and
+  one within a core cycle of the fall may report either code.
+- A lane reset that falls within about 12 core cycles before a failure with another cause (a
+  stopped lane clock, say) reports 5.
+- A lane reset that ended and recovered earlier in the readout, during the hunt for example,
+  does not count.
+- Nothing that happens after the failure changes the code. A stalled result stream delays the
+  beat but keeps its code, and a core reset clears the codes along with the result store.
+
+The errors of a released lane go to stride s when the top sees the failure by cycle R+64s+8, with
+R the release cycle at the lane pins (see Partition timing). A lane reset that falls by R+64s
+meets that. One that falls from R+64s to R+64s+4 can give stride s or s+1, depending on the phase
+of the lane clock, and a later one gives s+1.
 
 Decision rule
 ~~~~~~~~~~~~~
