@@ -14,6 +14,7 @@ include mk/handoff.mk
 include mk/gray.mk
 include mk/test.mk
 include mk/bench.mk
+include mk/eco.mk
 
 # SIGN-OFF FUNCTION CHECKS
 bench:
