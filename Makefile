@@ -15,6 +15,7 @@ include mk/gray.mk
 include mk/test.mk
 include mk/bench.mk
 include mk/eco.mk
+include mk/eco_release.mk
 
 # SIGN-OFF FUNCTION CHECKS
 bench:
@@ -27,9 +28,11 @@ clean:
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, the partition first, then the sign-off command and
-# the project's own checks. Each step runs whatever an earlier verdict, and the last line fails
-# unless both are PASS. SIGNOFF_FLAGS=--release applies the release bars.
+# the project's own checks, then the error cause ECO on the top's routed 1.0 database. Each step
+# runs whatever an earlier verdict, and the last line fails unless all three are PASS.
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_RUN ?= make-signoff
+SIGNOFF_REPORTS := mru_lane sheratan_mru sheratan_mru_error_cause
 signoff:
 	$(MAKE) gds-mru_lane
 	$(MAKE) views
@@ -38,10 +41,13 @@ signoff:
 	-$(MAKE) signoff-sheratan_mru
 	$(MAKE) checks flat-timing handoff-sdc-check bench-netlist SCAN_STAGE=eco GRAY_STAGE=final
 	$(MAKE) gray-report GRAY_LAYOUT_RUN="$(SIGNOFF_RUN)" GRAY_LAYOUT_COMMIT=$$(git rev-parse --short HEAD)
-	python3 -c "import json, sys; verdicts = [json.load(open(f'build/signoff/{level}/report.json'))['verdict'] for level in ('mru_lane', 'sheratan_mru')]; print('sign-off verdicts:', verdicts); sys.exit(0 if all(v == 'PASS' for v in verdicts) else 1)"
+	$(MAKE) eco-signoff
+	python3 -c "import json, sys; verdicts = [json.load(open(f'build/signoff/{name}/report.json'))['verdict'] for name in sys.argv[1:]]; print('sign-off verdicts:', verdicts); sys.exit(0 if all(v == 'PASS' for v in verdicts) else 1)" $(SIGNOFF_REPORTS)
 
 # RELEASE
-# The whole sign-off under the release bars, then the hand-off views of both levels.
+# Release 1.1: the whole sign-off under the release bars, the rebuilt 1.0's figures against
+# those of release 1.0, then the hand-off views of the ECO's top and the 1.0 partition.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=make-release
-	$(MAKE) handoff
+	$(MAKE) release-1.0-figures
+	$(MAKE) eco-handoff

@@ -5,6 +5,8 @@ BENCH_TEST ?= clock_offset
 BENCH_TOP_NETLIST ?= $(sheratan_mru_RESULTS)/6_final.v
 BENCH_LANE_NETLIST ?= $(mru_lane_RESULTS)/6_final.v
 BENCH_DIR ?= build/bench
+BENCH_TB ?= tb/mru_tb.sv
+BENCH_PLUSARGS ?=
 
 .PHONY: bench-netlist
 
@@ -20,7 +22,7 @@ bench-netlist:
 		--out $(BENCH_DIR)/$(BENCH_TEST) > $(BENCH_DIR)/$(BENCH_TEST)/trace.log 2>&1 \
 		|| { cat $(BENCH_DIR)/$(BENCH_TEST)/trace.log; exit 1; }
 	@status=0; $(call check_simulate_netlist,mru_tb,$(ASAP7_CELL_MODELS) $(BENCH_DIR)/$(BENCH_TEST)/cell_flavors.v \
-		$(MEMORY_MODELS) $(BENCH_LANE_NETLIST) $(BENCH_TOP_NETLIST) tb/mru_tb.sv,$(BENCH_DIR)/$(BENCH_TEST),,+test=$(BENCH_TEST)) \
+		$(MEMORY_MODELS) $(BENCH_LANE_NETLIST) $(BENCH_TOP_NETLIST) $(BENCH_TB),$(BENCH_DIR)/$(BENCH_TEST),,+test=$(BENCH_TEST) $(BENCH_PLUSARGS)) \
 		> $(BENCH_DIR)/$(BENCH_TEST)/sim.log 2>&1 || status=$$?; \
 	grep -E '^(lane |largest |compared |FIGURE )' $(BENCH_DIR)/$(BENCH_TEST)/sim.log; \
 	grep -m 5 '^BENCH FAIL' $(BENCH_DIR)/$(BENCH_TEST)/sim.log; \

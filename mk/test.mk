@@ -7,8 +7,8 @@ include tools/ci.mk
 TEST_JOBS ?= 4
 TEST_DIR := build/test
 TEST_CHECKS := lock,design,bench,coverage,mutants
-TEST_STEPS := function-sheratan_mru function-mru_lane flow-mru_lane equivalence-mru_lane \
-	early-mru_lane synthesis-sheratan_mru early-sheratan_mru floorplan-mru_lane
+TEST_STEPS := function-sheratan_mru function-mru_lane function-error_cause flow-mru_lane \
+	equivalence-mru_lane early-mru_lane synthesis-sheratan_mru early-sheratan_mru floorplan-mru_lane
 
 # $(call test_step,STEP,COMMAND): run one step, keep its log, and record its
 # result and time without stopping make
@@ -49,6 +49,13 @@ test-function-sheratan_mru:
 test-function-mru_lane:
 	$(call test_step,function-mru_lane,signoff run signoff/mru_lane.toml --only $(TEST_CHECKS) \
 	  -j $(TEST_JOBS) --out build/signoff/test_mru_lane)
+
+# The error cause ECO's testbench on its patched copy of the tree, from the project's root,
+# where the 1.0 RTL stands under the lock
+test-function-error_cause:
+	$(call test_step,function-error_cause,$(MAKE) --no-print-directory eco-tree eco-design && \
+	  signoff run signoff/sheratan_mru_error_cause.toml --only lock,design,bench \
+	  -j $(TEST_JOBS) --out build/signoff/test_error_cause)
 
 # PARTITION THROUGH PLACEMENT
 test-flow-mru_lane:
