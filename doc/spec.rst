@@ -70,7 +70,8 @@ Top units:
    * - ``mru_config``
      - memory writes, NCO writes to the lanes, holding of packets against an open window
    * - ``mru_deskew``
-     - arming, ready count, rehunt, drop, equal-depth release to every lane
+     - arming, ready count, rehunt, drop, equal-depth release to every lane, and from release 1.1
+       the error cause of each lane
    * - ``mru_weight_fetch``
      - one 256x128 memory per lane pair, two reads per segment onto the pair's bus
    * - ``mru_gather``, ``mru_likelihood``
@@ -236,6 +237,29 @@ This covers a readout start that reaches the lanes between the markers of one gr
 otherwise leave the early lanes hunting while the late ones hold. A lane that misses the second
 count too is dropped. Consecutive markers on a lane must be at least 64 samples apart, so that a
 rehunt finds the next group and not the tail of the current one.
+
+Error causes
+~~~~~~~~~~~~
+
+Release 1.1 adds the error cause of the interface note to every error beat. The change is made in
+the top alone and stands as a patch to the 1.0 RTL (``eco/error_cause``), which is applied to a
+copy of the tree. It adds:
+
+- a reset synchronizer on the core clock for each ``lane_rst_n[k]``, which stretches a pulse of any
+  width to two clock cycles, and two flops (``mru_sync``) that take its asynchronous assertion into
+  the clock;
+- in ``mru_deskew``, a 4-bit age for each lane, loaded with 11 while its reset is seen and counted
+  down to 0, so that a reset counts as recent for 12 cycles;
+- in ``mru_deskew``, a 3-bit cause for each lane. A readout start sets it to 1 for each named lane
+  that is not up and clears it for the others. A hunt time-out sets 2 on every armed lane, a drop
+  at the second count sets 3 on each dropped lane, and the release sets 4 on every released lane.
+  The first failure of a released lane sets 5 if its reset is recent, else 4, and nothing changes
+  the cause again until the next start;
+- in ``mru_result_tx``, the candidate of an error beat takes the lane's cause in bits 7:0 in place
+  of the decisions.
+
+The cause needs no copy in the result store, because a readout start is held until every result of
+the previous readout has been sent, and each lane has at most one error beat in a readout.
 
 Deskew timing
 ~~~~~~~~~~~~~
@@ -531,6 +555,14 @@ order, strides and readouts in order, nothing lost, repeated or merged.
      - lane clocks stopped outside a window (at two phases) and across a core reset, giving
        stride-0 errors while the running lanes release normally; a clock stopped inside a window,
        giving an error at the end of the stride
+
+Release 1.1 patches the bench along with the RTL (``eco/error_cause``). Its model gives every error
+beat its cause, and the run ``error_cause`` takes the place of ``bad_lanes``: it keeps the readouts
+of ``bad_lanes`` and adds each of the five causes next to lanes that decide normally, causes that
+meet (an error and a lane reset 58 cycles apart, a reset during the hunt followed by a stopped
+clock), and result streams held low over up to 11 strides while error beats wait. It prints each
+error beat with its code. ``lane_reset`` and ``stopped_lane_clock`` expect codes 5, 4 and 1 in the
+patched cases. The bench fails on the 1.0 RTL in these three runs.
 
 The workload run prints three figures, which the specification's goals read:
 
