@@ -254,12 +254,17 @@ The block has 68 scan chains on ``scan_in[67:0]`` and ``scan_out[67:0]``, all no
    * - 8k+1 to 8k+7
      - 479 or 480 in partition k
      - ``core_clk``
-   * - 64 to 67
-     - 889 or 890 in the top
+   * - 64 and 65
+     - 925 in the top (889 in release 1.0)
+     - ``core_clk``
+   * - 66 and 67
+     - 889 and 890 in the top
      - ``core_clk``
 
-Every scan flop has an inverting output, so a chain of odd length (455, 479, 889) returns the
-complement of what was shifted in. A scan session runs as follows:
+Every scan flop has an inverting output, so a chain of odd length (455, 479, 889, 925) returns the
+complement of what was shifted in. Release 1.1 adds 72 scan flops to the top, 36 on each of chains
+64 and 65, which keeps every chain of the top within 2% of their mean. The 16 flops of its new lane
+reset synchronizers stay out of the chains, as the core reset synchronizer does. A scan session runs as follows:
 
 1. Set ``scan_mode`` to 1 and keep it there for the whole session. Every flop then runs on
    ``scan_clk``, and the memories are held off: their contents cannot change.
@@ -281,6 +286,22 @@ partitions (7.76 mW for each partition). The memories are counted at the specifi
 for each 256x128 and 1.5 mW for each 32x46 macro. The static drop is 1.30% (9.1 mV) at the top with
 the bump map of Supply, and 0.22% inside a partition fed at the top's via stacks, against shares of
 2% and 1% of the 3% budget.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the top alone, as an ECO on its routed 1.0 database; the partitions are those
+of 1.0. Every error beat now carries the cause of its error in bits 7:0, which 1.0 leaves at 0
+(Error causes, in the interface note). Decision beats, the other fields, the tone-cut lines and the
+timing of every beat are as in 1.0. For the integrator:
+
+- Each ``lane_rst_n[k]`` also reaches a reset synchronizer of the top on the core clock, near the
+  deskew control in the north band. The lane reset budget of 470 ps applies to it as well. In our
+  constraints that path is timed as recovery on ``core_clk`` from the input delay on
+  ``lane_rclk_k``, and it has no hold relation.
+- Chains 64 and 65 are 36 flops longer (Scan).
+- The hand-off is built by ``make release`` into ``build/eco/error_cause/handoff/``, with the same
+  files as below: ``sheratan_mru/`` from the ECO's database, and ``mru_lane/`` unchanged from 1.0.
 
 Hand-off views
 --------------

@@ -1,6 +1,16 @@
 include = ["signoff/sheratan_mru.limits.toml", "signoff/sheratan_mru.common.toml"]
 design = "designs/sheratan_mru.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/sheratan_mru.func.sdc"]
+corners = ["SS", "TT", "FF"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sheratan_mru.shift.sdc"]
+corners = ["SS_shift", "TT_shift", "FF_shift"]
+
 [files]
 synth = "build/sheratan_mru/synth/sheratan_mru.v"
 def = "build/sheratan_mru/results/asap7/sheratan_mru/base/6_final.def"
