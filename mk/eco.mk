@@ -98,13 +98,16 @@ $(ECO_DIR)/plan.tcl: $(ECO_DIR)/synth/sheratan_mru.v scripts/eco_plan.py
 eco-plan: $(ECO_DIR)/plan.tcl
 
 # The stage writes the flow's 6_1_fill.odb last, so a run that stops leaves
-# none. Its constraints come from the patched copy of the tree.
+# none. Its constraints come from the patched copy of the tree. New paths
+# are repaired to about the setup slack that release 1.0 met at its final
+# report (18.8 ps), so that the ECO costs the release none of its margin.
+ECO_SETUP_MARGIN ?= 20
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/plan.tcl flow/scripts/eco_patch.tcl
 	rm -rf $(ECO_RESULTS) $(ECO_DIR)/logs $(ECO_DIR)/reports $(ECO_DIR)/objects
 	mkdir -p $(ECO_RESULTS)
 	$(ECO_FLOW) run RUN_SCRIPT=flow/scripts/eco_patch.tcl RUN_LOG_NAME_STEM=5_5_eco_patch \
 	  ECO_START_DB=$(sheratan_mru_RESULTS)/6_final.odb ECO_PLAN=$(ECO_DIR)/plan.tcl \
-	  ECO_FROZEN_EXCEPT=$(ECO_DIR)/frozen_except.toml \
+	  ECO_FROZEN_EXCEPT=$(ECO_DIR)/frozen_except.toml ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  LEVEL_SDC=$(ECO_TREE)/constraints/sheratan_mru.func.sdc \
 	  ECO_SDC=$(ECO_TREE)/constraints/sheratan_mru.shift.sdc LANE_VIEW_MODE=shift \
 	  > $(ECO_DIR)/eco_patch.log 2>&1 || true
@@ -117,6 +120,6 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	python3 scripts/eco_plan.py --check --patched $(ECO_DIR)/synth/sheratan_mru.v --routed $(ECO_RESULTS)/6_final.v \
-	  --liberty $(ASAP7_SLOW_LIBS) --lef $(ECO_LEFS)
+	  --liberty $(ASAP7_SLOW_LIBS) --lef $(ECO_LEFS) || (rm -f $@; exit 1)
 
 eco-layout: $(ECO_RESULTS)/6_final.gds

@@ -45,3 +45,28 @@ except = [
     "lane_reset_watch*", "u_deskew.cause*", "u_deskew.reset_age*", "u_lane_reset_seen_sync*",
 ]
 reason = "the 26 named cells of 1.0 fed only the rewired register inputs and were left without loads; the flops of the lane reset synchronizers and of the deskew control's cause and reset age are new sinks of the core clock tree"
+
+# ECO TARGETS
+# The patch's cone is 390 cells: 88 flops, 286 gates and 16 tie cells, by the plan of
+# scripts/eco_plan.py. The caps allow a quarter more for fanout buffers and timing repair of the
+# new paths, the 26 gates of 1.0 that fed only the rewired register inputs, no moved or resized
+# cell of 1.0, and the 725 nets of the new cells plus up to a third more that the router moves.
+[[goal]]
+figure = "cells_added"
+max = 490
+
+[[goal]]
+figure = "cells_removed"
+max = 26
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
