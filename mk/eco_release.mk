@@ -7,7 +7,8 @@
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_SIGNOFF := signoff/sheratan_mru_$(ECO).toml
 eco_make = $(MAKE) --no-print-directory -o $(ECO_RESULTS)/6_final.gds sheratan_mru_RESULTS=$(ECO_RESULTS) \
-	HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_SDC_WORK=$(ECO_DIR)/handoff_sdc HANDOFF_LEVELS=sheratan_mru
+	HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_SDC_WORK=$(ECO_DIR)/handoff_sdc HANDOFF_LEVELS=sheratan_mru \
+	HANDOFF_CONSTRAINTS=$(ECO_TREE)/constraints
 
 .PHONY: eco-checks eco-handoff eco-signoff eco-views
 

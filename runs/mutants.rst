@@ -240,3 +240,35 @@ Not done
   It was not rerun.
 - 90 (equivalent) and 94 (outside the partition's request window) remain open, and no check
   catches them.
+
+Release 1.1
+-----------
+
+The sign-off command's mutant check on the patched RTL of the error cause ECO (run eco-trial-1,
+and the same on the patched testbench alone) caught 29 of 30 mutants and 15 of 20 control mutants,
+as in 1.0. It drew one new survivor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 22 63
+
+   * - no.
+     - level
+     - place
+     - change and verdict
+   * - 94
+     - ``sheratan_mru``
+     - ``mru_deskew.v`` (patched), the reset age load
+     - The age loaded while a lane reset is seen becomes 15 in place of 11, so a reset counts as
+       recent for 16 cycles, not 12. The code differs only for a failure with another cause (a
+       stopped lane clock, whose buffer underflows) that the top sees 13 to 16 cycles after it
+       sees a lane reset. A lane reset in the window fails its own lane within 3 to 7 cycles, and
+       a reset before the release needs a flush, a marker and the release, at least 23 cycles,
+       before the lane can fail. The ports show neither the cycle of an underflow nor that of the
+       top's synchronizer, so the testbench keeps such events 26 cycles or more apart, as the
+       interface note's "about 12 core cycles" lets it. Not caught, and no test at the ports can
+       aim at a four-cycle band whose place it cannot see.
+
+The numbers are those of this run. Its other five survivors (13, 90, 91, 95 and 100) are the
+clock gate, gather and lane control mutants that 1.0's runs left as well, in code that the patch
+does not touch. One survivor of 1.0, the lost reset of ``error_pending``, was not drawn this time.
