@@ -52,10 +52,12 @@ test-function-mru_lane:
 
 # The error cause ECO's testbench on its patched copy of the tree, from the project's root,
 # where the 1.0 RTL stands under the lock
+ECO_TEST_CHECKS := lock,design,bench
 test-function-error_cause:
 	$(call test_step,function-error_cause,$(MAKE) --no-print-directory eco-tree eco-design && \
-	  signoff run signoff/sheratan_mru_error_cause.toml --only lock,design,bench \
-	  -j $(TEST_JOBS) --out build/signoff/test_error_cause)
+	  signoff run signoff/sheratan_mru_error_cause.toml --only $(ECO_TEST_CHECKS) \
+	  -j $(TEST_JOBS) --out build/signoff/test_error_cause && \
+	  python3 scripts/checks_passed.py build/signoff/test_error_cause/report.json $(subst $(comma), ,$(ECO_TEST_CHECKS)))
 
 # PARTITION THROUGH PLACEMENT
 test-flow-mru_lane:
