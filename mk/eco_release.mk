@@ -69,3 +69,17 @@ release-1.0-figures:
 	  mru_lane=build/signoff/mru_lane/report.json sheratan_mru=build/signoff/sheratan_mru/report.json
 
 .PHONY: release-1.0-figures
+
+# LAYOUT PICTURE OF THE ECO
+# The top's final layout with the ECO's cells highlighted: the new cone's
+# gates and buffers (eco_*) and the patch's flops.
+ECO_PICTURE_CELLS := eco_* lane_reset_watch* u_deskew.cause* u_deskew.reset_age* u_lane_reset_seen_sync*
+
+runs/sheratan_mru_$(ECO).png: $(ECO_RESULTS)/6_final.gds flow/scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(sheratan_mru_PICTURE_RESOLUTION) DEF_IN=$(ECO_RESULTS)/6_final.def PICTURE=$@ \
+	PICTURE_LEFS="$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(sheratan_mru_PICTURE_LEFS)" \
+	PICTURE_HIGHLIGHT="$(ECO_PICTURE_CELLS)" openroad -no_init -no_splash -exit flow/scripts/eco_picture.tcl
+
+eco-picture: runs/sheratan_mru_$(ECO).png
+
+.PHONY: eco-picture
