@@ -31,3 +31,19 @@ sheratan_mru,setup_slack_ns,0.023232
 sheratan_mru,synth_cells,14193
 sheratan_mru,timed_endpoints,19518
 sheratan_mru,wire_length_um,376651
+sheratan_mru_error_cause,bench_decision_latency_cycles,44
+sheratan_mru_error_cause,bench_evals_per_64_cycles,64
+sheratan_mru_error_cause,bench_samples_dropped,0
+sheratan_mru_error_cause,cell_area_um2,3604.18
+sheratan_mru_error_cause,core_area_um2,123041
+sheratan_mru_error_cause,die_area_um2,126537
+sheratan_mru_error_cause,excepted_endpoints,520
+sheratan_mru_error_cause,exceptions,12
+sheratan_mru_error_cause,hold_slack_ns,0.010749
+sheratan_mru_error_cause,max_delays_ns,0.47
+sheratan_mru_error_cause,period_ns,0.941
+sheratan_mru_error_cause,power_mw,116.847
+sheratan_mru_error_cause,setup_slack_ns,0.023875
+sheratan_mru_error_cause,synth_cells,14653
+sheratan_mru_error_cause,timed_endpoints,19854
+sheratan_mru_error_cause,wire_length_um,390014
