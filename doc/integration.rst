@@ -295,13 +295,31 @@ of 1.0. Every error beat now carries the cause of its error in bits 7:0, which 1
 (Error causes, in the interface note). Decision beats, the other fields, the tone-cut lines and the
 timing of every beat are as in 1.0. For the integrator:
 
-- Each ``lane_rst_n[k]`` also reaches a reset synchronizer of the top on the core clock, near the
-  deskew control in the north band. The lane reset budget of 470 ps applies to it as well. In our
-  constraints that path is timed as recovery on ``core_clk`` from the input delay on
-  ``lane_rclk_k``, and it has no hold relation.
+- Each ``lane_rst_n[k]`` also reaches a reset synchronizer of the top on the core clock, placed
+  between the partitions' row and the north band. The lane reset budget of 470 ps applies to that
+  path as well, and it has no hold relation: the functional constraints of 1.1 bound each lane
+  reset from its port with ``set_max_delay -ignore_clock_latency``.
 - Chains 64 and 65 are 36 flops longer (Scan).
-- The hand-off is built by ``make release`` into ``build/eco/error_cause/handoff/``, with the same
-  files as below: ``sheratan_mru/`` from the ECO's database, and ``mru_lane/`` unchanged from 1.0.
+- The lane reset bound now counts from the port, so it holds in a flat netlist as well, to the
+  partition's synchronizer and to the top's.
+
+``make release`` builds the 1.1 hand-off into ``build/eco/error_cause/handoff/``:
+
+.. list-table:: Hand-off of release 1.1
+   :header-rows: 1
+
+   * - folder
+     - files
+     - source
+   * - ``sheratan_mru/``
+     - GDS, LEF, the six Liberty views, netlist, SPEF, SDC of both modes, as in the table below
+     - the ECO's final database and extraction, with the patched constraints
+   * - ``mru_lane/``
+     - the same files of the partition
+     - release 1.0, unchanged
+
+The top's views and constraints are written by the same scripts as for 1.0, one session for each
+mode and corner, from ``build/eco/error_cause/results/asap7/sheratan_mru/base/``.
 
 Hand-off views
 --------------
@@ -366,10 +384,11 @@ Known weaknesses
 - The skew across the hierarchy is now set by the partitions' own tree: their gated integrator
   registers come about 30 ps after their earliest registers, and the derates count on some 300 ps of
   tree that two partitions do not share. The margin is 18.8 ps at SS.
-- In a flat netlist the top's reset bound ``set_max_delay -to u_lane_k/lane_rst_n`` names a
-  hierarchical pin and matches no path, so flat timing checks the lane resets only as recovery on
-  their lane clock. Each level bounds its own half: the top from the port to the partition's pin,
-  the partition from its pin to its synchronizer.
+- In release 1.0, the top's reset bound ``set_max_delay -to u_lane_k/lane_rst_n`` names a
+  hierarchical pin and matches no path in a flat netlist, so flat timing checks the lane resets only
+  as recovery on their lane clock. Each level bounds its own half: the top from the port to the
+  partition's pin, the partition from its pin to its synchronizer. Release 1.1 bounds each lane
+  reset from the port alone.
 - Hold at the partitions' boundary is timed by the models at the top and by flat timing; the
   worst hold paths of every level are scan links straight from Q to SI, at 10 to 15 ps, close to
   the 10 ps margin of hold repair (``runs/worst_paths.rst``).
@@ -379,4 +398,5 @@ Sign-off state
 
 The README's table of targets gives the sign-off verdict of each level with its run and commit,
 and ``signoff/pending`` lists whatever is still open. Only a run that ends in SIGNOFF PASS at both
-levels, with the project's own checks passing (``make signoff``), signs the design off.
+levels and on the ECO's top (``signoff/sheratan_mru_error_cause.toml``), with the project's own
+checks passing (``make signoff``), signs the design off.

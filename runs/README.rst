@@ -546,8 +546,55 @@ describes and a later commit holds.
      - 3,543
      - a5eb737
      - ``release_1.rst``
+   * - eco-1
+     - top ECO
+     - ``make eco-layout`` on top-15: routed, filled, GDS; 456 cells added, 26 removed, none moved
+     - 17.0
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 3,604
+     - 5303094
+     - ``release_1_1.rst``
+   * - eco-so1
+     - top ECO
+     - sign-off with ``--record``: PASS, 30 checks
+     - 23.9
+     - 0
+     - 10.7
+     - 0
+     - 0
+     - 3,604
+     - 5303094
+     - ``release_1_1.rst``
+   * - release-1.1
+     - all
+     - ``make release`` in a fresh clone: RELEASE_VERDICT
+     - 23.9
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 3,604
+     - df2e075
+     - ``release_1_1.rst``
 
 Sign-off runs without a record of their own:
+
+- eco-trial-1 ran the ECO's configuration without the decks on the first full ECO layout
+  (the same cells as eco-1), with the 1.0 functional constraints: 25 checks passed, among them
+  frozen, equiv, rtl, slack, bench and gatesim. It failed ``constrained`` (the eight lane resets
+  timed for setup against ``lane_rclk`` with hold cut, now that they also reach the top's new
+  synchronizer), ``sdc`` (those resets and the lanes' scan ports restated against the core clock),
+  ``levels`` (the partition's own run in the build folder predated its GDS) and ``record`` (no row
+  yet). eco-sdc-1 repeated ``sdc``, ``constrained`` and ``exceptions`` with
+  ``eco/error_cause/30-constraints.patch``, which bounds each lane reset from its port: all passed.
+- eco-checks-1 and eco-checks-2 ran ``make eco-checks`` on eco-1: every check passed. The first
+  read the 1.0 constraints for the hand-off SDC, which the second corrected (a1e718f).
+- ci-11 ran ``.ci/run`` in a clean clone of a1e718f with an empty HOME: 9 of 9 steps passed in 14.1
+  minutes, but the ECO's step ran only ``lock``, because the commas of its check list split the
+  step's command (fixed in bab6bf5, which also makes the step fail unless every named check ran).
 
 - The hand-off constraint check (``handoff_sdc.rst``) ran on lane-6 and top-15 and passed; its
   fault target was seen to fail on an arrival moved by 5 ps.

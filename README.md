@@ -10,76 +10,100 @@ Verilog to GDS in two modes (`func`, `shift`).
 
 ![Routed top with its eight partitions](runs/sheratan_mru.png)
 
-The design is **signed off** and released as **version 1.0**. One `make release` in a fresh clone
-of commit a5eb737 with an empty build folder (run release-1, `runs/release_1.rst`, 46.5 minutes)
-rebuilt both levels to GDS, gave SIGNOFF PASS under the release bars for the lane partition (29
-checks) and for the top (31 checks) in both modes, passed the project's own checks (reset, scan,
-SLVT, flat timing across the hierarchy, the hand-off constraint check, the clock-offset run on both
-final netlists, the sixteen-bus Gray report) and wrote the hand-off views. `signoff/pending` is
-empty.
+The design is **signed off** and released as **version 1.1**: release 1.0 with a functional ECO on
+the top that puts the cause of every error into its result beat. One `make release` in a fresh
+clone of commit RELEASE_COMMIT with an empty build folder (run release-1.1, `runs/release_1_1.rst`,
+RELEASE_MINUTES minutes) rebuilt release 1.0 with every figure of run release-1, applied the ECO to
+the top's routed 1.0 database, gave SIGNOFF PASS under the release bars for the partition, the 1.0
+top and the ECO's top in both modes, passed the project's own checks on both tops and wrote the
+1.1 hand-off views. `signoff/pending` is empty.
 
 ## Targets and results
 
-Run names refer to `runs/README.rst`. Sign-off figures are the sign-off command's own.
+Run names refer to `runs/README.rst`. Sign-off figures are the sign-off command's own. The partition
+is the same in both releases; the 1.1 column gives the top after the ECO and flat figures with it.
 
-| target | limit | measured | commit, run |
+| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (RELEASE_COMMIT, release-1.1) |
 |---|---|---|---|
-| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | a5eb737, release-1 (also lane-so8) |
-| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | a5eb737, release-1 |
-| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat across the hierarchy +19.4 / +10.1 ps | release-1 (`make flat-timing`) |
-| core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | release-1, flat-15 |
-| core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS (81.5 ps on the layout before), 67.4 ps at FF, common-path pessimism removed | release-1, flat-14, flat-15, `runs/clock_skew.rst` |
-| lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated) | release-1, lane-6 stage report |
-| Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS (write pointer), 55.8 ps and 1.9 ps at FF | release-1, `runs/gray_bus.rst` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.30% (9.1 mV) | release-1 |
-| SLVT share | at most 25% | lane 9.7%, top's own cells 3.4% | lane-6, top-15 stage reports |
-| sustained evaluations | at least 64 per 64 cycles | 64 | bench `workload`, release-1 |
-| samples dropped | 0 | 0 | bench `workload`, release-1 |
-| decision latency | at most 48 cycles | 44 | bench `workload`, release-1 |
-| eight lanes at independent phase, +-100 ppm, four samples of skew | decisions match the model | 106 beats (192 decisions) and 192 tone-cut lines match, 4.000 samples of skew, on the RTL and on both final netlists | bench `clock_offset`, release-1, `runs/clock_offset.rst` |
-| coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.0% and 98.7% | release-1 |
-| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% (survivors in `runs/mutants.rst`) | release-1 |
-| lane partition size | about 30,000 cells | 22,274 synthesized at `TONES` = 8, the top of its range (see `runs/synthesis.rst`) | e5aae0e |
-| top logic size | about 16,000 cells | 14,193 synthesized | release-1 |
-| outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | bbdd61c, lane-5, top-15 |
-| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 0 failed, 11.6 minutes, empty HOME, with the locked limits copied | 961accb, a clean clone |
+| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout |
+| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 30 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`) |
+| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.4 / +10.1 ps | lane as 1.0; top +23.9 / +10.7 ps; flat +17.0 / +10.1 ps |
+| core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps |
+| core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF |
+| lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated, lane-6 stage report) | as 1.0 (partition unchanged) |
+| Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS, 55.8 ps and 1.9 ps at FF (`runs/gray_bus.rst`) | the same figures in the ECO's top |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.30% (9.1 mV) | partition 0.22%; top 1.30% (9.1 mV) |
+| SLVT share | at most 25% | lane 9.7%, top's own cells 3.4% (lane-6, top-15 stage reports) | top's own cells 3.3%, 8.9% with the partitions |
+| sustained evaluations | at least 64 per 64 cycles | 64 | 64 |
+| samples dropped | 0 | 0 | 0 |
+| decision latency | at most 48 cycles | 44 | 44 |
+| eight lanes at independent phase, +-100 ppm, four samples of skew | decisions match the model | 106 beats (192 decisions) and 192 tone-cut lines match, 4.000 samples of skew, on the RTL and on both final netlists (`runs/clock_offset.rst`) | match on the patched RTL and on the ECO's netlist with the patched testbench |
+| error cause in every error beat (1.1) | each of the five causes, checked against the model | | bench run `error_cause` passes on the patched RTL and both netlists, and fails on the 1.0 RTL |
+| coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.0% and 98.7% | top 99.0% and 98.9% |
+| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% (`runs/mutants.rst`) | top 96.7% and 75% |
+| ECO size (1.1's own targets) | added at most 490, removed 26, moved and resized 0, rerouted nets 1,000 | | 456 added, 26 removed, 0 moved, 0 resized, 835 nets rerouted |
+| lane partition size | about 30,000 cells | 22,274 synthesized at `TONES` = 8 (`runs/synthesis.rst`); 24,699 placed | the same |
+| top logic size | about 16,000 cells | 14,193 synthesized; 27,895 placed | 14,653 synthesized; 28,325 placed |
+| unit size | about 256,000 cells as placed | 225,487 placed (eight partitions and the top) | 225,917 placed |
+| outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | unchanged, held by the ECO's frozen check |
+| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | CI_RESULT |
 
+Placed counts are sign-off's `placed_cells` (taps, buffers and clock tree included, fill excluded).
 Figures that rest on the memories' typical-only Liberty view are estimates. The top's bump map is
 assumed (one bump a rail every 50 um both ways, each a 16 um pad over the M9 straps), since the
 requirements give none.
 
+## Release 1.1
+
+Release 1.1 is commit RELEASE_COMMIT. It changes the top alone, as an ECO on its signed-off routed
+database, and leaves release 1.0 exactly as it was: `rtl/` of 1.0 is locked, and the 1.0 testbench,
+model, constraints and flow scripts are unchanged, so `make signoff` still rebuilds 1.0 first.
+
+- What changed: bits 7:0 of every error beat give its cause (lane not up at the start, hunt time-out,
+  dropped at the second deskew count, error after the release, lane reset after the release), as
+  `doc/interface.rst` (Error causes) specifies and review rows D11 to D13 of `doc/design_review.rst`
+  record. The top now also takes each lane reset into the core clock through a synchronizer of its
+  own. Decision beats, the other fields, the tone-cut lines and the timing of every beat are as in
+  1.0.
+- How: the RTL, testbench, cases and constraint changes are patches under `eco/error_cause/`, which
+  `make eco-tree` applies to a copy of the tree. `make eco-layout` synthesizes the patched top,
+  brings the changed registers' cones into the routed 1.0 database (`scripts/eco_plan.py`,
+  `flow/scripts/eco_patch.tcl`), and routes, fills and writes the GDS. The partitions are not
+  touched. `runs/sheratan_mru_error_cause.png` shows the added cells.
+- Hand-off: `build/eco/error_cause/handoff/` from `make release`, with the top's views from the
+  ECO's database and the partition's 1.0 views (`doc/integration.rst`).
+- Closed in this release: the error cause; the lane reset bound now counts from the port, so flat
+  timing applies it to both partitions' and the top's synchronizers.
+- Open: the points under Known weaknesses below, and one new surviving mutant (`runs/mutants.rst`).
+
 ## Release 1.0
 
-Version 1.0 is commit a5eb737 (tag `v1.0`): the RTL frozen at e603415, with the layouts,
-constraints and checks of this repository. It holds:
-
-- both levels signed off under the release bars, and the project's own checks passing (release-1);
-- the hand-off views of each level from `make handoff`: GDS (the top with the partitions merged),
-  LEF abstract, Liberty for `func` and `shift` at SS, TT and FF, final netlist, SPEF, and
-  stand-alone SDC for both modes (`doc/integration.rst`);
-- the Gray-bus report of all sixteen pointer buses (`runs/gray_bus.rst`);
-- the eight-lane clock-offset run, on the RTL and on both final netlists (`runs/clock_offset.rst`).
-
-`make release` rebuilds all of it from a clean checkout. Closed in this release: the frozen outlines
-as coordinates, the skew across the hierarchy with 18.8 ps of margin, the partitions' shift views
-in the top's sign-off, the stand-alone hand-off constraints, the worst-paths record
-(`runs/worst_paths.rst`). Open: the points under Known weaknesses below.
+Release 1.0 is commit a5eb737: the RTL frozen at e603415, with the layouts, constraints and checks
+of that commit. It holds both levels signed off under the release bars with the project's own
+checks passing (release-1), the hand-off views of each level, the Gray-bus report of all sixteen
+pointer buses and the eight-lane clock-offset run on the RTL and both final netlists. `make signoff`
+and `make release` rebuild it first and compare its figures with those of release-1
+(`runs/release_1.csv`).
 
 ## Known weaknesses
 
-- The core clock skew across the hierarchy now has 18.5 to 18.8 ps of margin at SS. What is left is
-  set by the partitions' own tree (their gated integrators come about 30 ps after their earliest
-  registers) and by the derates on the tree that two partitions do not share.
-- The top's reset bound to each partition's `lane_rst_n` pin names a hierarchical pin, which a flat
-  netlist does not time; each level bounds its own half (`doc/integration.rst`).
+- The core clock skew across the hierarchy has 18.8 ps of margin at SS in both releases. What is
+  left is set by the partitions' own tree (their gated integrators come about 30 ps after their
+  earliest registers) and by the derates on the tree that two partitions do not share.
+- In release 1.0 the top's reset bound to each partition's `lane_rst_n` pin names a hierarchical
+  pin, which a flat netlist does not time; each level bounds its own half (`doc/integration.rst`).
+  Release 1.1 bounds it from the port.
 - The hand-off constraints' output budgets carry only the common part of the clock tree, so they
   are up to 43 ps more pessimistic than our sign-off's on the release layouts.
 - The worst hold paths of every level are scan links from Q straight to SI, at 10 to 15 ps, close
-  to the 10 ps margin of hold repair (`runs/worst_paths.rst`).
-- Ten mutants survive the sign-off command's mutant check. None changes what the ports show in a
-  two-state simulation; the four-state reset checks catch eight of them, and two (a redundant term
-  of the gather's stride decode, and a snapshot request one cycle earlier than the interface
-  allows) cannot be caught at all (`runs/mutants.rst`).
+  to the 10 ps margin of hold repair (`runs/worst_paths.rst`). The ECO's new paths hold 11.4 ps.
+- Ten mutants survive the sign-off command's mutant check in 1.0 and six in 1.1 at the top. None
+  changes what the ports show in a two-state simulation; the four-state reset checks catch eight of
+  1.0's, and three (a redundant term of the gather's stride decode, a snapshot request one cycle
+  earlier than the interface allows, and 1.1's longer window for a recent lane reset) cannot be
+  caught at the ports at all (`runs/mutants.rst`).
+- The ECO's scan flops went into two of the top's chains, not one, since one chain would have left
+  the balance limit of 5% (961 flops against a mean of 907).
 - The memories have no layout and a typical Liberty view only.
 
 ## Layout of the repository
@@ -90,6 +114,7 @@ in the top's sign-off, the stand-alone hand-off constraints, the worst-paths rec
 | `sim/` | simulation models of the memory macros and of the kit cells that the RTL instantiates |
 | `model/` | bit-accurate reference model and the case generator |
 | `tests/` | generated cases (`cases/`), fault patches, reset and scan testbenches |
+| `eco/` | the patches of each functional ECO to the 1.0 tree |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | flow settings and the floorplan, pin, power-grid, scan, clock, ECO and report scripts |
@@ -110,10 +135,14 @@ programs that `tools/README.rst` lists for synthesis, place and route, simulatio
 - `make test` runs what CI runs (`.ci/run` calls it).
 - `make bench` runs the sign-off command's design and testbench checks at both levels.
 - `make place-LEVEL`, `make gds-LEVEL` build a level through placement or to GDS under `build/`.
-- `make signoff` rebuilds both levels from a clean checkout, runs the sign-off command at each and
-  then the project's own checks: reset, scan, SLVT, flat timing, the hand-off constraint check, the
-  clock-offset run on both final netlists and the sixteen-bus Gray report. `make release` does the
-  same under the release bars and then builds the hand-off.
+- `make signoff` rebuilds both levels of release 1.0 from a clean checkout, runs the sign-off
+  command at each and the project's own checks (reset, scan, SLVT, flat timing, the hand-off
+  constraint check, the clock-offset run on both final netlists, the sixteen-bus Gray report), then
+  builds the error cause ECO on the top's routed database, signs it off and runs the same checks on
+  it. `make release` does all of it under the release bars, compares the rebuilt 1.0's figures with
+  release-1's and builds the 1.1 hand-off.
+- `make eco-tree`, `make eco-synth`, `make eco-layout`, `make eco-checks` and `make eco-handoff` run
+  the ECO's steps one at a time, in `build/eco/error_cause/`.
 - `make handoff` (or `make handoff-LEVEL`) writes each level's hand-off views into
   `build/handoff/LEVEL/`; `doc/integration.rst` says how to integrate the unit with them.
 - `make worst-paths WORST_LAYOUT_RUNS=... WORST_LAYOUT_COMMIT=...` writes `runs/worst_paths.rst`.
