@@ -51,7 +51,7 @@ eco-handoff: eco-views
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_HANDOFF_DIR)/sheratan_mru/sheratan_mru.spef
 	cp $(ECO_DIR)/views/sheratan_mru.lef $(ECO_DIR)/views/sheratan_mru_*.lib $(ECO_HANDOFF_DIR)/sheratan_mru/
 	$(MAKE) --no-print-directory handoff-mru_lane
-	cp $(HANDOFF_DIR)/mru_lane/* $(ECO_HANDOFF_DIR)/mru_lane/
+	cp $(mru_lane_HANDOFF) $(ECO_HANDOFF_DIR)/mru_lane/
 	ls -l $(ECO_TOP_HANDOFF) $(ECO_HANDOFF_DIR)/mru_lane
 
 # SIGN-OFF OF THE ECO
