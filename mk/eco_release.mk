@@ -58,7 +58,7 @@ eco-handoff: eco-views
 # The ECO's layout, the sign-off command on it with the partition's 1.0 views,
 # and the project's own checks
 eco-signoff:
-	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-layout eco-design
 	-signoff run $(ECO_SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/sheratan_mru_$(ECO)
 	$(MAKE) --no-print-directory eco-checks
 
