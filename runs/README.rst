@@ -568,16 +568,28 @@ describes and a later commit holds.
      - 3,604
      - 5303094
      - ``release_1_1.rst``
-   * - release-1.1
+   * - release-1.1a
      - all
-     - ``make release`` in a fresh clone: RELEASE_VERDICT
-     - 23.9
+     - ``make release`` in a fresh clone: 1.0 PASS at both levels, ECO's own checks PASS, ECO's
+       sign-off FAIL (no design description)
+     - 23.2
      - 0
      - 9.8
      - 0
      - 0
      - 3,604
      - df2e075
+     - ``release_1_1.rst``
+   * - release-1.1
+     - all
+     - ``make release`` in a fresh clone: PASS at both levels and on the ECO's top, own checks PASS, 1.0's figures equal release-1's
+     - 23.2
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 3,604
+     - 1c2bf7c
      - ``release_1_1.rst``
 
 Sign-off runs without a record of their own:
@@ -595,6 +607,9 @@ Sign-off runs without a record of their own:
 - ci-11 ran ``.ci/run`` in a clean clone of a1e718f with an empty HOME: 9 of 9 steps passed in 14.1
   minutes, but the ECO's step ran only ``lock``, because the commas of its check list split the
   step's command (fixed in bab6bf5, which also makes the step fail unless every named check ran).
+- ci-12 ran ``.ci/run`` in a clean clone of 1c2bf7c with an empty HOME, beside release-1.1: 9 of 9
+  steps passed in 17.0 minutes, the ECO's step with lock, design and its 12 bench runs in 45 s.
+  Both ci-11 and ci-12 shared the machine with a sign-off run, so their times are upper bounds.
 
 - The hand-off constraint check (``handoff_sdc.rst``) ran on lane-6 and top-15 and passed; its
   fault target was seen to fail on an arrival moved by 5 ps.

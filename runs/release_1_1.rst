@@ -3,14 +3,43 @@ Release 1.1
 
 Release 1.1 adds the cause of every error to its result beat, as a functional ECO on the top's
 signed-off routed database of release 1.0. It was built by one ``make release`` in a fresh clone of
-commit df2e075, with ``build/`` a link to an empty folder and the locked limits beside the
+commit 1c2bf7c (run release-1.1), with ``build/`` a link to an empty folder and the locked limits beside the
 checkout. The run rebuilt release 1.0 at both levels and signed it off, compared its figures with
 those of release-1, applied the ECO, signed the ECO's top off, ran the project's own checks on both
-tops and wrote the 1.1 hand-off. RELEASE_SUMMARY
+tops and wrote the 1.1 hand-off. It took 102.5 minutes on 8 threads (of it about 17 minutes beside
+a CI run) and ended with exit status 0. The ECO's layout and its 107 sign-off figures equal those
+of eco-1 and eco-so1, and the rebuilt 1.0 gave all 198 figures of release-1.
 
 .. code-block:: text
 
-RELEASE_LINES
+   SIGNOFF PASS mru_lane: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   SIGNOFF PASS sheratan_mru: 31 passed; not applicable: frozen, antenna, rebuilt
+   reset, scan, vt checks of mru_lane and sheratan_mru (1.0): PASS
+   flat func WC: setup 19.4 ps, hold 28.2 ps        (1.0)
+   flat func BC: setup 202.3 ps, hold 10.1 ps
+   flat timing: PASS
+   handoff sdc check: PASS
+   bench clock_offset on the netlists: PASS
+   gray report: PASS
+   ECO check: PASS, 3647 registers, the macros and the outputs match the patched netlist over 2 x 2048 random vectors
+   SIGNOFF PASS sheratan_mru_error_cause: 31 passed; not applicable: antenna, rebuilt, faults
+   reset check sheratan_mru: PASS                    (ECO, patched RTL)
+   scan check sheratan_mru: PASS
+   vt sheratan_mru slvt_share 3.33 %  limit 25 %  PASS
+   flat func WC: setup 17.0 ps, hold 28.2 ps        (ECO)
+   clock WC: skew 81.2 ps (limit 100) ... 22.9 ps of common-path pessimism removed
+   flat func BC: setup 202.1 ps, hold 10.1 ps
+   clock BC: skew 68.5 ps (limit 100) ... 15.1 ps of common-path pessimism removed
+   flat shift WC: setup 65.9 ps, hold 28.2 ps
+   flat shift BC: setup 256.2 ps, hold 10.1 ps
+   flat timing: PASS
+   handoff sdc check: PASS
+   bench clock_offset on the netlists: PASS          (ECO netlist, patched testbench)
+   gray report: PASS
+   ECO checks: PASS
+   sign-off verdicts: ['PASS', 'PASS', 'PASS']
+   figure comparison: PASS
+   make release exit status 0 after 6149 s
 
 The change
 ----------
@@ -115,7 +144,8 @@ Before and after
      - not applied (hierarchical pin)
      - applied: worst 225.7 ps to ``u_lane_7``'s synchronizer against 470 ps
 
-The flat figure of the lane reset comes from ``build/eco/error_cause/flat/func_WC.txt``:
+The ECO's Gray report is ``runs/gray_bus_1_1.rst`` (the same figures as 1.0's). The flat figure of
+the lane reset comes from ``build/eco/error_cause/flat/func_WC.txt``:
 
 .. code-block:: text
 
@@ -124,6 +154,20 @@ The flat figure of the lane reset comes from ``build/eco/error_cause/flat/func_W
 
 What failed on the way
 ----------------------
+
+- The first release run (release-1.1a, a clean clone of df2e075, 57 minutes) rebuilt 1.0, gave
+  SIGNOFF PASS for the partition (29 checks) and the 1.0 top (31 checks), passed every own check
+  of both tops and built the ECO, but the ECO's sign-off failed every check but ``lock``:
+
+  .. code-block:: text
+
+     ERROR parasitics   0 of 1 items passed, 0 s
+             error run: design: there is no file build/eco/error_cause/design.json
+     sign-off verdicts: ['PASS', 'PASS', 'FAIL']
+
+  Only ``make eco-design`` wrote that file, and ``eco-signoff`` did not call it. It does now
+  (1c2bf7c). The rebuilt 1.0 reports of that run gave every figure of ``runs/release_1.csv``
+  (198 figures, ``scripts/compare_figures.py``).
 
 - eco-trial-1, on the first ECO layout with the 1.0 constraints, failed ``constrained`` and
   ``sdc``: the lane resets now reach a register of the core clock, so the 1.0 bound to the

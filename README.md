@@ -12,8 +12,8 @@ Verilog to GDS in two modes (`func`, `shift`).
 
 The design is **signed off** and released as **version 1.1**: release 1.0 with a functional ECO on
 the top that puts the cause of every error into its result beat. One `make release` in a fresh
-clone of commit RELEASE_COMMIT with an empty build folder (run release-1.1, `runs/release_1_1.rst`,
-RELEASE_MINUTES minutes) rebuilt release 1.0 with every figure of run release-1, applied the ECO to
+clone of commit 1c2bf7c with an empty build folder (run release-1.1, `runs/release_1_1.rst`,
+102.5 minutes) rebuilt release 1.0 with every figure of run release-1, applied the ECO to
 the top's routed 1.0 database, gave SIGNOFF PASS under the release bars for the partition, the 1.0
 top and the ECO's top in both modes, passed the project's own checks on both tops and wrote the
 1.1 hand-off views. `signoff/pending` is empty.
@@ -23,15 +23,15 @@ top and the ECO's top in both modes, passed the project's own checks on both top
 Run names refer to `runs/README.rst`. Sign-off figures are the sign-off command's own. The partition
 is the same in both releases; the 1.1 column gives the top after the ECO and flat figures with it.
 
-| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (RELEASE_COMMIT, release-1.1) |
+| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) |
 |---|---|---|---|
 | sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout |
-| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 30 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`) |
+| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record |
 | setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.4 / +10.1 ps | lane as 1.0; top +23.9 / +10.7 ps; flat +17.0 / +10.1 ps |
 | core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps |
 | core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF |
 | lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated, lane-6 stage report) | as 1.0 (partition unchanged) |
-| Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS, 55.8 ps and 1.9 ps at FF (`runs/gray_bus.rst`) | the same figures in the ECO's top |
+| Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS, 55.8 ps and 1.9 ps at FF (`runs/gray_bus.rst`) | the same figures in the ECO's top (`runs/gray_bus_1_1.rst`) |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.30% (9.1 mV) | partition 0.22%; top 1.30% (9.1 mV) |
 | SLVT share | at most 25% | lane 9.7%, top's own cells 3.4% (lane-6, top-15 stage reports) | top's own cells 3.3%, 8.9% with the partitions |
 | sustained evaluations | at least 64 per 64 cycles | 64 | 64 |
@@ -46,7 +46,7 @@ is the same in both releases; the 1.1 column gives the top after the ECO and fla
 | top logic size | about 16,000 cells | 14,193 synthesized; 27,895 placed | 14,653 synthesized; 28,325 placed |
 | unit size | about 256,000 cells as placed | 225,487 placed (eight partitions and the top) | 225,917 placed |
 | outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | unchanged, held by the ECO's frozen check |
-| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | CI_RESULT |
+| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) |
 
 Placed counts are sign-off's `placed_cells` (taps, buffers and clock tree included, fill excluded).
 Figures that rest on the memories' typical-only Liberty view are estimates. The top's bump map is
@@ -55,7 +55,7 @@ requirements give none.
 
 ## Release 1.1
 
-Release 1.1 is commit RELEASE_COMMIT. It changes the top alone, as an ECO on its signed-off routed
+Release 1.1 is commit 1c2bf7c. It changes the top alone, as an ECO on its signed-off routed
 database, and leaves release 1.0 exactly as it was: `rtl/` of 1.0 is locked, and the 1.0 testbench,
 model, constraints and flow scripts are unchanged, so `make signoff` still rebuilds 1.0 first.
 
