@@ -1,6 +1,10 @@
 include = ["signoff/sheratan_mru.limits.toml", "signoff/sheratan_mru.common.toml"]
 design = "designs/sheratan_mru.json"
 
+# The partition's build, whose views and GDS the top reads
+[vars]
+lane = "build/mru_lane"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sheratan_mru.func.sdc"]

@@ -5,6 +5,7 @@ design = "$eco/design.json"
 
 [vars]
 eco = "build/eco/error_cause"
+lane = "build/mru_lane"
 
 # The functional constraints are the patched copy's, which bound each lane reset to the top's
 # new synchronizer as well as to the partition's pin.
