@@ -114,12 +114,15 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/plan.tcl flow/scripts/eco_patch.tcl
 	test -s $@ || (tail -30 $(ECO_DIR)/eco_patch.log; exit 1)
 	sed -n '/^ECO figures/,$$p' $(ECO_DIR)/eco_patch.log
 
-# Final report and GDS of the stock flow, as for release 1.0
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+# Final report and GDS of the stock flow, as for release 1.0. The GDS stands
+# only once the sign-off command proves the ECO's netlist equal to the patched
+# RTL.
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(ECO_DIR)/design.json
 	rm -f $(addprefix $(ECO_RESULTS)/,6_final.* 6_1_merged.gds)
 	$(ECO_FLOW) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	python3 scripts/eco_plan.py --check --patched $(ECO_DIR)/synth/sheratan_mru.v --routed $(ECO_RESULTS)/6_final.v \
-	  --liberty $(ASAP7_SLOW_LIBS) --lef $(ECO_LEFS) || (rm -f $@; exit 1)
+	signoff run $(ECO_SIGNOFF) --only equiv -j $(NUM_CORES) --out build/signoff/eco_equiv > $(ECO_DIR)/equiv.log 2>&1 \
+	  && python3 scripts/checks_passed.py build/signoff/eco_equiv/report.json equiv \
+	  || (tail -20 $(ECO_DIR)/equiv.log; rm -f $@; exit 1)
 
 eco-layout: $(ECO_RESULTS)/6_final.gds

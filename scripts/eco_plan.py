@@ -619,14 +619,12 @@ def held_values(arguments, stimulus):
 
 def main():
     parser = argparse.ArgumentParser(description="Plan a functional ECO of the routed top from its patched netlist.")
-    parser.add_argument("--start", help="synthesized netlist of the signed-off release")
+    parser.add_argument("--start", required=True, help="synthesized netlist of the signed-off release")
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--routed", required=True, help="netlist of the routed database")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", nargs="*", default=[], help="LEF of every macro")
-    parser.add_argument("--plan", help="Tcl plan for the ECO stage")
-    parser.add_argument("--check", action="store_true",
-                        help="only compare the routed netlist with the patched one, as after the ECO")
+    parser.add_argument("--plan", required=True, help="Tcl plan for the ECO stage")
     parser.add_argument("--vectors", type=int, default=2048)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--hold", nargs="*", default=["scan_en=0"],
@@ -634,8 +632,6 @@ def main():
     parser.add_argument("--free-outputs", default=r"scan_out\[6[4-7]\]",
                         help="outputs that only the layout drives (regular expression)")
     arguments = parser.parse_args()
-    if not arguments.check and not (arguments.start and arguments.plan):
-        parser.error("a plan needs --start and --plan")
 
     for path in arguments.liberty:
         read_liberty(path, CELLS)
@@ -644,21 +640,6 @@ def main():
 
     patched = Netlist(arguments.patched, CELLS)
     routed = Netlist(arguments.routed, CELLS)
-
-    # CHECK OF A ROUTED RESULT
-    if arguments.check:
-        failures = []
-        for seed in (arguments.seed, arguments.seed + 1000):
-            stimulus = Stimulus(seed, arguments.vectors)
-            held = held_values(arguments, stimulus)
-            failures += differences(patched, simulate(patched, stimulus, held),
-                                    routed, simulate(routed, stimulus, held), arguments.free_outputs)
-        if failures:
-            print(f"ECO check: FAIL, {len(set(failures))} points differ, such as {sorted(set(failures))[:5]}")
-            return 1
-        print(f"ECO check: PASS, {len(registers(patched))} registers, the macros and the outputs match "
-              f"the patched netlist over 2 x {arguments.vectors} random vectors")
-        return 0
 
     start = Netlist(arguments.start, CELLS)
     stimulus = Stimulus(arguments.seed, arguments.vectors)

@@ -71,3 +71,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1000
+
+# The patched testbench must catch the loss and error codes swapped in the patched deskew control.
+# The patch applies to the patched copy of the tree, whose RTL the design description names.
+[[fault]]
+name = "error_cause_swapped"
+build = "patch -d build/eco/error_cause/tree -p1 -s < tests/faults/error_cause_swapped.patch"
+fails = "bench"
