@@ -68,7 +68,14 @@ release-1.0-figures:
 	python3 scripts/compare_figures.py --record runs/release_1.csv \
 	  mru_lane=build/signoff/mru_lane/report.json sheratan_mru=build/signoff/sheratan_mru/report.json
 
-.PHONY: release-1.0-figures
+# FIGURES OF RELEASE 1.1
+# The rebuilt ECO's top and the 1.0 partition under it must give every figure of the
+# release-1.1 run.
+release-1.1-figures:
+	python3 scripts/compare_figures.py --record runs/release_1_1.csv \
+	  mru_lane=build/signoff/mru_lane/report.json sheratan_mru_error_cause=build/signoff/sheratan_mru_error_cause/report.json
+
+.PHONY: release-1.0-figures release-1.1-figures
 
 # LAYOUT PICTURE OF THE ECO
 # The top's final layout with the ECO's cells highlighted: the new cone's
