@@ -16,6 +16,7 @@ include mk/test.mk
 include mk/bench.mk
 include mk/eco.mk
 include mk/eco_release.mk
+include mk/grade.mk
 
 # SIGN-OFF FUNCTION CHECKS
 bench:
@@ -28,11 +29,11 @@ clean:
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, the partition first, then the sign-off command and
-# the project's own checks, then the error cause ECO on the top's routed 1.0 database. Each step
-# runs whatever an earlier verdict, and the last line fails unless all three are PASS.
-# SIGNOFF_FLAGS=--release applies the release bars.
+# the project's own checks, then the error cause ECO on the top's routed 1.0 database, then both
+# levels of the 1.125 GHz speed grade. Each step runs whatever an earlier verdict, and the last
+# line fails unless all five are PASS. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_RUN ?= make-signoff
-SIGNOFF_REPORTS := mru_lane sheratan_mru sheratan_mru_error_cause
+SIGNOFF_REPORTS := mru_lane sheratan_mru sheratan_mru_error_cause mru_lane_1125 sheratan_mru_1125
 signoff:
 	$(MAKE) gds-mru_lane
 	$(MAKE) views
@@ -42,12 +43,16 @@ signoff:
 	$(MAKE) checks flat-timing handoff-sdc-check bench-netlist SCAN_STAGE=eco GRAY_STAGE=final
 	$(MAKE) gray-report GRAY_LAYOUT_RUN="$(SIGNOFF_RUN)" GRAY_LAYOUT_COMMIT=$$(git rev-parse --short HEAD)
 	$(MAKE) eco-signoff
+	-$(MAKE) grade-signoff GRADE=1125
 	python3 -c "import json, sys; verdicts = [json.load(open(f'build/signoff/{name}/report.json'))['verdict'] for name in sys.argv[1:]]; print('sign-off verdicts:', verdicts); sys.exit(0 if all(v == 'PASS' for v in verdicts) else 1)" $(SIGNOFF_REPORTS)
 
 # RELEASE
-# Release 1.1: the whole sign-off under the release bars, the rebuilt 1.0's figures against
-# those of release 1.0, then the hand-off views of the ECO's top and the 1.0 partition.
+# Release 1.2: the whole sign-off under the release bars, the rebuilt 1.0's and 1.1's figures
+# against those of their releases, then the hand-off views of 1.1 (the ECO's top and the 1.0
+# partition) and of both levels of the 1.125 GHz speed grade.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=make-release
 	$(MAKE) release-1.0-figures
+	$(MAKE) release-1.1-figures
 	$(MAKE) eco-handoff
+	$(MAKE) grade-handoff GRADE=1125
