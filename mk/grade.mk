@@ -66,7 +66,7 @@ grade-layout: grade-top
 GRADE_LEVELS := mru_lane sheratan_mru
 GRADE_SIGNOFF_NAMES := $(GRADE_LEVELS:%=%_$(GRADE))
 
-.PHONY: grade-signoff grade-checks grade-handoff grade-pictures $(GRADE_SIGNOFF_NAMES:%=signoff-%)
+.PHONY: grade-signoff grade-checks grade-handoff grade-pictures grade-worst-paths $(GRADE_SIGNOFF_NAMES:%=signoff-%)
 
 $(GRADE_SIGNOFF_NAMES:%=signoff-%): signoff-%:
 	signoff run signoff/$*.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$*
@@ -85,7 +85,8 @@ grade-checks:
 	@status=0; \
 	$(call grade_make,checks flat-timing handoff-sdc-check SCAN_STAGE=eco GRAY_STAGE=final) || status=1; \
 	$(call grade_make,bench-netlist BENCH_PLUSARGS=$(GRADE_BENCH_PLUSARGS)) || status=1; \
-	$(call grade_make,gray-report GRAY_LAYOUT_RUN="$(SIGNOFF_RUN)" GRAY_LAYOUT_COMMIT=$$(git rev-parse --short HEAD)) || status=1; \
+	$(call grade_make,gray-report GRAY_LAYOUT_RUN="$(SIGNOFF_RUN)" GRAY_LAYOUT_COMMIT=$$(git rev-parse --short HEAD)) \
+	  && cp $(GRADE_TREE)/runs/gray_bus.rst runs/gray_bus_$(GRADE).rst || status=1; \
 	if [ $$status -ne 0 ]; then echo "grade $(GRADE) checks: FAIL"; exit 1; fi; echo "grade $(GRADE) checks: PASS"
 
 # HAND-OFF OF THE GRADE
@@ -99,3 +100,10 @@ grade-pictures: grade-layout
 	$(call grade_make,picture-mru_lane picture-sheratan_mru)
 	cp $(GRADE_TREE)/runs/mru_lane.png runs/mru_lane_$(GRADE).png
 	cp $(GRADE_TREE)/runs/sheratan_mru.png runs/sheratan_mru_$(GRADE).png
+
+# WORST PATHS BY CLASS
+# The copy's own record of its final layouts, which WORST_LAYOUT_RUNS and
+# WORST_LAYOUT_COMMIT must name, as runs/worst_paths_GRADE.rst
+grade-worst-paths: grade-layout
+	$(call grade_make,handoff-sdc worst-paths WORST_LAYOUT_RUNS="$(WORST_LAYOUT_RUNS)" WORST_LAYOUT_COMMIT=$(WORST_LAYOUT_COMMIT))
+	cp $(GRADE_TREE)/runs/worst_paths.rst runs/worst_paths_$(GRADE).rst
