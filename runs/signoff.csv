@@ -15,6 +15,22 @@ mru_lane,setup_slack_ns,0.025722
 mru_lane,synth_cells,22274
 mru_lane,timed_endpoints,15358
 mru_lane,wire_length_um,98202.5
+mru_lane_1125,bench_decision_latency_cycles,44
+mru_lane_1125,bench_evals_per_64_cycles,64
+mru_lane_1125,bench_samples_dropped,0
+mru_lane_1125,cell_area_um2,3683.39
+mru_lane_1125,core_area_um2,5662.86
+mru_lane_1125,die_area_um2,6014.7
+mru_lane_1125,excepted_endpoints,264
+mru_lane_1125,exceptions,30
+mru_lane_1125,hold_slack_ns,0.010657
+mru_lane_1125,max_delays_ns,0.47
+mru_lane_1125,period_ns,0.888
+mru_lane_1125,power_mw,8.35382
+mru_lane_1125,setup_slack_ns,0.034679
+mru_lane_1125,synth_cells,22551
+mru_lane_1125,timed_endpoints,15358
+mru_lane_1125,wire_length_um,98601.5
 sheratan_mru,bench_decision_latency_cycles,44
 sheratan_mru,bench_evals_per_64_cycles,64
 sheratan_mru,bench_samples_dropped,0
@@ -31,6 +47,22 @@ sheratan_mru,setup_slack_ns,0.023232
 sheratan_mru,synth_cells,14193
 sheratan_mru,timed_endpoints,19518
 sheratan_mru,wire_length_um,376651
+sheratan_mru_1125,bench_decision_latency_cycles,44
+sheratan_mru_1125,bench_evals_per_64_cycles,64
+sheratan_mru_1125,bench_samples_dropped,0
+sheratan_mru_1125,cell_area_um2,3690.72
+sheratan_mru_1125,core_area_um2,123041
+sheratan_mru_1125,die_area_um2,126537
+sheratan_mru_1125,excepted_endpoints,520
+sheratan_mru_1125,exceptions,12
+sheratan_mru_1125,hold_slack_ns,0.010028
+sheratan_mru_1125,max_delays_ns,0.47
+sheratan_mru_1125,period_ns,0.888
+sheratan_mru_1125,power_mw,123.777
+sheratan_mru_1125,setup_slack_ns,0.040836
+sheratan_mru_1125,synth_cells,14787
+sheratan_mru_1125,timed_endpoints,19854
+sheratan_mru_1125,wire_length_um,403941
 sheratan_mru_error_cause,bench_decision_latency_cycles,44
 sheratan_mru_error_cause,bench_evals_per_64_cycles,64
 sheratan_mru_error_cause,bench_samples_dropped,0
