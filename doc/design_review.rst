@@ -243,3 +243,51 @@ the waiting beat's code unchanged.
      - The interface note gives the cut-off as the top sees it, and the band of 4 cycles in which
        the stride depends on the lane clock's phase. The model allows either stride there.
      - ``lane_reset``, ``error_cause``
+
+Release 1.2: the 1.125 GHz speed grade
+--------------------------------------
+
+The speed grade runs the core clock at 888 ps and each lane clock at 1.777 ns with the same RTL,
+outlines, pins and bars. It was reviewed by a reviewer who had no part in it, with the
+requirements, the plan, this specification and the grade's constraints. The grade keeps the 2:1
+ratio of lane to core clock and every counter counts core cycles, so each cycle rule was worked
+again with the 470 ps bounds and the insertion limit, which stay fixed in picoseconds and grow from
+0.50 to 0.53 of a core cycle. What held: the 12-cycle release wait (a spread of 9.6 cycles between
+readies at four samples of skew, 10.6 with a late synchronizer, against 11), the buffer's
+occupancy (at most 14 of 16 entries in the in-specification runs of a copy of the RTL with 470 ps
+on both Gray buses and a late synchronizer on each side, the same figure as at 941 ps and exactly
+the assertion's limit at both clocks), the hunt time-out (7.1 marker periods), the stopped-clock
+detection (a heartbeat edge every 4.0 core cycles against a threshold of 15, so the 262-cycle
+limit stands), the flush handshake (about 29 cycles against 32 and 40), the decision latency
+(44 cycles, 39.1 ns) and the port budgets, which the grade's layouts close. The rows below are
+what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D14
+     - A lane reset that falls 400 ps before a core edge may take its 470 ps bound to reach the
+       top's synchronizer, which then shows it at the third edge, 2.45 cycles after the fall at
+       888 ps, where the interface note said within 2 cycles. A reset that falls just after a
+       lane edge reaches the lane's status pins about 6.2 cycles later, where the note said 3 to
+       5. Both hold at 941 ps too. The rule itself holds, since the failure is seen at most 7.2
+       cycles after the fall, inside the 12-cycle window.
+     - minor
+     - The interface note gives the third core edge and 3 to 7 cycles.
+     - this review; no zero-delay run can show the phase
+   * - D15
+     - The grade's copy of the tree keeps the 1.0625 GHz clock figures in its documents, while
+       its hand-off constraints read 888 and 1777 ps. At 562.5 MHz the eight lanes carry 4.5 GS/s,
+       not 4.25, and 100 ppm is 0.178 ps of lane period.
+     - minor
+     - The integration notes have a section of the grade with its clocks, throughput and
+       hand-off table. The grade's hand-off is read with that section, not with the copy's
+       documents.
+     - the integration notes, Release 1.2 section
+

@@ -287,9 +287,10 @@ the top also takes each ``lane_rst_n[k]`` into the core clock through a synchron
 which stretches a pulse of any width. For a released lane, the code is fixed in the core cycle in
 which the top first sees the lane fail (``sts_error`` high or ``sts_lane_up`` low). It is 5 if the
 top's synchronizer has shown lane k's reset in any of the 12 core cycles up to and including that
-cycle, and 4 otherwise. A lane reset shows at the top's synchronizer within 2 core cycles of
-``lane_rst_n[k]`` falling, and at the lane's status pins 3 to 5 cycles after it, so a failure that
-a lane reset causes always reports 5. The rule has these consequences:
+cycle, and 4 otherwise. A lane reset shows at the top's synchronizer by the third core edge after
+``lane_rst_n[k]`` falls (the reset may take up to its 470 ps bound to reach the synchronizer), and
+at the lane's status pins 3 to 7 cycles after it falls, so a failure that a lane reset causes
+always reports 5. The rule has these consequences:
 
 - An error that shows at the lane's status pins before ``lane_rst_n[k]`` falls reports 4, and
   one within a core cycle of the fall may report either code.
