@@ -321,6 +321,61 @@ timing of every beat are as in 1.0. For the integrator:
 The top's views and constraints are written by the same scripts as for 1.0, one session for each
 mode and corner, from ``build/eco/error_cause/results/asap7/sheratan_mru/base/``.
 
+Release 1.2: the 1.125 GHz speed grade
+--------------------------------------
+
+Release 1.2 adds a faster grade of the same block. It has the function of release 1.1 (error
+causes included), the same outlines, pins, pin order, partitions and memories, so it drops into
+the same chip floorplan. Placement and clock trees are its own. Its clocks differ from those given
+above:
+
+.. list-table:: Clocks of the 1.125 GHz grade
+   :header-rows: 1
+
+   * - clock
+     - period
+     - notes
+   * - ``core_clk``
+     - 888 ps (1.125 GHz)
+     - same insertion limit (595 ps) and skew limit (100 ps)
+   * - ``lane_rclk[k]``
+     - 1.777 ns (562.5 MHz, +-100 ppm)
+     - two core cycles a sample as before, 4.5 GS/s over the eight lanes
+   * - ``scan_clk``
+     - 10 ns
+     - unchanged
+
+Every other budget at the pins is as above: lane data 120 to 850 ps after ``lane_rclk``,
+sequencer 470 ps, results 520 ps, tone cut 375 ps, the 470 ps reset bounds. Inside the grade the
+partition keeps 258 ps of the period at its north pins and the top gets 630 ps, where 1.0 split
+291 and 650 ps. Decision latency stays 44 core cycles, which is 39.1 ns. At the grade's layouts
+(runs grade-so-lane, grade-so-top and grade-checks-2) the latest core clock register is 497.2 ps
+from the corner pin at SS, the skew across the hierarchy is 69.8 ps at SS and 61.8 ps at FF, and
+the lane clock reaches the partition's registers after 108 ps on average. The top's static drop is
+1.16% and its power at TT 123.8 mW with the workload (8.35 mW for each partition). The top's four
+chains are 907 or 908 flops long.
+
+The grade is built from a patched copy of the tree (``grades/1125/`` after ``eco/error_cause/``) in
+``build/grade/1125/``. ``make grade-handoff`` (and ``make release``) writes its hand-off into
+``build/grade/1125/build/handoff/``:
+
+.. list-table:: Hand-off of the 1.125 GHz grade
+   :header-rows: 1
+
+   * - folder
+     - files
+     - source
+   * - ``sheratan_mru/``
+     - GDS (partitions merged), LEF, the six Liberty views, netlist, SPEF, SDC of both modes
+     - the grade's top, final database and extraction, with the grade's constraints
+   * - ``mru_lane/``
+     - GDS, LEF, the six Liberty views at 888 ps, netlist, SPEF, SDC of both modes
+     - the grade's partition
+
+The files are those of the table below, written by the same scripts, one session for each mode
+and corner. The grade's views must not be mixed with those of 1.0 or 1.1: the partition's timing
+differs, and the top's tree is balanced to the grade's partition.
+
 Hand-off views
 --------------
 

@@ -591,6 +591,83 @@ describes and a later commit holds.
      - 3,604
      - 1c2bf7c
      - ``release_1_1.rst``
+   * - grade-1
+     - ``mru_lane`` 1.125 GHz
+     - GDS and views, 888 ps, 1.0 settings (flow final report)
+     - 11.6
+     - 0
+     - 12.2
+     - 0
+     - 0
+     - 3,701
+     - 879aecd
+     - ``release_1_2.rst``
+   * - grade-1
+     - ``sheratan_mru`` 1.125 GHz
+     - GDS, 888 ps, 1.0 settings (flow final report); flat timing FAIL at -9.5 ps
+     - 9.8
+     - 0
+     - 10.9
+     - 0
+     - 0
+     - 58,012 with macros
+     - 879aecd
+     - ``release_1_2.rst``
+   * - grade-so-lane-0
+     - ``mru_lane`` 1.125 GHz
+     - sign-off on grade-1: 29 checks passed, ``record`` failed (no row yet)
+     - 16.8
+     - 0
+     - 12.5
+     - 0
+     - 0
+     - 3,671
+     - 879aecd
+     - ``release_1_2.rst``
+   * - grade-2
+     - ``mru_lane`` 1.125 GHz
+     - GDS and views, setup repaired 30 ps past the period
+     - 33.0
+     - 0
+     - 10.6
+     - 0
+     - 0
+     - 3,713
+     - 59b4bbc
+     - ``release_1_2.rst``
+   * - grade-2
+     - ``sheratan_mru`` 1.125 GHz
+     - GDS, setup repaired 25 ps past the period
+     - 36.3
+     - 0
+     - 10.3
+     - 0
+     - 0
+     - 58,113 with macros
+     - 59b4bbc
+     - ``release_1_2.rst``
+   * - grade-so-lane
+     - ``mru_lane`` 1.125 GHz
+     - sign-off with ``--record`` on grade-2: PASS, 29 checks
+     - 34.7
+     - 0
+     - 10.7
+     - 0
+     - 0
+     - 3,683
+     - 59b4bbc
+     - ``release_1_2.rst``
+   * - grade-so-top
+     - ``sheratan_mru`` 1.125 GHz
+     - sign-off with ``--record`` on grade-2: PASS, 31 checks
+     - 40.8
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - 3,691
+     - 59b4bbc
+     - ``release_1_2.rst``
 
 Sign-off runs without a record of their own:
 
@@ -607,6 +684,11 @@ Sign-off runs without a record of their own:
 - ci-11 ran ``.ci/run`` in a clean clone of a1e718f with an empty HOME: 9 of 9 steps passed in 14.1
   minutes, but the ECO's step ran only ``lock``, because the commas of its check list split the
   step's command (fixed in bab6bf5, which also makes the step fail unless every named check ran).
+- grade-checks-1 ran ``make grade-checks`` on grade-1: reset, scan, SLVT, the hand-off constraint
+  check, the netlist bench and the Gray report passed, and flat timing failed at -9.5 ps in
+  ``func`` at SS (``release_1_2.rst``). grade-checks-2 ran it on grade-2: every check passed.
+- eco-faults-1 ran the ECO configuration's ``faults`` check: ``error_cause_swapped`` was caught in
+  the ``lane_reset`` run.
 - ci-12 ran ``.ci/run`` in a clean clone of 1c2bf7c with an empty HOME, beside release-1.1: 9 of 9
   steps passed in 17.0 minutes, the ECO's step with lock, design and its 12 bench runs in 45 s.
   Both ci-11 and ci-12 shared the machine with a sign-off run, so their times are upper bounds.

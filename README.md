@@ -16,42 +16,73 @@ clone of commit 1c2bf7c with an empty build folder (run release-1.1, `runs/relea
 102.5 minutes) rebuilt release 1.0 with every figure of run release-1, applied the ECO to
 the top's routed 1.0 database, gave SIGNOFF PASS under the release bars for the partition, the 1.0
 top and the ECO's top in both modes, passed the project's own checks on both tops and wrote the
-1.1 hand-off views. `signoff/pending` is empty.
+1.1 hand-off views.
+
+Release 1.2 adds a **1.125 GHz speed grade** of 1.1 (core clock 888 ps, lane clocks 1.777 ns) in
+the same outlines and pins. Both of its levels give SIGNOFF PASS in both modes and pass the
+project's own checks on the layouts of commit 59b4bbc (runs grade-so-lane, grade-so-top,
+grade-checks-2, `runs/release_1_2.rst`). The clean `make release` of the whole project at commit
+9e50ddd (run release-1.2) was still running when this was written; `runs/README.rst` gives its
+outcome once it ends. `signoff/pending` is empty.
 
 ## Targets and results
 
 Run names refer to `runs/README.rst`. Sign-off figures are the sign-off command's own. The partition
-is the same in both releases; the 1.1 column gives the top after the ECO and flat figures with it.
+is the same in 1.0 and 1.1; the 1.1 column gives the top after the ECO and flat figures with it.
+The grade's column is release 1.2's 1.125 GHz build of both levels, against the same limits at
+888 ps.
 
-| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) |
-|---|---|---|---|
-| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout |
-| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record |
-| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.4 / +10.1 ps | lane as 1.0; top +23.9 / +10.7 ps; flat +17.0 / +10.1 ps |
-| core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps |
-| core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF |
-| lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated, lane-6 stage report) | as 1.0 (partition unchanged) |
-| Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS, 55.8 ps and 1.9 ps at FF (`runs/gray_bus.rst`) | the same figures in the ECO's top (`runs/gray_bus_1_1.rst`) |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.30% (9.1 mV) | partition 0.22%; top 1.30% (9.1 mV) |
-| SLVT share | at most 25% | lane 9.7%, top's own cells 3.4% (lane-6, top-15 stage reports) | top's own cells 3.3%, 8.9% with the partitions |
-| sustained evaluations | at least 64 per 64 cycles | 64 | 64 |
-| samples dropped | 0 | 0 | 0 |
-| decision latency | at most 48 cycles | 44 | 44 |
-| eight lanes at independent phase, +-100 ppm, four samples of skew | decisions match the model | 106 beats (192 decisions) and 192 tone-cut lines match, 4.000 samples of skew, on the RTL and on both final netlists (`runs/clock_offset.rst`) | match on the patched RTL and on the ECO's netlist with the patched testbench |
-| error cause in every error beat (1.1) | each of the five causes, checked against the model | | bench run `error_cause` passes on the patched RTL and both netlists, and fails on the 1.0 RTL |
-| coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.0% and 98.7% | top 99.0% and 98.9% |
-| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% (`runs/mutants.rst`) | top 96.7% and 75% |
-| ECO size (1.1's own targets) | added at most 490, removed 26, moved and resized 0, rerouted nets 1,000 | | 456 added, 26 removed, 0 moved, 0 resized, 835 nets rerouted |
-| lane partition size | about 30,000 cells | 22,274 synthesized at `TONES` = 8 (`runs/synthesis.rst`); 24,699 placed | the same |
-| top logic size | about 16,000 cells | 14,193 synthesized; 27,895 placed | 14,653 synthesized; 28,325 placed |
-| unit size | about 256,000 cells as placed | 225,487 placed (eight partitions and the top) | 225,917 placed |
-| outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | unchanged, held by the ECO's frozen check |
-| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) |
+| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | 1.125 GHz grade (59b4bbc; grade-so-lane, grade-so-top, grade-checks-2) |
+|---|---|---|---|---|
+| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) |
+| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) |
+| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.4 / +10.1 ps | lane as 1.0; top +23.9 / +10.7 ps; flat +17.0 / +10.1 ps | at 888 ps: lane +34.7 / +10.7 ps; top +40.8 / +10.0 ps; flat +34.7 / +10.6 ps |
+| core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps | 497.2 ps |
+| core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF | 69.8 ps at SS, 61.8 ps at FF |
+| lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated, lane-6 stage report) | as 1.0 (partition unchanged) | 108 ps mean latency (sign-off, SS) |
+| Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS, 55.8 ps and 1.9 ps at FF (`runs/gray_bus.rst`) | the same figures in the ECO's top (`runs/gray_bus_1_1.rst`) | worst 123.8 ps and 6.4 ps at SS (`runs/gray_bus_1125.rst`) |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.30% (9.1 mV) | partition 0.22%; top 1.30% (9.1 mV) | partition 0.24%; top 1.16% |
+| SLVT share | at most 25% | lane 9.7%, top's own cells 3.4% (lane-6, top-15 stage reports) | top's own cells 3.3%, 8.9% with the partitions | lane 8.5%, top 6.2%, 8.3% with the partitions |
+| sustained evaluations | at least 64 per 64 cycles | 64 | 64 | 64 |
+| samples dropped | 0 | 0 | 0 | 0 |
+| decision latency | at most 48 cycles | 44 | 44 | 44 (39.1 ns) |
+| eight lanes at independent phase, +-100 ppm, four samples of skew | decisions match the model | 106 beats (192 decisions) and 192 tone-cut lines match, 4.000 samples of skew, on the RTL and on both final netlists (`runs/clock_offset.rst`) | match on the patched RTL and on the ECO's netlist with the patched testbench | match on both final netlists at 888.9 ps, 4.000 samples of skew |
+| error cause in every error beat (1.1) | each of the five causes, checked against the model | | bench run `error_cause` passes on the patched RTL and both netlists, and fails on the 1.0 RTL | bench run `error_cause` passes at +period_ns=0.8889 |
+| coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.0% and 98.7% | top 99.0% and 98.9% | lane 98.8% and 98.9%; top 99.0% and 98.9% |
+| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% (`runs/mutants.rst`) | top 96.7% and 75% | lane 90% and 95%; top 96.7% and 75% |
+| ECO size (1.1's own targets) | added at most 490, removed 26, moved and resized 0, rerouted nets 1,000 | | 456 added, 26 removed, 0 moved, 0 resized, 835 nets rerouted | |
+| lane partition size | about 30,000 cells | 22,274 synthesized at `TONES` = 8 (`runs/synthesis.rst`); 24,699 placed | the same | 22,551 synthesized; 25,115 placed |
+| top logic size | about 16,000 cells | 14,193 synthesized; 27,895 placed | 14,653 synthesized; 28,325 placed | 14,787 synthesized; 29,309 placed |
+| unit size | about 256,000 cells as placed | 225,487 placed (eight partitions and the top) | 225,917 placed | 230,229 placed |
+| outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | unchanged, held by the ECO's frozen check | unchanged, held by the grade's frozen check |
+| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) | ci-13 (below) |
 
 Placed counts are sign-off's `placed_cells` (taps, buffers and clock tree included, fill excluded).
 Figures that rest on the memories' typical-only Liberty view are estimates. The top's bump map is
 assumed (one bump a rail every 50 um both ways, each a 16 um pad over the M9 straps), since the
 requirements give none.
+
+## Release 1.2
+
+Release 1.2 keeps releases 1.0 and 1.1 exactly as they were and adds the 1.125 GHz speed grade.
+
+- What it is: the RTL and function of 1.1 with `core_clk` at 888 ps and each `lane_rclk` at
+  1.777 ns (562.5 MHz, 4.5 GS/s over the eight lanes), every other bar unchanged, in the outlines,
+  pins and pin order of 1.0 so that it drops into the same chip floorplan. Placement and clock
+  trees are its own (`runs/mru_lane_1125.png`, `runs/sheratan_mru_1125.png`).
+- How: `grades/1125/` patches the constraints (periods, the partition's budget split at
+  258/630 ps), the design descriptions (clocks, every bench run at `+period_ns=0.8889`) and two
+  flow settings (setup repaired 30 ps past the period in the partition and 25 ps at the top, which
+  flat timing needed). `make grade-layout`, `make grade-signoff` and `make grade-handoff` build the
+  patched copy in `build/grade/1125/`, sign it off with `signoff/mru_lane_1125.toml` and
+  `signoff/sheratan_mru_1125.toml`, run the own checks and write the hand-off
+  (`doc/integration.rst`, Release 1.2).
+- Closed: both levels at 888 ps with margin (partition +34.7 ps, top +40.8 ps, flat +34.7 ps), the
+  skew across the hierarchy at 69.8 ps (30.2 ps of margin), the ECO's own netlist comparison
+  replaced by the sign-off command's equivalence check, a fault planted for the error cause, and
+  `runs/release_1_1.csv`, against which `make release` compares a rebuilt 1.1.
+- Open: the clean release run release-1.2 was still running when this section was written; the
+  points under Known weaknesses hold for the grade too, except the skew margin, which is wider.
 
 ## Release 1.1
 
@@ -109,12 +140,13 @@ and `make release` rebuild it first and compare its figures with those of releas
 ## Layout of the repository
 
 | folder | contents |
-|---|---|
+|---|---|---|
 | `rtl/` | Verilog, one module per file |
 | `sim/` | simulation models of the memory macros and of the kit cells that the RTL instantiates |
 | `model/` | bit-accurate reference model and the case generator |
 | `tests/` | generated cases (`cases/`), fault patches, reset and scan testbenches |
 | `eco/` | the patches of each functional ECO to the 1.0 tree |
+| `grades/` | the patches of each speed grade to the 1.1 tree |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | flow settings and the floorplan, pin, power-grid, scan, clock, ECO and report scripts |
@@ -139,8 +171,9 @@ programs that `tools/README.rst` lists for synthesis, place and route, simulatio
   command at each and the project's own checks (reset, scan, SLVT, flat timing, the hand-off
   constraint check, the clock-offset run on both final netlists, the sixteen-bus Gray report), then
   builds the error cause ECO on the top's routed database, signs it off and runs the same checks on
-  it. `make release` does all of it under the release bars, compares the rebuilt 1.0's figures with
-  release-1's and builds the 1.1 hand-off.
+  it, then builds both levels of the 1.125 GHz grade and signs them off with the same checks.
+  `make release` does all of it under the release bars, compares the rebuilt 1.0's and 1.1's
+  figures with release-1's and release-1.1's, and builds the 1.1 and grade hand-offs.
 - `make eco-tree`, `make eco-synth`, `make eco-layout`, `make eco-checks` and `make eco-handoff` run
   the ECO's steps one at a time, in `build/eco/error_cause/`.
 - `make handoff` (or `make handoff-LEVEL`) writes each level's hand-off views into
