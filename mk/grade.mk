@@ -10,7 +10,9 @@ GRADE_DIR := build/grade/$(GRADE)
 GRADE_TREE := $(GRADE_DIR)/tree
 GRADE_BUILD := $(GRADE_DIR)/build
 GRADE_PATCHES = $(sort $(wildcard eco/error_cause/*.patch)) $(sort $(wildcard grades/$(GRADE)/*.patch))
-GRADE_SOURCES := $(shell git ls-files 2>/dev/null)
+# Records and pictures under runs/ stay out, since some have rules of their own
+# that would build the 1.0 layouts just to date them.
+GRADE_SOURCES := $(filter-out runs/%,$(shell git ls-files 2>/dev/null))
 
 # Runs in the copy take the grade's period on the testbench too
 GRADE_PERIOD_NS_1125 := 0.8889
