@@ -668,6 +668,18 @@ describes and a later commit holds.
      - 3,691
      - 59b4bbc
      - ``release_1_2.rst``
+   * - release-1.2
+     - all
+     - ``make release`` in a fresh clone: PASS at both levels of 1.0, on 1.1's ECO top and at both
+       levels of the 1.125 GHz grade, own checks PASS, 1.0's and 1.1's figures equal their releases'
+     - 40.8
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - 3,691
+     - 9e50ddd
+     - ``release_1_2.rst``
 
 Sign-off runs without a record of their own:
 
@@ -687,6 +699,10 @@ Sign-off runs without a record of their own:
 - grade-checks-1 ran ``make grade-checks`` on grade-1: reset, scan, SLVT, the hand-off constraint
   check, the netlist bench and the Gray report passed, and flat timing failed at -9.5 ps in
   ``func`` at SS (``release_1_2.rst``). grade-checks-2 ran it on grade-2: every check passed.
+- ci-13 ran ``.ci/run`` in a clean clone of cb56091 with an empty HOME, beside release-1.2: 10 of 10
+  steps passed in 18.1 minutes. Its grade step (lock, design and bench at both grade levels) took
+  353 s, of which most went into building the 1.0 layouts for the pictures under ``runs/`` (fixed
+  in d775220).
 - eco-faults-1 ran the ECO configuration's ``faults`` check: ``error_cause_swapped`` was caught in
   the ``lane_reset`` run.
 - ci-12 ran ``.ci/run`` in a clean clone of 1c2bf7c with an empty HOME, beside release-1.1: 9 of 9

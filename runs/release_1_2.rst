@@ -151,6 +151,26 @@ of skew, lane periods 1777.62 to 1777.98 ps), and the Gray report. The partition
 29 checks and the top's 31, both faults of the partition and the Gray fault of the top caught in
 the grade's copy.
 
+Release run
+-----------
+
+``make release`` in a fresh clone of commit 9e50ddd with an empty build folder (run release-1.2,
+126.2 minutes) ended::
+
+    SIGNOFF PASS mru_lane: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS sheratan_mru: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS sheratan_mru_error_cause: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS mru_lane_1125: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS sheratan_mru_1125: 32 passed; not applicable: antenna, rebuilt
+    grade 1125 checks: PASS
+    sign-off verdicts: ['PASS', 'PASS', 'PASS', 'PASS', 'PASS']
+    figure comparison: PASS      (1.0 against runs/release_1.csv)
+    figure comparison: PASS      (1.1 against runs/release_1_1.csv)
+
+Every run was under ``--release``, and the grade's figures equal those of the table above (setup
++34.7 and +40.8 ps, hold +10.7 and +10.0 ps, flat +34.7 / +10.6 ps). The 1.1 and grade hand-offs
+were written (20 files of the grade). The record check counts one more item under ``--release``.
+
 Also in this release
 --------------------
 

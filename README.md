@@ -19,11 +19,11 @@ top and the ECO's top in both modes, passed the project's own checks on both top
 1.1 hand-off views.
 
 Release 1.2 adds a **1.125 GHz speed grade** of 1.1 (core clock 888 ps, lane clocks 1.777 ns) in
-the same outlines and pins. Both of its levels give SIGNOFF PASS in both modes and pass the
-project's own checks on the layouts of commit 59b4bbc (runs grade-so-lane, grade-so-top,
-grade-checks-2, `runs/release_1_2.rst`). The clean `make release` of the whole project at commit
-9e50ddd (run release-1.2) was still running when this was written; `runs/README.rst` gives its
-outcome once it ends. `signoff/pending` is empty.
+the same outlines and pins, and is commit 9e50ddd. One `make release` in a fresh clone of it with an
+empty build folder (run release-1.2, 126.2 minutes, `runs/release_1_2.rst`) rebuilt 1.0 and 1.1
+with every figure of release-1 and release-1.1, gave SIGNOFF PASS under the release bars for all
+five configurations (1.0 partition and top, 1.1's ECO top, the grade's partition and top), passed
+the project's own checks on each and wrote the 1.1 and grade hand-offs. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ is the same in 1.0 and 1.1; the 1.1 column gives the top after the ECO and flat 
 The grade's column is release 1.2's 1.125 GHz build of both levels, against the same limits at
 888 ps.
 
-| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | 1.125 GHz grade (59b4bbc; grade-so-lane, grade-so-top, grade-checks-2) |
+| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) |
 |---|---|---|---|---|
 | sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) |
 | sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) |
@@ -55,7 +55,7 @@ The grade's column is release 1.2's 1.125 GHz build of both levels, against the 
 | top logic size | about 16,000 cells | 14,193 synthesized; 27,895 placed | 14,653 synthesized; 28,325 placed | 14,787 synthesized; 29,309 placed |
 | unit size | about 256,000 cells as placed | 225,487 placed (eight partitions and the top) | 225,917 placed | 230,229 placed |
 | outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | unchanged, held by the ECO's frozen check | unchanged, held by the grade's frozen check |
-| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) | ci-13 (below) |
+| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) | 10 passed, 0 failed, 18.1 minutes, empty HOME, with the grade's lock, design and bench at both levels (353 s), beside release-1.2 (cb56091, ci-13) |
 
 Placed counts are sign-off's `placed_cells` (taps, buffers and clock tree included, fill excluded).
 Figures that rest on the memories' typical-only Liberty view are estimates. The top's bump map is
@@ -81,8 +81,11 @@ Release 1.2 keeps releases 1.0 and 1.1 exactly as they were and adds the 1.125 G
   skew across the hierarchy at 69.8 ps (30.2 ps of margin), the ECO's own netlist comparison
   replaced by the sign-off command's equivalence check, a fault planted for the error cause, and
   `runs/release_1_1.csv`, against which `make release` compares a rebuilt 1.1.
-- Open: the clean release run release-1.2 was still running when this section was written; the
-  points under Known weaknesses hold for the grade too, except the skew margin, which is wider.
+- Release run: release-1.2 (above), whose grade figures equal those of grade-so-lane,
+  grade-so-top and grade-checks-2.
+- Open: the points under Known weaknesses hold for the grade too, except the skew margin, which is
+  wider (30.2 ps). The grade's testbench runs are zero-delay, so they check its function at the new
+  clocks, not its timing.
 
 ## Release 1.1
 
