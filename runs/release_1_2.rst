@@ -169,7 +169,8 @@ Release run
 
 Every run was under ``--release``, and the grade's figures equal those of the table above (setup
 +34.7 and +40.8 ps, hold +10.7 and +10.0 ps, flat +34.7 / +10.6 ps). The 1.1 and grade hand-offs
-were written (20 files of the grade). The record check counts one more item under ``--release``.
+were written (20 files of the grade). The grade runs count one check more than grade-so-lane and
+grade-so-top, since ``record``, which a ``--record`` run does not judge, passed here.
 
 Also in this release
 --------------------
