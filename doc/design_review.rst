@@ -291,3 +291,103 @@ what it found.
        documents.
      - the integration notes, Release 1.2 section
 
+
+Release 1.3: power recovery
+---------------------------
+
+The power recovery gates each register group of a tone on its own load cycle, the NCO settings
+and the readout word on their writes, and each memory's clock on its chip enable (Clock gating in
+release 1.3, in the specification). The plan was reviewed before its RTL patch, by a reviewer who
+worked concrete cycles and figures through it with the released RTL. Rows 16 to 19 are that
+review's. The plan's own subsection was then reviewed again in the same way, with the 1.1 RTL and a
+lane simulation of it that was not kept, and rows D16 to D20 are what it found. What held: every
+load cycle of the table against the 1.1 RTL (the first and last sample, the last advance in
+R+1024 outside the window, weight swaps up to R+1021, snapshots up to R+1032, an early stop, a tone
+decided in mid-window, back-to-back windows, NCO writes between windows, a core reset in
+mid-window), the slot parity, every reset of a gated group, and the memory models, which ignore a
+cycle with the chip enable low and hold their read data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - One tone clock that opens once a sample loses control pulses. An even tone's ``clear``
+       (R+1) and ``weight_swap`` (R+8m+5) and an odd tone's ``snapshot_load`` (R+64s+8) fall in
+       closed cycles, and an even tone's mixer slot loads only in odd cycles.
+     - serious
+     - A gate for each register group, opened by the group's own condition or the reset, with
+       the phase counted from R through the read slot's shift register.
+     - the locked testbench on the patched RTL (every run, threshold_edges with its one-LSB
+       cases among them) and on both final netlists; assertions ``slot_parity`` and
+       ``add_source``
+   * - 17
+     - Moving the difference register onto the products' once-a-sample gate shifts each sum one
+       sample later, and moving ``add`` and ``snapshot_load`` two cycles later makes tone 0's
+       snapshot read at R+64s+10 see the previous stride.
+     - serious
+     - The difference has its own gate one cycle after the products'. Sums stay at R+8+2n and
+       R+9+2n and snapshots at R+64s+8, and the interface note is unchanged.
+     - the locked testbench; assertion ``add_source``
+   * - 18
+     - A gate in front of each memory clock pin adds 19 ps or more (an x1 gate driving 25 fF gives
+       about 180 ps and 360 ps of slew) at sinks that are already the latest (about 491 ps),
+       with 3.8 ps left under the 85 ps the margin allows. The balance scripts pad only the
+       partition pins and the top's mean.
+     - serious
+     - Each memory's gate heads a branch of its own, sized for the macro's clock pin, and the
+       balance and trim scripts give the memory pins their own target. The enables' setup at the
+       gate and the memory inputs' hold are timed by the sign-off command.
+     - own skew across the hierarchy (15 ps of margin), insertion to every memory clock pin,
+       sign-off slack at the top
+   * - 19
+     - The unit goal (99.3 mW, 17.55 mW off) cannot be met from the logic alone. About 10 mW must
+       come from the memory model's clock-pin energy, which the Liberty charges on every edge
+       (22.87 mW in all, at most 14.30 mW recoverable with reads in 2 of 8 and 32 of 64 cycles).
+     - serious
+     - The goal stands on the sign-off figure. The record, the configuration and the README give
+       the memory clocks' saving apart, as an estimate, beside the logic's own saving.
+     - sign-off power at both levels; the breakdown table of the record
+   * - D16
+     - The plan's table gave the current weight's load as R+8m+5 for segment m+1. A gate built from
+       that row for segments 1 to 127 never opens in R+1021, and samples 508 to 511 would use
+       segment 126's weight.
+     - minor
+     - The row reads R+8m+5, taking segment m (m = 0 to 127). The RTL's gate opens on
+       ``weight_swap`` itself.
+     - the locked testbench (full 512-sample windows)
+   * - D17
+     - The plan named the weight memory among the registers that keep the free clock, and gated
+       every memory in the next paragraph.
+     - minor
+     - The weight memory is taken out of that list.
+     - this review
+   * - D18
+     - The plan said the mixer slot loaded in every cycle of an open tone in 1.1. The even slot
+       loaded in R+5+2n only, the odd slot also in every cycle outside a window, and the read
+       cycle R+1+2n is the lane's own, not the interface note's.
+     - minor
+     - The text gives the 1.1 cycles and names the read slot's shift register.
+     - this review
+   * - D19
+     - The partition's worst 1.1 path (weight_current to real_product, 20.5 ps at SS) and the
+       paths from the slot to the products and from the mixer input to its products now cross
+       from one gated branch to another, with no common clock path to credit.
+     - minor
+     - The branches are left to the tree builder, and the paths are reported at the first
+       layout and at sign-off.
+     - sign-off slack of the partition; runs/worst_paths_lp.rst
+   * - D20
+     - The memory gates' enables come from long paths (``window_open`` from the decision unit to
+       all four weight memories and the record memories, ``sync_rst_n`` from the northwest
+       corner) and are now checked at the gate's clock pin, earlier than the memory's. 1.1 had
+       132.0 ps of memory setup slack.
+     - minor
+     - The enables are reported at the first top layout. Should one miss, the read strobes can be
+       registered a cycle ahead.
+     - sign-off slack of the top

@@ -404,6 +404,83 @@ four core-clock chains of 889 or 890, and the partitions' 64 chains pass through
 Clock gates sit on each tone's NCO accumulator, mixer slot registers and integrator. A tone's gate
 is open while its qubit is armed and has no result.
 
+Clock gating in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 keeps 1.1's function and timing at every port and clocks each register group only in
+the cycles in which it takes a new value. Each group has its own ``mru_clock_gate`` on
+``core_clk``, in the module that holds the group, with its test enable on ``scan_en``. No gate
+stands behind another. Every gate of a group with a synchronous reset is also open while the core
+reset is asserted, as the tone gates of 1.0 are. A tone's groups open only while the tone is on
+(its qubit armed and undecided), and then in their load cycles below. Cycles are counted from R,
+the cycle in which ``ctl_release`` is high at the partition pins (interface note, Partition
+timing). The lane's control reads sample n from the buffer in R+1+2n and delays that read slot
+through a shift register, whose taps give every load cycle below. No gate is timed from a
+free-running divider.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register group
+     - flops a lane
+     - load cycles (even tone / odd tone)
+   * - NCO start phase and increment
+     - 512
+     - a configuration write to the tone
+   * - NCO phase accumulator
+     - 256
+     - outside a window every cycle; in a window R+2+2n
+   * - mixer input sample (one gate a mixer)
+     - 96
+     - R+3+2n, whatever the tones
+   * - mixer slot
+     - 224
+     - R+5+2n / R+6+2n
+   * - integrator products
+     - 352
+     - R+6+2n / R+7+2n
+   * - integrator difference
+     - 184
+     - R+7+2n / R+8+2n
+   * - running sum
+     - 256
+     - R+1 (clear), then R+8+2n / R+9+2n
+   * - snapshot
+     - 256
+     - R+64s+8 at the end of stride s
+   * - next weight (one gate an integrator)
+     - 128
+     - the cycle after ``wgt_load``, whatever the tone
+   * - current weight
+     - 128
+     - R+8m+5, taking segment m (m = 0 to 127)
+   * - readout word ``snap_data``
+     - 32
+     - while a snapshot readout runs
+
+The sums, snapshots, weight swaps and readout keep exactly the cycles of 1.1, because their gates
+open on the same conditions that enable their registers. In 1.1 the products and the difference
+loaded in every cycle of an open tone, an even tone's slot in R+5+2n and an odd tone's in R+6+2n
+and in every cycle outside a window. Now each loads once a sample, in the cycle before the next
+stage takes it, so every add still takes the difference of the sample just mixed and every sum
+lands in R+8+2n or R+9+2n. The loads that stop reached no port. The difference must not share the products' gate, which
+would move each sum one sample later. Two assertions beside the RTL check the cycles that changed:
+the products in a slot's load cycle are its own tone's (``slot_parity`` in the mixer), and each add
+takes a difference loaded one cycle before from products loaded two cycles before
+(``add_source`` in the integrator). The pin registers, the NCO lookup and the mixer's shared
+products keep the free clock, since they change every cycle or are read in the cycle after they
+load.
+
+Each memory's clock is gated by its chip enable after the scan and reset hold, with the test
+enable on ``scan_en``, so the memory is clocked only in cycles with an access. A weight memory is
+read in two cycles of each eight-cycle segment, and a record memory in 32 of every 64 cycles while
+windows follow each other. In ``shift`` the gate is open and the chip enable is off, as before.
+The memory Liberty charges its clock pin on every edge, so this saving rests on the abstract memory
+model and is an estimate. A memory's gate stands at the head of a branch of its own, near the
+memory, and the clock balance gives the memory pins their own target among the top's registers, so
+that the gate's delay does not make the memories the latest sinks of the core clock. The
+memories' enables are timed to the gate's clock pin, which is earlier than the memory's.
+
 Crossings
 ~~~~~~~~~
 
