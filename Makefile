@@ -16,7 +16,9 @@ include mk/test.mk
 include mk/bench.mk
 include mk/eco.mk
 include mk/eco_release.mk
+include mk/variant.mk
 include mk/grade.mk
+include mk/lowpower.mk
 
 # SIGN-OFF FUNCTION CHECKS
 bench:
