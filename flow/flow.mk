@@ -114,7 +114,7 @@ $(1)_FLOW = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 	NUM_CORES=$$(NUM_CORES) \
 	DONT_USE_CELLS="$$(FLOW_DONT_USE)" \
 	LANE_VIEWS_DIR=$$(LANE_VIEWS_DIR) \
-	$$(ROUTER_FLOW_VARS) \
+	$$(call router_flow_vars,$(1)) \
 	-o $$($(1)_RESULTS)/1_2_yosys.v \
 	-o $$($(1)_RESULTS)/1_2_yosys.sdc
 

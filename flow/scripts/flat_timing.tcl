@@ -14,6 +14,16 @@ foreach lib [concat $::env(${corner}_LIB_FILES) $::env(FLAT_MACRO_LIBS)] {
 read_verilog $::env(FLAT_LANE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier sheratan_mru
+
+# ENGINE SETTINGS
+# The router's engine adds delay where it takes a gate's inputs as switching
+# together, and picks other gates in each partition instance. The tool layer
+# turns that off, so that a partition's paths read here as in its own session.
+if {![info exists ::env(TIMING_SETTINGS)] || ![file exists $::env(TIMING_SETTINGS)]} {
+    error "TIMING_SETTINGS names no file of the engine's settings"
+}
+source $::env(TIMING_SETTINGS)
+
 # The top's port budgets count from its own registers' clock arrival, which
 # a flat netlist would take over the partitions' registers as well. The
 # hand-off constraints carry the top's arrivals as numbers, one set a

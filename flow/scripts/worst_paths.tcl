@@ -19,6 +19,14 @@ if {$level eq "flat"} {
 } else {
     read_db $::env(WORST_ODB)
 }
+
+# ENGINE SETTINGS
+# The same as flat timing's, so that every level times a partition's gates alike
+if {![info exists ::env(TIMING_SETTINGS)] || ![file exists $::env(TIMING_SETTINGS)]} {
+    error "TIMING_SETTINGS names no file of the engine's settings"
+}
+source $::env(TIMING_SETTINGS)
+
 set ::handoff_corner [dict get {WC slow BC fast} $corner]
 set ::clock_tree_built 1
 read_sdc $::env(WORST_SDC)
