@@ -7,7 +7,7 @@ include tools/ci.mk
 TEST_JOBS ?= 4
 TEST_DIR := build/test
 TEST_CHECKS := lock,design,bench,coverage,mutants
-TEST_STEPS := function-sheratan_mru function-mru_lane function-error_cause function-grade_1125 flow-mru_lane \
+TEST_STEPS := function-sheratan_mru function-mru_lane function-error_cause function-grade_1125 function-lp flow-mru_lane \
 	equivalence-mru_lane early-mru_lane synthesis-sheratan_mru early-sheratan_mru floorplan-mru_lane
 
 # $(call test_step,STEP,COMMAND): run one step, keep its log, and record its
@@ -59,16 +59,23 @@ test-function-error_cause:
 	  -j $(TEST_JOBS) --out build/signoff/test_error_cause && \
 	  python3 scripts/checks_passed.py build/signoff/test_error_cause/report.json $(subst $(comma), ,$(ECO_TEST_CHECKS)))
 
-# The 1.125 GHz speed grade's testbench at both levels, on its patched copy of the tree
-GRADE_TEST_CHECKS := lock,design,bench
+# A patched variant's testbench at both levels, on its own copy of the tree:
+# the 1.125 GHz speed grade and the power recovery
+VARIANT_TEST_CHECKS := lock,design,bench
+# $(call variant_test,PREFIX,SUFFIX)
+variant_test = $(MAKE) --no-print-directory $(1)-tree $(1)-design && \
+	  signoff run signoff/sheratan_mru_$(2).toml --only $(VARIANT_TEST_CHECKS) \
+	  -j $(TEST_JOBS) --out build/signoff/test_sheratan_mru_$(2) && \
+	  python3 scripts/checks_passed.py build/signoff/test_sheratan_mru_$(2)/report.json $(subst $(comma), ,$(VARIANT_TEST_CHECKS)) && \
+	  signoff run signoff/mru_lane_$(2).toml --only $(VARIANT_TEST_CHECKS) \
+	  -j $(TEST_JOBS) --out build/signoff/test_mru_lane_$(2) && \
+	  python3 scripts/checks_passed.py build/signoff/test_mru_lane_$(2)/report.json $(subst $(comma), ,$(VARIANT_TEST_CHECKS))
+
 test-function-grade_1125:
-	$(call test_step,function-grade_1125,$(MAKE) --no-print-directory grade-tree grade-design GRADE=1125 && \
-	  signoff run signoff/sheratan_mru_1125.toml --only $(GRADE_TEST_CHECKS) \
-	  -j $(TEST_JOBS) --out build/signoff/test_sheratan_mru_1125 && \
-	  python3 scripts/checks_passed.py build/signoff/test_sheratan_mru_1125/report.json $(subst $(comma), ,$(GRADE_TEST_CHECKS)) && \
-	  signoff run signoff/mru_lane_1125.toml --only $(GRADE_TEST_CHECKS) \
-	  -j $(TEST_JOBS) --out build/signoff/test_mru_lane_1125 && \
-	  python3 scripts/checks_passed.py build/signoff/test_mru_lane_1125/report.json $(subst $(comma), ,$(GRADE_TEST_CHECKS)))
+	$(call test_step,function-grade_1125,$(call variant_test,grade,1125))
+
+test-function-lp:
+	$(call test_step,function-lp,$(call variant_test,lp,lp))
 
 # PARTITION THROUGH PLACEMENT
 test-flow-mru_lane:

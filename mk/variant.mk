@@ -3,7 +3,7 @@
 # error cause ECO's patches, then the variant's patches, applied to a copy in
 # DIR/tree. Both levels are built there by this Makefile's own rules, into
 # DIR/build, which the copy names as its build folder. Released 1.0 and 1.1
-# are not touched. $(call variant_rules,PREFIX,DIR,PATCH_DIR,SUFFIX,PLUSARGS)
+# are not touched. $(call variant_rules,PREFIX,DIR,PATCH_DIR,SUFFIX,PLUSARGS,CHECK_VARS)
 # defines the targets PREFIX-tree, -design, -lane, -top, -layout, -signoff,
 # -checks, -handoff, -pictures and -worst-paths, and the sign-off targets of
 # signoff/mru_lane_SUFFIX.toml and signoff/sheratan_mru_SUFFIX.toml.
@@ -81,7 +81,7 @@ $(1)-signoff: $(1)-layout $(1)-design
 # final netlists at the variant's clocks, and the Gray report.
 $(1)-checks:
 	@status=0; \
-	$$(MAKE) --no-print-directory -C $(2)/tree checks flat-timing handoff-sdc-check SCAN_STAGE=eco GRAY_STAGE=final || status=1; \
+	$$(MAKE) --no-print-directory -C $(2)/tree checks flat-timing handoff-sdc-check SCAN_STAGE=eco GRAY_STAGE=final $(6) || status=1; \
 	$$(MAKE) --no-print-directory -C $(2)/tree bench-netlist BENCH_PLUSARGS=$(5) || status=1; \
 	$$(MAKE) --no-print-directory -C $(2)/tree gray-report GRAY_LAYOUT_RUN="$$(SIGNOFF_RUN)" GRAY_LAYOUT_COMMIT=$$$$(git rev-parse --short HEAD) \
 	  && cp $(2)/tree/runs/gray_bus.rst runs/gray_bus_$(4).rst || status=1; \
