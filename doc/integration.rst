@@ -281,11 +281,17 @@ Power
 -----
 
 The top's sign-off in release-1 measured 116.7 mW at TT for the workload run of the testbench
-(every lane busy, all 64 qubits, readouts back to back), of which 108.1 mW is the memories and the
-partitions (7.76 mW for each partition). The memories are counted at the specification's 4.0 mW
-for each 256x128 and 1.5 mW for each 32x46 macro. The static drop is 1.30% (9.1 mV) at the top with
-the bump map of Supply, and 0.22% inside a partition fed at the top's via stacks, against shares of
-2% and 1% of the 3% budget.
+(every lane busy, all 64 qubits, readouts back to back), and 116.85 mW after the 1.1 ECO
+(release-1.1). Of the 1.1 figure, 62.1 mW is the eight partitions at 7.76 mW each (each counted at
+its own sign-off run's power), 46.0 mW the eight memories and 8.8 mW the top's own cells. The
+sign-off counts each memory at its Liberty's own power on the workload plus the specification's
+figure, which the configuration adds to each instance (4.0 mW for a 256x128 and 1.5 mW for a 32x46
+macro). The memory Liberty charges 1.345 pJ on each edge of the clock pin whether or not the chip
+enable is high, 2.86 mW a macro at 941 ps, so the eight memories count 22.0 mW added, 22.9 mW of
+clock pin, 0.05 mW of switching at their pins and 1.0 mW of leakage. The memory figures rest on
+that abstract model and are estimates. The static drop is 1.30% (9.1 mV) at the top with the bump
+map of Supply, and 0.22% inside a partition fed at the top's via stacks, against shares of 2% and
+1% of the 3% budget.
 
 Release 1.1
 -----------

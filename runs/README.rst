@@ -699,6 +699,12 @@ Sign-off runs without a record of their own:
 - grade-checks-1 ran ``make grade-checks`` on grade-1: reset, scan, SLVT, the hand-off constraint
   check, the netlist bench and the Gray report passed, and flat timing failed at -9.5 ps in
   ``func`` at SS (``release_1_2.rst``). grade-checks-2 ran it on grade-2: every check passed.
+- flatfix-1 to flatfix-5 timed the layouts of release-1, release-1.1 and release-1.2 again at
+  65cfd69 (``flat_arcs.rst``): flatfix-1 the arcs of the integrator carry path in the partition
+  alone and in all eight instances, flatfix-2 the hand-off SDCs, flatfix-3 flat timing with the
+  released script, flatfix-4 with the joint-input delay off (func setup +19.7, +17.5 and +36.0 ps,
+  shift at the grade +102.4 ps, hold and skew unchanged), flatfix-5 the grade's worst-path
+  sessions with it off.
 - ci-13 ran ``.ci/run`` in a clean clone of cb56091 with an empty HOME, beside release-1.2: 10 of 10
   steps passed in 18.1 minutes. Its grade step (lock, design and bench at both grade levels) took
   353 s, of which most went into building the 1.0 layouts for the pictures under ``runs/`` (fixed

@@ -36,7 +36,7 @@ The grade's column is release 1.2's 1.125 GHz build of both levels, against the 
 |---|---|---|---|---|
 | sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) |
 | sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) |
-| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.4 / +10.1 ps | lane as 1.0; top +23.9 / +10.7 ps; flat +17.0 / +10.1 ps | at 888 ps: lane +34.7 / +10.7 ps; top +40.8 / +10.0 ps; flat +34.7 / +10.6 ps |
+| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.7 / +10.1 ps (+19.4 as released, before flat timing dropped the engine's joint-input delay; flatfix-4) | lane as 1.0; top +23.9 / +10.7 ps; flat +17.5 / +10.1 ps (+17.0 as released; flatfix-4) | at 888 ps: lane +34.7 / +10.7 ps; top +40.8 / +10.0 ps; flat +36.0 / +10.6 ps (+34.7 as released; flatfix-4) |
 | core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps | 497.2 ps |
 | core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF | 69.8 ps at SS, 61.8 ps at FF |
 | lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated, lane-6 stage report) | as 1.0 (partition unchanged) | 108 ps mean latency (sign-off, SS) |
@@ -121,6 +121,13 @@ and `make release` rebuild it first and compare its figures with those of releas
 
 ## Known weaknesses
 
+- Flat timing (the project's own, across the hierarchy) timed every release with the router
+  engine's joint-input delay on, which the engine added on gates whose inputs it took as switching
+  together and picked differently in each partition instance. It is now turned off, and the
+  partition alone and every partition instance agree to 0.01 ps (runs flatfix-1 to flatfix-4).
+  The released flat figures were up to 0.5 ps low in `func` at 1.0 and 1.1 and 1.3 ps low
+  at the grade (9.0 ps in `shift`); the partitions' own figures were never optimistic against
+  the corrected ones. The flow's own repair still times with the term on.
 - The core clock skew across the hierarchy has 18.8 ps of margin at SS in both releases. What is
   left is set by the partitions' own tree (their gated integrators come about 30 ps after their
   earliest registers) and by the derates on the tree that two partitions do not share.
