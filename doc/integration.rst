@@ -382,6 +382,46 @@ The files are those of the table below, written by the same scripts, one session
 and corner. The grade's views must not be mixed with those of 1.0 or 1.1: the partition's timing
 differs, and the top's tree is balanced to the grade's partition.
 
+Release 1.3: power recovery
+---------------------------
+
+Release 1.3 is the product at 1.0625 GHz with less power on the same workload. It has the
+function of release 1.1 at every port (error causes included), the same clocks, budgets,
+outlines, pins, pin order, partitions and memories, so it drops into the same chip floorplan in
+place of 1.1. Placement and clock trees are its own. What changes for the integrator:
+
+- Every register group of a tone, the NCO settings, the readout word, the mixer inputs and the
+  next weights sit behind clock gates with their test enable on ``scan_en``, 77 a partition
+  (specification, Clock gating in release 1.3). In ``shift`` every gate is open.
+- Each memory's clock is gated by its chip enable. In ``shift`` the gate is open and the chip
+  enable stays off, as before, so weights and test records still survive scan.
+- The partition's core clock insertion is about 270 ps at SS, against 189 ps at 1.0, and the
+  top's registers are balanced to it. A chip that reads the partition's views must take the
+  release 1.3 views with the release 1.3 top.
+- The workload draws 6.08 mW a partition and about 84 mW for the unit at TT (runs lp-so-lane and
+  lp-so-top in ``runs/release_1_3.rst``). Of the 32.5 mW saved, about 19 mW is the memories'
+  clock pins, which rest on the abstract memory model and are an estimate.
+
+The power recovery is built from a patched copy of the tree (``lowpower/`` after
+``eco/error_cause/``) in ``build/lp/``. ``make lp-handoff`` (and ``make release``) writes its
+hand-off into ``build/lp/build/handoff/``:
+
+.. list-table:: Hand-off of release 1.3
+   :header-rows: 1
+
+   * - folder
+     - files
+     - source
+   * - ``sheratan_mru/``
+     - GDS (partitions merged), LEF, the six Liberty views, netlist, SPEF, SDC of both modes
+     - the power recovery's top, final database and extraction
+   * - ``mru_lane/``
+     - GDS, LEF, the six Liberty views, netlist, SPEF, SDC of both modes
+     - the power recovery's partition
+
+The files are written by the same scripts as below, one session for each mode and corner, and
+must not be mixed with those of 1.0, 1.1 or 1.2.
+
 Hand-off views
 --------------
 

@@ -699,6 +699,33 @@ Sign-off runs without a record of their own:
 - grade-checks-1 ran ``make grade-checks`` on grade-1: reset, scan, SLVT, the hand-off constraint
   check, the netlist bench and the Gray report passed, and flat timing failed at -9.5 ps in
   ``func`` at SS (``release_1_2.rst``). grade-checks-2 ran it on grade-2: every check passed.
+- lp-1 to lp-5 built the power recovery (release 1.3, ``release_1_3.rst``) in ``build/lp``.
+  lp-1 (d77423a+): first layouts, partition power 5.76 mW at sign-off (lp-power-1), flat setup
+  -8.2 ps with the engine's joint-input delay on and skew across the hierarchy 99.6 ps at SS.
+  lpx-1, a scratch copy of the partition, bounded its tree to 15 ps: 16.5 ps of skew for 35 ps
+  more insertion. lp-2 (fd50def+): bounded tree, every partition pin padded 16 ps past the
+  latest, top registers 265 ps past the pins: skew 85.6 ps with the memories latest (577.8 ps).
+  lp-3 (201bf1d): memory gates on branches of their own, skew 78.8 ps at SS and 77.9 ps at FF,
+  latest arrival 568.9 ps, flat setup +20.1 ps. lpx-2 kept 20% of the slew limit on the scan
+  enable and failed the port buffer rule (a copied lane clock mux on ``lane_rclk``); lpx-3 copied
+  no clock gate and passed electrical. lp-4 (7d978ff) and lp-5 (5084ce2, the tone clock for the
+  reset checks, the same layouts) are the final settings: flat setup +16.5 ps, hold +9.3 ps, skew
+  84.1 ps at SS and 84.9 ps at FF, latest arrival 571.2 ps.
+- lp-so-lane-1 on lp-3's partition: 28 checks passed, electrical failed (78 scan enable pins at
+  336 ps against 320 ps), record had no row; power 6.08 mW. lp-so-lane-2 on lp-4 and lp-so-lane-3
+  on lp-5, both with ``--record``: SIGNOFF PASS, 29 checks, power 6.085 mW, setup +20.6 ps, hold
+  +10.3 ps, mutants 96.7% and 80%, coverage 98.8% and 97.0%.
+- lp-so-top-1 on lp-4 passed 16 checks (slack, electrical, power, IR, LVS, routing among them)
+  and was stopped for the RTL change of lp-5. lp-so-top-2 on lp-5 with ``--record``: 30 checks
+  passed, power 84.33 mW against the goal of 99.3 mW, setup +40.0 ps, hold +7.4 ps, IR 1.10%;
+  ``gatesim`` failed on ``slot_parity`` before the first reset (random start states of the
+  partitions' RTL). lp-gatesim-1 ran ``bench`` and ``gatesim`` of the top again after both
+  assertions were made to start after the first reset, outside synthesis: both passed.
+- lp-checks-1 on lp-4: the partition's reset check did not compile (no ``tone_clk``), so the
+  checks after it in that make call did not run; the netlist bench and the Gray report passed.
+  lp-checks-2 on lp-5: reset, scan (8 and 68 chains), SLVT (8.0%, 5.8%, 7.8% unit), flat timing,
+  netlist bench and Gray report (119.2 / 4.3 ps at SS) passed; the hand-off constraint check
+  failed by 2.7 ps on the partition at typical, on the pessimistic side (``signoff/pending``).
 - flatfix-1 to flatfix-5 timed the layouts of release-1, release-1.1 and release-1.2 again at
   65cfd69 (``flat_arcs.rst``): flatfix-1 the arcs of the integrator carry path in the partition
   alone and in all eight instances, flatfix-2 the hand-off SDCs, flatfix-3 flat timing with the

@@ -31,6 +31,22 @@ mru_lane_1125,setup_slack_ns,0.034679
 mru_lane_1125,synth_cells,22551
 mru_lane_1125,timed_endpoints,15358
 mru_lane_1125,wire_length_um,98601.5
+mru_lane_lp,bench_decision_latency_cycles,44
+mru_lane_lp,bench_evals_per_64_cycles,64
+mru_lane_lp,bench_samples_dropped,0
+mru_lane_lp,cell_area_um2,3683.14
+mru_lane_lp,core_area_um2,5662.86
+mru_lane_lp,die_area_um2,6014.7
+mru_lane_lp,excepted_endpoints,264
+mru_lane_lp,exceptions,30
+mru_lane_lp,hold_slack_ns,0.010327
+mru_lane_lp,max_delays_ns,0.47
+mru_lane_lp,period_ns,0.941
+mru_lane_lp,power_mw,6.08463
+mru_lane_lp,setup_slack_ns,0.020568
+mru_lane_lp,synth_cells,22465
+mru_lane_lp,timed_endpoints,15496
+mru_lane_lp,wire_length_um,102041
 sheratan_mru,bench_decision_latency_cycles,44
 sheratan_mru,bench_evals_per_64_cycles,64
 sheratan_mru,bench_samples_dropped,0
@@ -79,3 +95,19 @@ sheratan_mru_error_cause,setup_slack_ns,0.023875
 sheratan_mru_error_cause,synth_cells,14653
 sheratan_mru_error_cause,timed_endpoints,19854
 sheratan_mru_error_cause,wire_length_um,390014
+sheratan_mru_lp,bench_decision_latency_cycles,44
+sheratan_mru_lp,bench_evals_per_64_cycles,64
+sheratan_mru_lp,bench_samples_dropped,0
+sheratan_mru_lp,cell_area_um2,3636.34
+sheratan_mru_lp,core_area_um2,123041
+sheratan_mru_lp,die_area_um2,126537
+sheratan_mru_lp,excepted_endpoints,520
+sheratan_mru_lp,exceptions,12
+sheratan_mru_lp,hold_slack_ns,0.007424
+sheratan_mru_lp,max_delays_ns,0.47
+sheratan_mru_lp,period_ns,0.941
+sheratan_mru_lp,power_mw,84.3305
+sheratan_mru_lp,setup_slack_ns,0.039952
+sheratan_mru_lp,synth_cells,14589
+sheratan_mru_lp,timed_endpoints,18922
+sheratan_mru_lp,wire_length_um,385238

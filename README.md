@@ -23,7 +23,12 @@ the same outlines and pins, and is commit 9e50ddd. One `make release` in a fresh
 empty build folder (run release-1.2, 126.2 minutes, `runs/release_1_2.rst`) rebuilt 1.0 and 1.1
 with every figure of release-1 and release-1.1, gave SIGNOFF PASS under the release bars for all
 five configurations (1.0 partition and top, 1.1's ECO top, the grade's partition and top), passed
-the project's own checks on each and wrote the 1.1 and grade hand-offs. `signoff/pending` is empty.
+the project's own checks on each and wrote the 1.1 and grade hand-offs.
+
+Release 1.3, the power recovery, is the product at 1.0625 GHz with 22% less power in each
+partition and 28% less in the unit on the same workload (see Release 1.3 below). It is built and
+its partition signed off, but its top is **not signed off yet**, and `signoff/pending` holds one
+miss of the project's own hand-off constraint check.
 
 ## Targets and results
 
@@ -32,35 +37,77 @@ is the same in 1.0 and 1.1; the 1.1 column gives the top after the ECO and flat 
 The grade's column is release 1.2's 1.125 GHz build of both levels, against the same limits at
 888 ps.
 
-| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) |
-|---|---|---|---|---|
-| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) |
-| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) |
-| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.7 / +10.1 ps (+19.4 as released, before flat timing dropped the engine's joint-input delay; flatfix-4) | lane as 1.0; top +23.9 / +10.7 ps; flat +17.5 / +10.1 ps (+17.0 as released; flatfix-4) | at 888 ps: lane +34.7 / +10.7 ps; top +40.8 / +10.0 ps; flat +36.0 / +10.6 ps (+34.7 as released; flatfix-4) |
-| core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps | 497.2 ps |
-| core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF | 69.8 ps at SS, 61.8 ps at FF |
-| lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated, lane-6 stage report) | as 1.0 (partition unchanged) | 108 ps mean latency (sign-off, SS) |
-| Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS, 55.8 ps and 1.9 ps at FF (`runs/gray_bus.rst`) | the same figures in the ECO's top (`runs/gray_bus_1_1.rst`) | worst 123.8 ps and 6.4 ps at SS (`runs/gray_bus_1125.rst`) |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.30% (9.1 mV) | partition 0.22%; top 1.30% (9.1 mV) | partition 0.24%; top 1.16% |
-| SLVT share | at most 25% | lane 9.7%, top's own cells 3.4% (lane-6, top-15 stage reports) | top's own cells 3.3%, 8.9% with the partitions | lane 8.5%, top 6.2%, 8.3% with the partitions |
-| sustained evaluations | at least 64 per 64 cycles | 64 | 64 | 64 |
-| samples dropped | 0 | 0 | 0 | 0 |
-| decision latency | at most 48 cycles | 44 | 44 | 44 (39.1 ns) |
-| eight lanes at independent phase, +-100 ppm, four samples of skew | decisions match the model | 106 beats (192 decisions) and 192 tone-cut lines match, 4.000 samples of skew, on the RTL and on both final netlists (`runs/clock_offset.rst`) | match on the patched RTL and on the ECO's netlist with the patched testbench | match on both final netlists at 888.9 ps, 4.000 samples of skew |
-| error cause in every error beat (1.1) | each of the five causes, checked against the model | | bench run `error_cause` passes on the patched RTL and both netlists, and fails on the 1.0 RTL | bench run `error_cause` passes at +period_ns=0.8889 |
-| coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.0% and 98.7% | top 99.0% and 98.9% | lane 98.8% and 98.9%; top 99.0% and 98.9% |
-| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% (`runs/mutants.rst`) | top 96.7% and 75% | lane 90% and 95%; top 96.7% and 75% |
-| ECO size (1.1's own targets) | added at most 490, removed 26, moved and resized 0, rerouted nets 1,000 | | 456 added, 26 removed, 0 moved, 0 resized, 835 nets rerouted | |
-| lane partition size | about 30,000 cells | 22,274 synthesized at `TONES` = 8 (`runs/synthesis.rst`); 24,699 placed | the same | 22,551 synthesized; 25,115 placed |
-| top logic size | about 16,000 cells | 14,193 synthesized; 27,895 placed | 14,653 synthesized; 28,325 placed | 14,787 synthesized; 29,309 placed |
-| unit size | about 256,000 cells as placed | 225,487 placed (eight partitions and the top) | 225,917 placed | 230,229 placed |
-| outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | unchanged, held by the ECO's frozen check | unchanged, held by the grade's frozen check |
-| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) | 10 passed, 0 failed, 18.1 minutes, empty HOME, with the grade's lock, design and bench at both levels (353 s), beside release-1.2 (cb56091, ci-13) |
+| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (5084ce2; lp-so-lane-3, lp-so-top-2, lp-checks-2) |
+|---|---|---|---|---|---|
+| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) | **PASS**, 29 checks, both modes (`signoff/mru_lane_lp.toml`), not yet under the release bars |
+| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | 30 checks passed, `gatesim` failed on an assertion before the first reset (fixed outside synthesis; `gatesim` and `bench` pass in lp-gatesim-1); not signed off |
+| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.7 / +10.1 ps (+19.4 as released, before flat timing dropped the engine's joint-input delay; flatfix-4) | lane as 1.0; top +23.9 / +10.7 ps; flat +17.5 / +10.1 ps (+17.0 as released; flatfix-4) | at 888 ps: lane +34.7 / +10.7 ps; top +40.8 / +10.0 ps; flat +36.0 / +10.6 ps (+34.7 as released; flatfix-4) | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps; flat +16.5 / +9.3 ps |
+| core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps | 497.2 ps | 571.2 ps |
+| core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF | 69.8 ps at SS, 61.8 ps at FF | 84.1 ps at SS, 84.9 ps at FF (job's bar 85 ps) |
+| lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated, lane-6 stage report) | as 1.0 (partition unchanged) | 108 ps mean latency (sign-off, SS) | 147 ps mean latency (sign-off, SS); partition skew within sign-off's clocks check |
+| Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS, 55.8 ps and 1.9 ps at FF (`runs/gray_bus.rst`) | the same figures in the ECO's top (`runs/gray_bus_1_1.rst`) | worst 123.8 ps and 6.4 ps at SS (`runs/gray_bus_1125.rst`) | worst 119.2 ps and 4.3 ps at SS (`runs/gray_bus_lp.rst`) |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.30% (9.1 mV) | partition 0.22%; top 1.30% (9.1 mV) | partition 0.24%; top 1.16% | partition 0.19%; top 1.10% |
+| SLVT share | at most 25% | lane 9.7%, top's own cells 3.4% (lane-6, top-15 stage reports) | top's own cells 3.3%, 8.9% with the partitions | lane 8.5%, top 6.2%, 8.3% with the partitions | lane 8.0%, top 5.8%, 7.8% with the partitions |
+| sustained evaluations | at least 64 per 64 cycles | 64 | 64 | 64 | 64 |
+| samples dropped | 0 | 0 | 0 | 0 | 0 |
+| decision latency | at most 48 cycles | 44 | 44 | 44 (39.1 ns) | 44 |
+| eight lanes at independent phase, +-100 ppm, four samples of skew | decisions match the model | 106 beats (192 decisions) and 192 tone-cut lines match, 4.000 samples of skew, on the RTL and on both final netlists (`runs/clock_offset.rst`) | match on the patched RTL and on the ECO's netlist with the patched testbench | match on both final netlists at 888.9 ps, 4.000 samples of skew | match on both final netlists (lp-checks-2) |
+| error cause in every error beat (1.1) | each of the five causes, checked against the model | | bench run `error_cause` passes on the patched RTL and both netlists, and fails on the 1.0 RTL | bench run `error_cause` passes at +period_ns=0.8889 | bench run `error_cause` passes on the patched RTL |
+| coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.0% and 98.7% | top 99.0% and 98.9% | lane 98.8% and 98.9%; top 99.0% and 98.9% | lane 98.8% and 97.0%; top 99.0% and 97.7% |
+| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% (`runs/mutants.rst`) | top 96.7% and 75% | lane 90% and 95%; top 96.7% and 75% | lane 96.7% and 80%; top 96.7% and 80% |
+| ECO size (1.1's own targets) | added at most 490, removed 26, moved and resized 0, rerouted nets 1,000 | | 456 added, 26 removed, 0 moved, 0 resized, 835 nets rerouted | |  |
+| lane partition size | about 30,000 cells | 22,274 synthesized at `TONES` = 8 (`runs/synthesis.rst`); 24,699 placed | the same | 22,551 synthesized; 25,115 placed | 22,465 synthesized; 25,076 placed |
+| top logic size | about 16,000 cells | 14,193 synthesized; 27,895 placed | 14,653 synthesized; 28,325 placed | 14,787 synthesized; 29,309 placed | 14,589 synthesized; 28,713 placed |
+| unit size | about 256,000 cells as placed | 225,487 placed (eight partitions and the top) | 225,917 placed | 230,229 placed |  229,321 placed |
+| outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | unchanged, held by the ECO's frozen check | unchanged, held by the grade's frozen check | unchanged, held by the frozen check |
+| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) | 10 passed, 0 failed, 18.1 minutes, empty HOME, with the grade's lock, design and bench at both levels (353 s), beside release-1.2 (cb56091, ci-13) | CI step for the power recovery added (lock, design, bench at both levels); not yet seen in a CI run |
+| power on the workload at TT (1.3's own goals) | partition at most 6.98 mW, unit at most 99.3 mW | partition 7.76 mW, unit 116.7 mW | partition 7.76 mW, unit 116.85 mW | partition 8.35 mW, unit 123.8 mW | partition **6.08 mW** (-21.6%), unit **84.33 mW** (-27.8%), of which 19.12 mW of saving is the memory clocks, an estimate; 103.45 mW without it |
 
 Placed counts are sign-off's `placed_cells` (taps, buffers and clock tree included, fill excluded).
 Figures that rest on the memories' typical-only Liberty view are estimates. The top's bump map is
 assumed (one bump a rail every 50 um both ways, each a 16 um pad over the M9 straps), since the
 requirements give none.
+
+## Release 1.3
+
+Release 1.3 is **the product at 1.0625 GHz**: release 1.1's function at every port, the same
+clocks, budgets, outlines, pins, partitions and memories, with less power on the same workload.
+Releases 1.0, 1.1 and 1.2 are kept exactly as they were and rebuild with their recorded figures.
+
+- What changed: every register group of a tone clocks only in its own load cycle, counted from
+  the release (a clock gate each, 77 a partition), the NCO settings, readout word, mixer inputs
+  and next weights only when written, and each memory only in cycles with an access
+  (`doc/spec.rst`, Clock gating in release 1.3; review rows 16 to 19 and D16 to D20 of
+  `doc/design_review.rst`). The interface note is unchanged.
+- How: `lowpower/` patches the RTL (with the assertions `slot_parity` and `add_source`), the
+  partition's testbench runs, and the flow (the partition's tree bounded to 15 ps of skew, every
+  partition pin padded, the top registers balanced to the deeper partition tree, each memory's
+  gate on a branch of its own, a slew margin on the scan enable). `make lp-layout`,
+  `make lp-signoff` and `make lp-handoff` build, sign off and hand off the patched copy in
+  `build/lp/` with `signoff/mru_lane_lp.toml` and `signoff/sheratan_mru_lp.toml`, whose power
+  goals are 6.98 mW (10% under 1.1) and 99.3 mW (15% under). Pictures:
+  `runs/mru_lane_lp.png`, `runs/sheratan_mru_lp.png`. Record: `runs/release_1_3.rst`.
+- Power at TT on the workload run: partition 6.08 mW against 7.76 (-21.6%), unit
+  84.33 mW against 116.85 (-27.8%). The unit's figure rests on the memory model: its
+  Liberty charges the clock pin 1.345 pJ on every edge, so gating the memory clocks takes
+  19.12 mW off, an estimate. Without that part the unit would be 103.45 mW, over the goal;
+  the logic alone saves 13.40 mW.
+- Closed: the flat timing script now agrees with the partition's own session (the engine's
+  joint-input delay is off; 1.0, 1.1 and 1.2 timed again in `runs/flat_arcs.rst`), the memory
+  power figures of `doc/integration.rst`, and the grade's worst-path comparison.
+- Runs: layouts lp-5 (commit 5084ce2); the partition's sign-off lp-so-lane-3 gave SIGNOFF PASS
+  (29 checks); the top's lp-so-top-2 passed 30 checks and met its power goal but failed
+  `gatesim`, where the new assertion `slot_parity` fired before the first reset in the top's
+  gate-level runs, which start the partitions' RTL from random states. Both assertions now start
+  after the first reset, outside synthesis, so netlists and layouts are unchanged; the top's
+  `gatesim` and `bench` then passed (lp-gatesim-1). The project's own checks passed but for the
+  hand-off constraint check (lp-checks-2).
+- Open: **1.3 is not signed off yet**. The top's whole sign-off must run again on the final RTL,
+  and `make release` from a clean clone at the release commit (with the release bars on both
+  levels, and 1.0, 1.1 and 1.2 rebuilt against `runs/release_1.csv`, `runs/release_1_1.csv` and
+  `runs/release_1_2.csv`) has not been run. The hand-off constraint check misses by 2.7 ps on the
+  partition at typical, on the pessimistic side (`signoff/pending`). The skew across the
+  hierarchy keeps the job's 15 ps of margin with 0.9 ps to spare at SS and 0.1 ps at FF.
 
 ## Release 1.2
 
@@ -157,6 +204,7 @@ and `make release` rebuild it first and compare its figures with those of releas
 | `tests/` | generated cases (`cases/`), fault patches, reset and scan testbenches |
 | `eco/` | the patches of each functional ECO to the 1.0 tree |
 | `grades/` | the patches of each speed grade to the 1.1 tree |
+| `lowpower/` | the patches of the power recovery (release 1.3) to the 1.1 tree |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | flow settings and the floorplan, pin, power-grid, scan, clock, ECO and report scripts |
