@@ -719,8 +719,11 @@ Sign-off runs without a record of their own:
   and was stopped for the RTL change of lp-5. lp-so-top-2 on lp-5 with ``--record``: 30 checks
   passed, power 84.33 mW against the goal of 99.3 mW, setup +40.0 ps, hold +7.4 ps, IR 1.10%;
   ``gatesim`` failed on ``slot_parity`` before the first reset (random start states of the
-  partitions' RTL). lp-gatesim-1 ran ``bench`` and ``gatesim`` of the top again after both
-  assertions were made to start after the first reset, outside synthesis: both passed.
+  partitions' RTL). lp-gatesim-1 ran ``bench`` and ``gatesim`` of the top again with both
+  assertions started after the first reset behind a macro switch: both passed, but the design
+  check (CI's function-lp) rejects the switch. lp-gatesim-2: the flag without the switch, which
+  synthesis drops (the partition's netlist is unchanged); ``lock``, ``design``, ``bench`` and
+  ``gatesim`` at both levels.
 - lp-checks-1 on lp-4: the partition's reset check did not compile (no ``tone_clk``), so the
   checks after it in that make call did not run; the netlist bench and the Gray report passed.
   lp-checks-2 on lp-5: reset, scan (8 and 68 chains), SLVT (8.0%, 5.8%, 7.8% unit), flat timing,

@@ -213,8 +213,11 @@ Sign-off and checks
 
       %Error: mru_mixer.v:87: Assertion failed in mru_tb.dut.u_u_lane_4.tone_pair[2].u_mixer.slot[0].slot_parity
 
-  Both assertions now start after the first reset, outside synthesis, so the netlists and layouts
-  do not change (lp-gatesim-1, below).
+  Both assertions now start after the first reset, on a flag that only they read. Synthesis drops
+  it: the partition's synthesized netlist is byte for byte the one of lp-5, so the layouts stand.
+  A first version kept the flag out of synthesis with a macro switch, which the sign-off's design
+  check rejects (lp-gatesim-1); the second passes ``design``, ``bench`` and ``gatesim`` at both
+  levels (lp-gatesim-2).
 - Own checks, lp-checks-2: reset, scan, SLVT, flat timing with the skew held to 85 ps, the netlist
   bench with eight lanes at independent phase and +-100 ppm, and the Gray report passed. The
   hand-off constraint check failed by 2.7 ps on the partition at typical: the hand-off SDC reads

@@ -40,7 +40,7 @@ The grade's column is release 1.2's 1.125 GHz build of both levels, against the 
 | target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (5084ce2; lp-so-lane-3, lp-so-top-2, lp-checks-2) |
 |---|---|---|---|---|---|
 | sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) | **PASS**, 29 checks, both modes (`signoff/mru_lane_lp.toml`), not yet under the release bars |
-| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | 30 checks passed, `gatesim` failed on an assertion before the first reset (fixed outside synthesis; `gatesim` and `bench` pass in lp-gatesim-1); not signed off |
+| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | 30 checks passed, `gatesim` failed on an assertion before the first reset (fixed; `design`, `bench` and `gatesim` pass in lp-gatesim-2); not signed off |
 | setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.7 / +10.1 ps (+19.4 as released, before flat timing dropped the engine's joint-input delay; flatfix-4) | lane as 1.0; top +23.9 / +10.7 ps; flat +17.5 / +10.1 ps (+17.0 as released; flatfix-4) | at 888 ps: lane +34.7 / +10.7 ps; top +40.8 / +10.0 ps; flat +36.0 / +10.6 ps (+34.7 as released; flatfix-4) | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps; flat +16.5 / +9.3 ps |
 | core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps | 497.2 ps | 571.2 ps |
 | core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF | 69.8 ps at SS, 61.8 ps at FF | 84.1 ps at SS, 84.9 ps at FF (job's bar 85 ps) |
@@ -99,8 +99,9 @@ Releases 1.0, 1.1 and 1.2 are kept exactly as they were and rebuild with their r
   (29 checks); the top's lp-so-top-2 passed 30 checks and met its power goal but failed
   `gatesim`, where the new assertion `slot_parity` fired before the first reset in the top's
   gate-level runs, which start the partitions' RTL from random states. Both assertions now start
-  after the first reset, outside synthesis, so netlists and layouts are unchanged; the top's
-  `gatesim` and `bench` then passed (lp-gatesim-1). The project's own checks passed but for the
+  after the first reset, on a flag that only they read and synthesis drops: the partition's
+  synthesized netlist is byte for byte the same, so the layouts stand, and the top's and the
+  partition's `design`, `bench` and `gatesim` then passed (lp-gatesim-2). The project's own checks passed but for the
   hand-off constraint check (lp-checks-2).
 - Open: **1.3 is not signed off yet**. The top's whole sign-off must run again on the final RTL,
   and `make release` from a clean clone at the release commit (with the release bars on both
