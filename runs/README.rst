@@ -724,6 +724,8 @@ Sign-off runs without a record of their own:
   check (CI's function-lp) rejects the switch. lp-gatesim-2: the flag without the switch, which
   synthesis drops (the partition's netlist is unchanged); ``lock``, ``design``, ``bench`` and
   ``gatesim`` at both levels.
+- lp-so-lane-4 and lp-so-top-3 at 152a035 on layouts lp-5, under ``--release``: SIGNOFF PASS,
+  30 and 32 checks, every figure equal to its recorded row (partition 6.085 mW, top 84.33 mW).
 - lp-checks-1 on lp-4: the partition's reset check did not compile (no ``tone_clk``), so the
   checks after it in that make call did not run; the netlist bench and the Gray report passed.
   lp-checks-2 on lp-5: reset, scan (8 and 68 chains), SLVT (8.0%, 5.8%, 7.8% unit), flat timing,

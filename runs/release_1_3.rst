@@ -225,6 +225,9 @@ Sign-off and checks
   path, reads the worst path at 109.9 ps. The hand-off is the pessimistic side. It stands in
   ``signoff/pending``.
 - Hand-off: ``make lp-handoff`` wrote both levels into ``build/lp/build/handoff/``.
+- Then, at 152a035 on the same layouts, both whole sign-offs under ``--release``: SIGNOFF PASS,
+  30 checks for the partition (lp-so-lane-4) and 32 for the top (lp-so-top-3), each figure equal
+  to its recorded row.
 
 What failed on the way
 ----------------------
@@ -243,9 +246,9 @@ What failed on the way
 Not run or not checked
 ----------------------
 
-- ``make release`` from a clean clone at the release commit has not been run for 1.3, so the
-  release bars (``--release``) have not been applied to the power recovery's levels, and 1.0, 1.1
-  and 1.2 have not been rebuilt with the new Makefile. Their layouts and sign-off inputs are not
+- ``make release`` from a clean clone at the release commit has not been run for 1.3: the release
+  bars were applied in the working build only, and 1.0, 1.1 and 1.2 have not been rebuilt with the
+  new Makefile. Their layouts and sign-off inputs are not
   changed by this release; the flat figures of 1.0, 1.1 and 1.2 change as given above.
 - The reset checks watch each tone's sum gate as its tone clock; the other six gates of a tone are
   not watched by them.

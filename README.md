@@ -27,8 +27,9 @@ the project's own checks on each and wrote the 1.1 and grade hand-offs.
 
 Release 1.3, the power recovery, is the product at 1.0625 GHz with 22% less power in each
 partition and 28% less in the unit on the same workload (see Release 1.3 below). It is built and
-its partition signed off, but its top is **not signed off yet**, and `signoff/pending` holds one
-miss of the project's own hand-off constraint check.
+both its levels give SIGNOFF PASS under the release bars in the working build (lp-so-lane-4,
+lp-so-top-3), but no clean release run has been made, and `signoff/pending` holds one miss of the
+project's own hand-off constraint check.
 
 ## Targets and results
 
@@ -37,10 +38,10 @@ is the same in 1.0 and 1.1; the 1.1 column gives the top after the ECO and flat 
 The grade's column is release 1.2's 1.125 GHz build of both levels, against the same limits at
 888 ps.
 
-| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (5084ce2; lp-so-lane-3, lp-so-top-2, lp-checks-2) |
+| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (layouts lp-5 of 5084ce2, RTL 152a035; lp-so-lane-4, lp-so-top-3, lp-checks-2) |
 |---|---|---|---|---|---|
-| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) | **PASS**, 29 checks, both modes (`signoff/mru_lane_lp.toml`), not yet under the release bars |
-| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | 30 checks passed, `gatesim` failed on an assertion before the first reset (fixed; `design`, `bench` and `gatesim` pass in lp-gatesim-2); not signed off |
+| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) | **PASS** under the release bars, 30 checks, both modes (`signoff/mru_lane_lp.toml`, lp-so-lane-4) |
+| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | **PASS** under the release bars, 32 checks, both modes (`signoff/sheratan_mru_lp.toml`, lp-so-top-3, on the final RTL 152a035) |
 | setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.7 / +10.1 ps (+19.4 as released, before flat timing dropped the engine's joint-input delay; flatfix-4) | lane as 1.0; top +23.9 / +10.7 ps; flat +17.5 / +10.1 ps (+17.0 as released; flatfix-4) | at 888 ps: lane +34.7 / +10.7 ps; top +40.8 / +10.0 ps; flat +36.0 / +10.6 ps (+34.7 as released; flatfix-4) | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps; flat +16.5 / +9.3 ps |
 | core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps | 497.2 ps | 571.2 ps |
 | core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF | 69.8 ps at SS, 61.8 ps at FF | 84.1 ps at SS, 84.9 ps at FF (job's bar 85 ps) |
@@ -103,8 +104,9 @@ Releases 1.0, 1.1 and 1.2 are kept exactly as they were and rebuild with their r
   synthesized netlist is byte for byte the same, so the layouts stand, and the top's and the
   partition's `design`, `bench` and `gatesim` then passed (lp-gatesim-2). The project's own checks passed but for the
   hand-off constraint check (lp-checks-2).
-- Open: **1.3 is not signed off yet**. The top's whole sign-off must run again on the final RTL,
-  and `make release` from a clean clone at the release commit (with the release bars on both
+- Then, at 152a035, both whole sign-offs under the release bars: SIGNOFF PASS, 30 checks for the
+  partition (lp-so-lane-4) and 32 for the top (lp-so-top-3), with the same figures.
+- Open: `make release` from a clean clone at the release commit (with the release bars on both
   levels, and 1.0, 1.1 and 1.2 rebuilt against `runs/release_1.csv`, `runs/release_1_1.csv` and
   `runs/release_1_2.csv`) has not been run. The hand-off constraint check misses by 2.7 ps on the
   partition at typical, on the pessimistic side (`signoff/pending`). The skew across the
