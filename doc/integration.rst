@@ -203,17 +203,20 @@ be ``slow``, ``typical`` or ``fast`` and is ``slow`` when unset:
 An input budget adds the late arrival to its ``-max`` delay and the early arrival to its ``-min``
 delay. An output budget is a required time, so it takes the early arrival off its ``-max`` delay
 and the late one off its ``-min`` delay. With a reference pin the timer also credits an output path
-with the clock path that its register shares with the reference register; a number can only carry
-the part that every register shares, from the clock pin to the first branch, so the output budgets
-keep that part and are up to 43 ps more pessimistic than in our sign-off on the release layouts,
-never less.
+with the reconvergence pessimism of the clock path that its register shares with the reference
+register, and a number carries no clock path. Every output budget therefore keeps the credit of the
+part that all registers share, from the clock pin to the first branch, and a table headed
+``PORT CREDITS`` sets the budget again for each port whose worst path sign-off credited with more,
+with that port's own credit at each corner. A port's credit is its worst slack with the credit on
+less its worst slack with it off, measured in the same session as the arrivals. Like the arrivals,
+the credits belong to the layout that they were measured on.
 
 ``make handoff-sdc-check`` times each level, mode and corner once with the sign-off constraints and
-once with the hand-off constraints, and fails if the worst setup or hold slack, or the slack of any
-input port group, differ by more than 1 ps, or if an output group is more optimistic in the
-hand-off. On the release layouts every worst slack agreed to 0.001 ps. The eight ``lane_rclk_k``
-budgets of the top count from the clock edge, since those clocks reach no register of the top's
-own.
+once with the hand-off constraints. It fails if the worst setup or hold slack or the worst slack of
+any port group differs by more than 1 ps, or, with the credit off, that of any input group or of
+any output port less its written credit. On the 1.0 layouts (hsc-1) and the power recovery's
+(lp-hsc-1) every compared slack agreed to 0.002 ps (``runs/handoff_sdc.rst``). The eight ``lane_rclk_k`` budgets of the top
+count from the clock edge, since those clocks reach no register of the top's own.
 
 Reset and start-up
 ------------------
@@ -457,7 +460,7 @@ extraction, one session for each mode and corner.
      -
    * - ``sheratan_mru.func.sdc``, ``sheratan_mru.shift.sdc``
      - constraints of both modes, stand-alone (Hand-off constraints)
-     - output budgets up to 43 ps pessimistic
+     - arrivals and output credits hold for this layout only
 
 The release views were built by run release-1 (``make release`` in a fresh clone of commit a5eb737,
 ``runs/release_1.rst``); every figure in these notes is from the same layouts. The models carry no

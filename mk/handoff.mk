@@ -1,8 +1,9 @@
 # HAND-OFF SDC
 # The hand-off SDC of each level and mode is the sign-off SDC with the clock
-# arrivals that its port budgets count from written in as numbers, measured
-# on the final database at every corner, one corner a session. The measured
-# arrivals and the check's logs stay in HANDOFF_SDC_WORK.
+# arrivals that its port budgets count from written in as numbers, and each
+# output port's reconvergence credit, measured on the final database at every
+# corner, one corner a session. The measurements and the check's logs stay in
+# HANDOFF_SDC_WORK.
 HANDOFF_SDC_WORK ?= build/handoff_sdc
 HANDOFF_LEVELS := mru_lane sheratan_mru
 HANDOFF_MODES := func shift
@@ -40,9 +41,10 @@ define handoff_arrival_rules
 $(HANDOFF_SDC_WORK)/$(1)/$(1).$(2).$(3).tsv: $(HANDOFF_CONSTRAINTS)/$(1).$(2).sdc flow/scripts/handoff_sdc.tcl \
 		$($(1)_HANDOFF_DB) $($(1)_HANDOFF_SPEF) $(call handoff_libs_$(1),$(2),$(3))
 	mkdir -p $$(@D)
-	@HANDOFF_ARRIVALS=$$@.part $$(call handoff_session,$(1),$(2),$(3),$(HANDOFF_CONSTRAINTS)/$(1).$(2).sdc,flow/scripts/handoff_sdc.tcl) \
+	@HANDOFF_ARRIVALS=$$@.part HANDOFF_CREDITS=$$(@:.tsv=.credits.tsv).part $$(call handoff_session,$(1),$(2),$(3),$(HANDOFF_CONSTRAINTS)/$(1).$(2).sdc,flow/scripts/handoff_sdc.tcl) \
 		> $$(@:.tsv=.log) 2>&1 || { tail -20 $$(@:.tsv=.log); exit 1; }
-	@grep '^handoff arrival ' $$(@:.tsv=.log)
+	@grep '^handoff arrival \|^handoff credits ' $$(@:.tsv=.log)
+	mv $$(@:.tsv=.credits.tsv).part $$(@:.tsv=.credits.tsv)
 	mv $$@.part $$@
 endef
 
@@ -51,7 +53,8 @@ define handoff_sdc_rules
 $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: $(HANDOFF_CONSTRAINTS)/$(1).$(2).sdc scripts/handoff_sdc.py \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC_WORK)/$(1)/$(1).$(2).$(corner).tsv)
 	python3 scripts/handoff_sdc.py --sdc $(HANDOFF_CONSTRAINTS)/$(1).$(2).sdc --database $$($(1)_HANDOFF_DB) --out $$@ \
-		--arrivals $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_SDC_WORK)/$(1)/$(1).$(2).$(corner).tsv)
+		--arrivals $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_SDC_WORK)/$(1)/$(1).$(2).$(corner).tsv) \
+		--credits $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_SDC_WORK)/$(1)/$(1).$(2).$(corner).credits.tsv)
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode))) \
@@ -62,9 +65,9 @@ handoff-sdc: $(HANDOFF_SDC_FILES)
 
 # CHECK
 # Each level, mode and corner is timed once with the sign-off SDC and once
-# with the hand-off SDC. The worst setup and hold slack, and those of every
-# port group with the reconvergence credit off, must agree to 1 ps, and no
-# output group may be more optimistic in the hand-off with the credit on.
+# with the hand-off SDC. The worst setup and hold slack, those of every port
+# group, and with the reconvergence credit off those of every input group and
+# output port less its written credit, must agree to 1 ps.
 HANDOFF_CHECK_DIR ?= $(HANDOFF_SDC_WORK)/check
 HANDOFF_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
 
@@ -107,4 +110,21 @@ handoff-sdc-fault: $(HANDOFF_DIR)/mru_lane/mru_lane.func.sdc
 handoff-sdc-fault-run:
 	$(call handoff_compare,mru_lane,func,slow,$(HANDOFF_FAULT_DIR)/sdc,$(HANDOFF_FAULT_DIR)/check)
 
-.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-fault handoff-sdc-fault-run
+# A copy of the partition's functional hand-off SDC without the budgets that
+# the port credits set again, so that those ports keep only the trunk's
+# credit. The comparison with the credit off must then fail on one of them.
+HANDOFF_CREDIT_FAULT_DIR := $(HANDOFF_SDC_WORK)/credit_fault
+handoff-sdc-credit-fault: $(HANDOFF_DIR)/mru_lane/mru_lane.func.sdc
+	rm -rf $(HANDOFF_CREDIT_FAULT_DIR)
+	mkdir -p $(HANDOFF_CREDIT_FAULT_DIR)/sdc/mru_lane
+	awk '/^# PORT CREDITS$$/ { credits = 1 } credits && /^set_output_delay / { dropped++; next } 1; \
+		END { exit dropped == 0 }' $< > $(HANDOFF_CREDIT_FAULT_DIR)/sdc/mru_lane/mru_lane.func.sdc
+	@status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-sdc-credit-fault-run \
+		> $(HANDOFF_CREDIT_FAULT_DIR)/check.log 2>&1 || status=$$?; \
+	$(call caught,$(HANDOFF_CREDIT_FAULT_DIR)/check.log,mru_lane func slow budget (setup|hold) out \S+ \S+: .*FAIL)
+
+handoff-sdc-credit-fault-run:
+	$(call handoff_compare,mru_lane,func,slow,$(HANDOFF_CREDIT_FAULT_DIR)/sdc,$(HANDOFF_CREDIT_FAULT_DIR)/check)
+
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-fault handoff-sdc-fault-run handoff-sdc-credit-fault \
+	handoff-sdc-credit-fault-run

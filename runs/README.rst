@@ -731,6 +731,11 @@ Sign-off runs without a record of their own:
   lp-checks-2 on lp-5: reset, scan (8 and 68 chains), SLVT (8.0%, 5.8%, 7.8% unit), flat timing,
   netlist bench and Gray report (119.2 / 4.3 ps at SS) passed; the hand-off constraint check
   failed by 2.7 ps on the partition at typical, on the pessimistic side (``signoff/pending``).
+- hsc-1 and lp-hsc-1 ran ``make handoff-sdc-check`` with each output port's own credit in the
+  hand-off SDC (``handoff_sdc.rst``) on the 1.0 layouts and the power recovery's, rebuilt from
+  0690ba7: PASS at both levels, every compared slack within 0.002 ps, the partition's typical
+  setup 109.870 ps in both runs of lp-hsc-1. ``make handoff-sdc-credit-fault`` failed, as it must,
+  on ``scan_out[1]`` 16.9 ps apart.
 - flatfix-1 to flatfix-5 timed the layouts of release-1, release-1.1 and release-1.2 again at
   65cfd69 (``flat_arcs.rst``): flatfix-1 the arcs of the integrator carry path in the partition
   alone and in all eight instances, flatfix-2 the hand-off SDCs, flatfix-3 flat timing with the

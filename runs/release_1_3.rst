@@ -222,8 +222,10 @@ Sign-off and checks
   bench with eight lanes at independent phase and +-100 ppm, and the Gray report passed. The
   hand-off constraint check failed by 2.7 ps on the partition at typical: the hand-off SDC reads
   ``scan_out[7]`` at 107.1 ps where the sign-off SDC, with its reconvergence credit on an output
-  path, reads the worst path at 109.9 ps. The hand-off is the pessimistic side. It stands in
-  ``signoff/pending``.
+  path, reads the worst path at 109.9 ps. The hand-off is the pessimistic side. The hand-off
+  output budgets carried only the trunk's credit, and sign-off credits ``scan_out[7]`` with more
+  of the tree. Each output port now carries its own credit, and on the same layouts the check
+  passes at both levels, every slack within 0.002 ps (lp-hsc-1, ``handoff_sdc.rst``).
 - Hand-off: ``make lp-handoff`` wrote both levels into ``build/lp/build/handoff/``.
 - Then, at 152a035 on the same layouts, both whole sign-offs under ``--release``: SIGNOFF PASS,
   30 checks for the partition (lp-so-lane-4) and 32 for the top (lp-so-top-3), each figure equal

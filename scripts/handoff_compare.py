@@ -8,6 +8,7 @@ SLACK = re.compile(r"^slack (setup|hold) (-?[0-9.]+)$")
 PORT = re.compile(r"^port (setup|hold) (in|out) (\S+) (-?[0-9.]+|none)$")
 BUDGET = re.compile(r"^budget (setup|hold) (in|out) (\S+)(?: (\S+))? (-?[0-9.]+|none)$")
 CREDIT = re.compile(r"^credit (\S+) (-?[0-9.]+)$")
+PORT_CREDIT = re.compile(r"^credit (\S+) (setup|hold) (\S+) (-?[0-9.]+)$")
 DONE = re.compile(r"^slack report: done in ([0-9.]+) s$")
 
 
@@ -43,6 +44,11 @@ def read_report(path):
         match = CREDIT.match(line)
         if match:
             credits[match.group(1)] = float(match.group(2))
+            continue
+        match = PORT_CREDIT.match(line)
+        if match:
+            clock, check, port, value = match.groups()
+            credits[(clock, check, port)] = float(value)
             continue
         match = DONE.match(line)
         if match:
@@ -80,7 +86,6 @@ def main():
             continue
 
         largest = (0.0, "-")
-        credit = (0.0, "-")
         for key in sorted(set(signoff) | set(handoff)):
             if key not in signoff or key not in handoff:
                 faults.append(f"{label} {key}: only in the {'sign-off' if key in signoff else 'hand-off'} run FAIL")
@@ -91,22 +96,15 @@ def main():
                     faults.append(f"{label} {key}: sign-off {before}, hand-off {after} FAIL")
                 continue
             if key.startswith("budget ") and " out " in key:
-                # With the credit off, a hand-off output budget differs by exactly its written credit.
-                clock = key.split()[-1]
-                if clock not in credits:
+                # With the credit off, a hand-off output budget differs by exactly its written
+                # credit, the port's own where it has one, else its clock's.
+                _, check, _, port, clock = key.split()
+                credit = credits.get((clock, check, port), credits.get(clock))
+                if credit is None:
                     faults.append(f"{label} {key}: no credit of {clock} in the hand-off run FAIL")
                     continue
-                after -= credits[clock]
+                after -= credit
             gap = after - before
-            if key.startswith("port ") and " out " in key:
-                # Beyond the written credit, sign-off may credit an output path with more of the
-                # clock path that its register shares with the reference register.
-                if -gap > credit[0]:
-                    credit = (-gap, key)
-                if gap > args.limit:
-                    faults.append(f"{label} {key}: hand-off {after:.3f} ps is more optimistic than "
-                                  f"sign-off {before:.3f} ps FAIL")
-                continue
             if abs(gap) > largest[0]:
                 largest = (abs(gap), key)
             if abs(gap) > args.limit:
@@ -116,17 +114,16 @@ def main():
         rows.append([level, mode, corner, f"{signoff['setup']:.3f}", f"{handoff['setup']:.3f}",
                      f"{signoff['hold']:.3f}", f"{handoff['hold']:.3f}", str(groups),
                      f"{largest[0]:.3f}" + ("" if largest[1] == "-" else f" ({largest[1]})"),
-                     f"{credit[0]:.3f}" + ("" if credit[1] == "-" else f" ({credit[1]})"),
                      f"{signoff_seconds:.1f} / {handoff_seconds:.1f}"])
 
     header = ["level", "mode", "corner", "setup sign-off", "setup hand-off", "hold sign-off", "hold hand-off",
-              "port checks", "largest gap", "output credit", "time (s)"]
+              "port checks", "largest gap", "time (s)"]
     rows = [row + [""] * (len(header) - len(row)) for row in rows]
     widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
     print("Worst slack (ps) with the sign-off and the hand-off SDC. Port checks counts the worst setup and")
-    print("hold slack of each port group and capturing clock, timed with the reconvergence credit off, and")
-    print("largest gap is the largest difference among these and the two worst slacks. Output credit is the")
-    print("largest credit that sign-off gave an output group beyond the hand-off's own.")
+    print("hold slack of each input group and output port and capturing clock, timed with the reconvergence")
+    print("credit off, and largest gap is the largest difference among these, the port groups' worst slacks")
+    print("with the credit on and the two worst slacks.")
     for row in [header] + rows:
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     for fault in faults:

@@ -21,9 +21,53 @@ proc watch_sourced_files {args} {
     }
 }
 trace add execution source leave watch_sourced_files
+
+# OUTPUT BUDGETS
+# Every output budget that counts from a reference register is kept with its
+# ports, clock, side and delay, so that each port's credit can be measured.
+set output_budgets {}
+proc keep_output_budget {call operation} {
+    set clock ""
+    set reference ""
+    set sides {}
+    set positional {}
+    set words [lrange $call 1 end]
+    for {set index 0} {$index < [llength $words]} {incr index} {
+        set word [lindex $words $index]
+        if {$word eq "-clock"} {
+            set clock [lindex $words [incr index]]
+        } elseif {$word eq "-reference_pin"} {
+            set reference [lindex $words [incr index]]
+        } elseif {$word in {-max -min}} {
+            lappend sides [string range $word 1 end]
+        } elseif {[regexp {^-[a-z_]+$} $word]} {
+            continue
+        } else {
+            lappend positional $word
+        }
+    }
+    if {$reference eq ""} {
+        return
+    }
+    if {[llength $positional] != 2} {
+        error "can't read the output budget: $call"
+    }
+    if {![llength $sides]} {
+        set sides {max min}
+    }
+    lassign $positional budget ports
+    foreach port $ports {
+        foreach side $sides {
+            lappend ::output_budgets [list [get_full_name $port] $clock $side $budget]
+        }
+    }
+}
+trace add execution set_output_delay enter keep_output_budget
+
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 trace remove execution source leave watch_sourced_files
+trace remove execution set_output_delay enter keep_output_budget
 if {![llength $references]} {
     error "$::env(HANDOFF_SDC) takes no clock reference from at_mean_arrival"
 }
@@ -119,3 +163,50 @@ foreach reference $references {
     puts "handoff arrival [join $row { }]"
 }
 close $out
+
+# PORT CREDITS
+# Sign-off credits an output path with the clock path that its launching
+# register shares with the reference register, and that differs from port to
+# port. A port's credit is its worst slack with the reconvergence credit on
+# less its worst slack with it off, for each side and capturing clock.
+proc worst_port_slack {port clock side} {
+    set worst ""
+    foreach path [find_timing_paths -to [get_ports $port] -path_delay $side -group_path_count 1] {
+        set capture [get_property $path endpoint_clock]
+        if {$capture eq "" || [get_name $capture] ne $clock} continue
+        set slack [$path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set budgets [lsort -unique $output_budgets]
+array set credited {}
+foreach budget $budgets {
+    lassign $budget port clock side
+    set credited($budget) [worst_port_slack $port $clock $side]
+}
+sta::set_crpr_enabled 0
+set out [open $::env(HANDOFF_CREDITS) w]
+puts $out [join {port clock side budget credit} "\t"]
+foreach budget $budgets {
+    lassign $budget port clock side delay
+    set uncredited [worst_port_slack $port $clock $side]
+    if {$credited($budget) eq "" && $uncredited eq ""} {
+        continue
+    }
+    if {$credited($budget) eq "" || $uncredited eq ""} {
+        error "$port $side on $clock is timed only with the credit [expr {$uncredited eq "" ? "on" : "off"}]"
+    }
+    set credit [expr {($credited($budget) - $uncredited) * 1e12}]
+    if {$credit < -0.0005} {
+        error "$port $side on $clock reads [format %.4f $credit] ps worse with the credit on"
+    }
+    puts $out [join [list $port $clock $side $delay [format %.4f [expr {max($credit, 0.0)}]]] "\t"]
+}
+sta::set_crpr_enabled 1
+close $out
+puts "handoff credits [llength $budgets] output budgets"
+

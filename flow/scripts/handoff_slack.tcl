@@ -77,17 +77,33 @@ proc report_groups {label groups by_clock} {
 
 # A reference pin gives an output path the reconvergence credit of the clock
 # path that its launching register has in common with the reference register,
-# and a number carries only the credit of the clock's trunk. The groups are
-# therefore also timed with the credit off, where the hand-off differs from
-# sign-off by exactly its written credit.
+# and the hand-off writes that credit into each port's budget. The input
+# groups and each output port alone are therefore also timed with the credit
+# off, where the hand-off differs from sign-off by exactly its written credit.
 report_groups port $groups 0
+set budget_groups {}
+dict for {key ports} $groups {
+    lassign $key direction name
+    if {$direction eq "in"} {
+        dict set budget_groups $key $ports
+        continue
+    }
+    foreach port $ports {
+        dict set budget_groups [list out [get_full_name $port]] $port
+    }
+}
 sta::set_crpr_enabled 0
-report_groups budget $groups 1
+report_groups budget $budget_groups 1
 sta::set_crpr_enabled 1
 if {[info exists ::handoff_arrivals]} {
     foreach {corner clock reference early late credit} $::handoff_arrivals {
         if {$corner eq $::handoff_corner} {
             puts "credit $clock $credit"
+        }
+    }
+    foreach {corner clock side port credit} $::handoff_port_credits {
+        if {$corner eq $::handoff_corner} {
+            puts "credit $clock [dict get {max setup min hold} $side] $port $credit"
         }
     }
 }

@@ -28,8 +28,7 @@ the project's own checks on each and wrote the 1.1 and grade hand-offs.
 Release 1.3, the power recovery, is the product at 1.0625 GHz with 22% less power in each
 partition and 28% less in the unit on the same workload (see Release 1.3 below). It is built and
 both its levels give SIGNOFF PASS under the release bars in the working build (lp-so-lane-4,
-lp-so-top-3), but no clean release run has been made, and `signoff/pending` holds one miss of the
-project's own hand-off constraint check.
+lp-so-top-3), but no clean release run has been made yet.
 
 ## Targets and results
 
@@ -108,9 +107,12 @@ Releases 1.0, 1.1 and 1.2 are kept exactly as they were and rebuild with their r
   partition (lp-so-lane-4) and 32 for the top (lp-so-top-3), with the same figures.
 - Open: `make release` from a clean clone at the release commit (with the release bars on both
   levels, and 1.0, 1.1 and 1.2 rebuilt against `runs/release_1.csv`, `runs/release_1_1.csv` and
-  `runs/release_1_2.csv`) has not been run. The hand-off constraint check misses by 2.7 ps on the
-  partition at typical, on the pessimistic side (`signoff/pending`). The skew across the
-  hierarchy keeps the job's 15 ps of margin with 0.9 ps to spare at SS and 0.1 ps at FF.
+  `runs/release_1_2.csv`) has not been run. The skew across the hierarchy keeps the job's 15 ps
+  of margin with 0.9 ps to spare at SS and 0.1 ps at FF.
+- The hand-off constraint check missed by 2.7 ps on the partition at typical (lp-checks-2): the
+  hand-off output budgets carried only the credit of the clock trunk, and sign-off credits
+  `scan_out[7]` with more of the tree. Each output port now carries its own credit, and the check
+  passes on both levels of 1.0 and of the power recovery to 0.002 ps (hsc-1, lp-hsc-1).
 
 ## Release 1.2
 
@@ -184,8 +186,9 @@ and `make release` rebuild it first and compare its figures with those of releas
 - In release 1.0 the top's reset bound to each partition's `lane_rst_n` pin names a hierarchical
   pin, which a flat netlist does not time; each level bounds its own half (`doc/integration.rst`).
   Release 1.1 bounds it from the port.
-- The hand-off constraints' output budgets carry only the common part of the clock tree, so they
-  are up to 43 ps more pessimistic than our sign-off's on the release layouts.
+- The hand-off constraints of releases 1.0 to 1.2, as released, give each output budget only the
+  credit of the clock trunk, so they are up to 43 ps more pessimistic than our sign-off's. Built
+  from the current commit they carry each port's own credit (`runs/handoff_sdc.rst`).
 - The worst hold paths of every level are scan links from Q straight to SI, at 10 to 15 ps, close
   to the 10 ps margin of hold repair (`runs/worst_paths.rst`). The ECO's new paths hold 11.4 ps.
 - Ten mutants survive the sign-off command's mutant check in 1.0 and six in 1.1 at the top. None
