@@ -742,6 +742,8 @@ Sign-off runs without a record of their own:
   released script, flatfix-4 with the joint-input delay off (func setup +19.7, +17.5 and +36.0 ps,
   shift at the grade +102.4 ps, hold and skew unchanged), flatfix-5 the grade's worst-path
   sessions with it off.
+- The CI of the landing at 0690ba7 passed in 1157 s (19.3 minutes), with the power recovery's
+  step (lock, design and bench at both levels) beside the others; its step times were not kept.
 - ci-13 ran ``.ci/run`` in a clean clone of cb56091 with an empty HOME, beside release-1.2: 10 of 10
   steps passed in 18.1 minutes. Its grade step (lock, design and bench at both grade levels) took
   353 s, of which most went into building the 1.0 layouts for the pictures under ``runs/`` (fixed
