@@ -423,7 +423,8 @@ hand-off into ``build/lp/build/handoff/``:
      - the power recovery's partition
 
 The files are written by the same scripts as below, one session for each mode and corner, and
-must not be mixed with those of 1.0, 1.1 or 1.2.
+must not be mixed with those of 1.0, 1.1 or 1.2. The release views were built by run release-1.3
+(``make release`` in a fresh clone of commit 3b06318, ``runs/release_1_3.rst``).
 
 Hand-off views
 --------------

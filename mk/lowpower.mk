@@ -5,3 +5,11 @@
 # the core clock's skew across the hierarchy to 85 ps, the job's 15 ps of
 # margin under the specification's 100 ps.
 $(eval $(call variant_rules,lp,build/lp,lowpower,lp,,CLOCK_SKEW_LIMIT=85))
+
+# RELEASE 1.3 FIGURES
+# The power recovery's sign-off figures against those of run release-1.3, for
+# a later release that rebuilds it
+.PHONY: release-1.3-figures
+release-1.3-figures:
+	python3 scripts/compare_figures.py --record runs/release_1_3.csv \
+	  mru_lane_lp=build/signoff/mru_lane_lp/report.json sheratan_mru_lp=build/signoff/sheratan_mru_lp/report.json

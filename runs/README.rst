@@ -681,6 +681,20 @@ describes and a later commit holds.
      - 9e50ddd
      - ``release_1_2.rst``
 
+   * - release-1.3
+     - all
+     - ``make release`` in a fresh clone: PASS at both levels of 1.0, on 1.1's ECO top, at both
+       levels of the 1.125 GHz grade and at both levels of the power recovery, own checks PASS,
+       1.0's, 1.1's and 1.2's figures equal their releases' (figures: the power recovery's top)
+     - 40.0
+     - 0
+     - 7.4
+     - 0
+     - 0
+     - 3,636
+     - 3b06318
+     - ``release_1_3.rst``
+
 Sign-off runs without a record of their own:
 
 - eco-trial-1 ran the ECO's configuration without the decks on the first full ECO layout
@@ -742,6 +756,9 @@ Sign-off runs without a record of their own:
   released script, flatfix-4 with the joint-input delay off (func setup +19.7, +17.5 and +36.0 ps,
   shift at the grade +102.4 ps, hold and skew unchanged), flatfix-5 the grade's worst-path
   sessions with it off.
+- release-1.3a started ``make release`` on 3b06318 in a clone whose parent folder holds no locked
+  files, so the partition's ``lock`` check read not applicable (28 checks passed); it was stopped
+  there and release-1.3 started again in a clone beside the locked files.
 - The CI of the landing at 0690ba7 passed in 1157 s (19.3 minutes), with the power recovery's
   step (lock, design and bench at both levels) beside the others; its step times were not kept.
 - ci-13 ran ``.ci/run`` in a clean clone of cb56091 with an empty HOME, beside release-1.2: 10 of 10

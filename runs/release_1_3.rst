@@ -245,13 +245,46 @@ What failed on the way
   The assertion now checks only adds of a tone that was already on two cycles before.
 - A first sign-off run with both ``--release`` and ``--record`` was refused by the command.
 
+Release run
+-----------
+
+``make release`` in a fresh clone of commit 3b06318 with an empty build folder (run release-1.3,
+201 minutes, exit 0) ended::
+
+    SIGNOFF PASS mru_lane: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS sheratan_mru: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS sheratan_mru_error_cause: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS mru_lane_1125: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS sheratan_mru_1125: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS mru_lane_lp: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS sheratan_mru_lp: 32 passed; not applicable: antenna, rebuilt
+    lp checks: PASS
+    sign-off verdicts: ['PASS', 'PASS', 'PASS', 'PASS', 'PASS', 'PASS', 'PASS']
+    figure comparison: PASS      (1.0 against runs/release_1.csv)
+    figure comparison: PASS      (1.1 against runs/release_1_1.csv)
+    figure comparison: PASS      (1.2 against runs/release_1_2.csv)
+
+Every sign-off ran under ``--release``, with the locked files compared. The power recovery's
+figures equal those of lp-so-lane-4 and lp-so-top-3: partition 6.085 mW, setup +20.6 ps, hold
++10.3 ps, IR 0.19%; top 84.33 mW, setup +40.0 ps, hold +7.4 ps, IR 1.10%. Its own checks repeated
+lp-checks-2 (flat ``func`` +16.5 / +9.3 ps, ``shift`` +99.7 / +10.4 ps, skew 84.1 ps at SS and
+84.9 ps at FF against 85 ps, latest 571.2 ps, Gray 119.2 / 4.3 ps, SLVT 8.0% / 5.8%, the eight
+lanes' clock-offset run on the final netlists), and the hand-off constraint check now passed at
+both levels, every compared slack within 0.002 ps. The 1.1, grade and power recovery hand-offs were
+written (the power recovery's 24 files in ``build/lp/build/handoff/``). The old own checks of
+1.0, 1.1 and 1.2 (reset, scan, SLVT, flat timing, hand-off constraints, netlist bench, Gray) passed
+in the same run.
+
+``runs/release_1_3.csv`` holds the power recovery's figures from this run
+(``scripts/compare_figures.py --write release-1.3``), and ``make release-1.3-figures`` compares a
+rebuild with it; it passed on the reports of release-1.3. An earlier start of the same run in a
+clone outside the project's usual folder (release-1.3a) found no locked files to compare, so the
+``lock`` check read not applicable; it was stopped after the 1.0 partition's sign-off and started
+again where the locked files are found.
+
 Not run or not checked
 ----------------------
 
-- ``make release`` from a clean clone at the release commit has not been run for 1.3: the release
-  bars were applied in the working build only, and 1.0, 1.1 and 1.2 have not been rebuilt with the
-  new Makefile. Their layouts and sign-off inputs are not
-  changed by this release; the flat figures of 1.0, 1.1 and 1.2 change as given above.
 - The reset checks watch each tone's sum gate as its tone clock; the other six gates of a tone are
   not watched by them.
 - The top's own registers (8.8 mW) and the partition's buffer storage, NCO lookup and shared mixer

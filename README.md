@@ -26,9 +26,12 @@ five configurations (1.0 partition and top, 1.1's ECO top, the grade's partition
 the project's own checks on each and wrote the 1.1 and grade hand-offs.
 
 Release 1.3, the power recovery, is the product at 1.0625 GHz with 22% less power in each
-partition and 28% less in the unit on the same workload (see Release 1.3 below). It is built and
-both its levels give SIGNOFF PASS under the release bars in the working build (lp-so-lane-4,
-lp-so-top-3), but no clean release run has been made yet.
+partition and 28% less in the unit on the same workload (see Release 1.3 below), and is commit
+3b06318. One `make release` in a fresh clone of it with an empty build folder (run release-1.3,
+201 minutes, `runs/release_1_3.rst`) rebuilt 1.0, 1.1 and 1.2 with every figure of their releases,
+gave SIGNOFF PASS under the release bars for all seven configurations (the five of 1.2 and both
+power recovery levels), passed the project's own checks on each and wrote the 1.1, grade and
+power recovery hand-offs.
 
 ## Targets and results
 
@@ -37,7 +40,7 @@ is the same in 1.0 and 1.1; the 1.1 column gives the top after the ECO and flat 
 The grade's column is release 1.2's 1.125 GHz build of both levels, against the same limits at
 888 ps.
 
-| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (layouts lp-5 of 5084ce2, RTL 152a035; lp-so-lane-4, lp-so-top-3, lp-checks-2) |
+| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (3b06318, release-1.3; the same figures as lp-so-lane-4, lp-so-top-3 and lp-checks-2 on the layouts of 5084ce2 with the RTL of 152a035) |
 |---|---|---|---|---|---|
 | sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) | **PASS** under the release bars, 30 checks, both modes (`signoff/mru_lane_lp.toml`, lp-so-lane-4) |
 | sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | **PASS** under the release bars, 32 checks, both modes (`signoff/sheratan_mru_lp.toml`, lp-so-top-3, on the final RTL 152a035) |
@@ -105,14 +108,19 @@ Releases 1.0, 1.1 and 1.2 are kept exactly as they were and rebuild with their r
   hand-off constraint check (lp-checks-2).
 - Then, at 152a035, both whole sign-offs under the release bars: SIGNOFF PASS, 30 checks for the
   partition (lp-so-lane-4) and 32 for the top (lp-so-top-3), with the same figures.
-- Open: `make release` from a clean clone at the release commit (with the release bars on both
-  levels, and 1.0, 1.1 and 1.2 rebuilt against `runs/release_1.csv`, `runs/release_1_1.csv` and
-  `runs/release_1_2.csv`) has not been run. The skew across the hierarchy keeps the job's 15 ps
-  of margin with 0.9 ps to spare at SS and 0.1 ps at FF.
+- Release run release-1.3 (`make release` in a fresh clone of 3b06318, 201 minutes): SIGNOFF PASS
+  under the release bars for all seven configurations, 1.0, 1.1 and 1.2 equal to
+  `runs/release_1.csv`, `runs/release_1_1.csv` and `runs/release_1_2.csv`, the power recovery's
+  figures equal to lp-so-lane-4 and lp-so-top-3 (now in `runs/release_1_3.csv`), every own check
+  passed, and the hand-offs written.
+- Weak points: the skew across the hierarchy keeps the job's 15 ps of margin with 0.9 ps to spare
+  at SS and 0.1 ps at FF; the reset checks watch only each tone's sum gate; the top's own
+  registers are not gated.
 - The hand-off constraint check missed by 2.7 ps on the partition at typical (lp-checks-2): the
   hand-off output budgets carried only the credit of the clock trunk, and sign-off credits
   `scan_out[7]` with more of the tree. Each output port now carries its own credit, and the check
-  passes on both levels of 1.0 and of the power recovery to 0.002 ps (hsc-1, lp-hsc-1).
+  passes on both levels of 1.0 and of the power recovery to 0.002 ps (hsc-1, lp-hsc-1, and again
+  in release-1.3).
 
 ## Release 1.2
 
