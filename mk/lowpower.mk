@@ -3,8 +3,9 @@
 # same workload, built from the patches under lowpower/ (mk/variant.mk) in
 # build/lp. Its testbench runs at the product's own period. Flat timing holds
 # the core clock's skew across the hierarchy to 85 ps, the job's 15 ps of
-# margin under the specification's 100 ps.
-$(eval $(call variant_rules,lp,build/lp,lowpower,lp,,CLOCK_SKEW_LIMIT=85))
+# margin under the specification's 100 ps, and every clock gate is checked in
+# reset and when idle.
+$(eval $(call variant_rules,lp,build/lp,lowpower,lp,,CLOCK_SKEW_LIMIT=85 check-gates))
 
 # RELEASE 1.3 FIGURES
 # The power recovery's sign-off figures against those of run release-1.3, for
