@@ -11,7 +11,8 @@ BENCH_PLUSARGS ?=
 .PHONY: bench-netlist
 
 # The chain tracer writes cell_flavors.v, which maps the L and SL cells onto their RVT models.
-# It also stops on a broken scan chain, so such a netlist never reaches the simulation.
+# It also stops on a broken scan chain or an unchained flop that is no proper spare, so such a
+# netlist never reaches the simulation.
 bench-netlist:
 	@$(call needs,$(BENCH_TOP_NETLIST))
 	@$(call needs,$(BENCH_LANE_NETLIST))
@@ -21,6 +22,7 @@ bench-netlist:
 		--block mru_lane=$(BENCH_LANE_NETLIST) --models $(ASAP7_CELL_MODELS) $(MEMORY_MODELS) \
 		--out $(BENCH_DIR)/$(BENCH_TEST) > $(BENCH_DIR)/$(BENCH_TEST)/trace.log 2>&1 \
 		|| { cat $(BENCH_DIR)/$(BENCH_TEST)/trace.log; exit 1; }
+	@grep -E '^scan: [0-9]+ spare' $(BENCH_DIR)/$(BENCH_TEST)/trace.log
 	@status=0; $(call check_simulate_netlist,mru_tb,$(ASAP7_CELL_MODELS) $(BENCH_DIR)/$(BENCH_TEST)/cell_flavors.v \
 		$(MEMORY_MODELS) $(BENCH_LANE_NETLIST) $(BENCH_TOP_NETLIST) $(BENCH_TB),$(BENCH_DIR)/$(BENCH_TEST),,+test=$(BENCH_TEST) $(BENCH_PLUSARGS)) \
 		> $(BENCH_DIR)/$(BENCH_TEST)/sim.log 2>&1 || status=$$?; \

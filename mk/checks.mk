@@ -77,7 +77,7 @@ check-scan-$(1):
 		$(foreach block,$(scan_blocks_$(1)),--block $(block)=$$(CHECKS_DIR)/scan/$(1)/$(block).v) \
 		--models $$(ASAP7_CELL_MODELS) $$(MEMORY_MODELS) --out $$(CHECKS_DIR)/scan/$(1) $$(SCAN_TRACE_OPTIONS) \
 		> $$(CHECKS_DIR)/scan/$(1)/trace.log 2>&1 || { cat $$(CHECKS_DIR)/scan/$(1)/trace.log; exit 1; }
-	@tail -1 $$(CHECKS_DIR)/scan/$(1)/trace.log
+	@grep -E '^(traced [0-9]+ chains|scan: [0-9]+ spare|broken copy)' $$(CHECKS_DIR)/scan/$(1)/trace.log
 	@status=0; $$(call scan_simulate,$(1),$$(CHECKS_DIR)/scan/$(1),$$(CHECKS_DIR)/scan/$(1)/$$(or $$(SCAN_NETLIST),$(1)).v,$$(SCAN_OPTIONS),$$(CHECKS_DIR)/scan/$(1)/sim.log) \
 		|| status=$$$$?; \
 	$$(call closing,$$(CHECKS_DIR)/scan/$(1)/sim.log,scan check $(1))

@@ -112,10 +112,12 @@ test-early-sheratan_mru: test-synthesis-sheratan_mru
 # changed setting is judged as written.
 floorplan_lefs_mru_lane :=
 floorplan_lefs_sheratan_mru = $(LANE_VIEWS_DIR)/mru_lane.lef
+floorplan_placed_mru_lane = build/mru_lane/place.def
+floorplan_placed_sheratan_mru = build/sheratan_mru/place.def
 
 define floorplan_rules
 check-floorplan-$(1):
-	python3 scripts/check_floorplan.py $(1) --placed build/$(1)/place.def \
+	python3 scripts/check_floorplan.py $(1) --placed $$(floorplan_placed_$(1)) \
 	  --floorplan build/$(1)/floorplan.def --config flow/$(1)/config.mk \
 	  $$(addprefix --lef ,$$(floorplan_lefs_$(1)))
 endef

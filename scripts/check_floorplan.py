@@ -43,6 +43,8 @@ CHAIN_LIMIT = 1000
 CHAIN_SPREAD = 0.05
 SCAN_CLOCKS = {"scan_clk", "scan_mode"}
 FIRST_STAGE = re.compile(r"_sync\.stage1\b")
+SPARE = re.compile(r"^spare_")
+TIE = re.compile(r"^TIE(HI|LO)")
 RESET_SYNC = re.compile(r"reset_sync\.stage[12]\b")
 
 
@@ -155,6 +157,7 @@ class Design:
         self.pins = {}
         self.blockages = []
         self.special_layers = set()
+        self.supply_pins = set()
         self.signal_layers = set()
         self.nets = {}
 
@@ -304,6 +307,14 @@ def read_blockages(design, items):
 
 def read_special_nets(design, items):
     for words in items:
+        index = 2
+        while index < len(words) and words[index] != "+":
+            if words[index] == "(":
+                if words[index + 1] not in ("*", "PIN"):
+                    design.supply_pins.add((unescape(words[index + 1]), words[index + 2]))
+                index += 4
+            else:
+                index += 1
         for index, word in enumerate(words[:-1]):
             if word in ("ROUTED", "NEW", "FIXED", "COVER", "RECT", "POLYGON"):
                 design.special_layers.add(words[index + 1])
@@ -409,6 +420,16 @@ class Layout:
     def is_flop(self, instance):
         directions = self.pins_of(instance)
         return "CLK" in directions and "GCLK" not in directions and ("QN" in directions or "Q" in directions)
+
+    def tied(self, instance, pin):
+        """On a net that a tie cell alone drives, or on a supply net."""
+        net = self.net_of.get((instance, pin))
+        if net is None:
+            return (instance, pin) in self.design.supply_pins
+        driver = self.driver(net)
+        if driver is None or driver[0] == "PIN":
+            return False
+        return bool(TIE.match(self.design.components[driver[0]].master))
 
 
 def standard_cells(layout):
@@ -803,6 +824,36 @@ def back_through_buffers(layout, net):
     return None, None
 
 
+def spares(layout, on_chain):
+    """Spare scan flops and clock gates that meet the exemption, and what is wrong with the others."""
+    flops = set()
+    gates = set()
+    problems = []
+    for name in sorted(layout.design.components):
+        if not SPARE.match(name):
+            continue
+        directions = layout.pins_of(name)
+        if layout.is_flop(name) and "SI" in directions:
+            kind, found = "flop", flops
+        elif "GCLK" in directions:
+            kind, found = "clock gate", gates
+        else:
+            continue
+        loads = [load for pin, direction in sorted(directions.items()) if direction == "OUTPUT"
+                 for load in layout.loads.get(layout.net_of.get((name, pin)), [])]
+        if name in on_chain:
+            # A spare flop that a change has put on a chain is an ordinary member of it.
+            continue
+        if not layout.tied(name, "CLK"):
+            clock = layout.net_of.get((name, "CLK"))
+            problems.append(f"spare {kind} {name} has its CLK on {clock or 'no net'}, not on a tie cell")
+        elif loads:
+            problems.append(f"spare {kind} {name} drives {'/'.join(loads[0])}")
+        else:
+            found.add(name)
+    return flops, gates, problems
+
+
 def check_chains(report, layout, settings, config, level):
     design = layout.design
     domains_setting = setting(settings, "SCAN_DOMAINS", config).split()
@@ -853,9 +904,11 @@ def check_chains(report, layout, settings, config, level):
         if FIRST_STAGE.search(flops[0]):
             problems.append(f"{port} ends on {flops[0]}")
         chains.append((port, domain, len(flops)))
+    spare_flops, spare_gates, spare_problems = spares(layout, on_chain)
+    problems += spare_problems
     scan_flops = [c.name for c in design.components.values()
                   if "SI" in layout.macros[c.master].directions and layout.is_flop(c.name)]
-    unchained = [name for name in scan_flops if name not in on_chain]
+    unchained = [name for name in scan_flops if name not in on_chain and name not in spare_flops]
     if unchained:
         problems.append(f"{len(unchained)} scan flops on no chain ({unchained[0]})")
     plain = [c.name for c in design.components.values()
@@ -880,12 +933,14 @@ def check_chains(report, layout, settings, config, level):
     if spread > CHAIN_SPREAD:
         problems.append(f"lengths {min(lengths)} to {longest} lie up to {100 * spread:.1f}% from the mean of {mean:.1f}")
     by_domain = []
-    for domain in sorted(counted):
+    for domain in sorted(counted, key=str):
         own = [length for _, d, length in chains if d == domain]
         by_domain.append(f"{domain} {len(own)} x {min(own)}" + (f" to {max(own)}" if max(own) != min(own) else ""))
     report.rule("chains", not problems,
                 f"{len(chains)} chains ({', '.join(by_domain)}), longest {longest} (at most {CHAIN_LIMIT}),"
-                f" at most {100 * spread:.1f}% from the mean (limit {100 * CHAIN_SPREAD:.0f}%)"
+                f" at most {100 * spread:.1f}% from the mean (limit {100 * CHAIN_SPREAD:.0f}%),"
+                f" {len(spare_flops)} spare flops and {len(spare_gates)} spare clock gates exempt"
+                f" (unchained, clock tied, no load)"
                 + (f"; {'; '.join(problems[:4])}" if problems else ""))
 
 

@@ -5,6 +5,10 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^SDFH")
+CLOCK_GATE = re.compile(r"^ICG")
+TIE = re.compile(r"^TIE(HI|LO)")
+SPARE = re.compile(r"^spare_")
+CONSTANT = re.compile(r"^1'b[01]$")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 FLAVOR = re.compile(r"^(.*_ASAP7_75t_)(R|L|SL)$")
@@ -181,17 +185,24 @@ class Netlist:
     def __init__(self, module, library):
         self.module = module
         self.drivers = {}
+        self.loads = {}
         self.pin_bits = {}
+        self.outputs = {}
         for port, direction in module.directions.items():
-            if direction == "input":
-                for bit in bits_of([port], module.widths):
+            for bit in bits_of([port], module.widths):
+                if direction == "input":
                     self.drivers[bit] = ("port", port, bit)
+                else:
+                    self.loads.setdefault(bit, []).append(("port", port))
         for name, (master, pins) in module.instances.items():
             cell = library.get(master) or library.get(flavor_twin(master))
             if cell is None:
                 raise NetlistError(f"no model for {master} ({name})")
             connected = {}
+            self.outputs[name] = [pin for pin, direction in cell.directions.items() if direction == "output"]
             for pin, expression in pins.items():
+                if not expression:
+                    continue
                 bits = bits_of(expression, module.widths)
                 if pin in cell.widths:
                     msb, lsb = cell.widths[pin]
@@ -205,12 +216,31 @@ class Netlist:
                     connected[pin_bit] = net
                     if cell.directions.get(pin) == "output":
                         self.drivers[net] = ("cell", name, pin_bit)
+                    else:
+                        self.loads.setdefault(net, []).append((name, pin_bit))
             self.pin_bits[name] = connected
         for left, right in module.assigns.items():
             self.drivers[left] = ("assign", right, left)
+            self.loads.setdefault(right, []).append(("assign", left))
 
     def master(self, name):
         return self.module.instances[name][0]
+
+    def tied(self, net):
+        """A constant, or a net driven by a tie cell, directly or through assigns."""
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            if CONSTANT.match(net):
+                return True
+            driver = self.drivers.get(net)
+            if driver is None or driver[0] == "port":
+                return False
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            return bool(TIE.match(self.master(driver[1])))
+        return False
 
 
 def flavor_twin(master):
@@ -292,12 +322,41 @@ def chains_of(netlist, blocks):
     return chains
 
 
+def check_spares(netlist, on_chains):
+    """Spare flops and clock gates: off every chain, clock pin tied, no load on any output."""
+    flops = set()
+    gates = set()
+    for name, (master, _) in sorted(netlist.module.instances.items()):
+        if not SPARE.match(name):
+            continue
+        if SCAN_FLOP.match(master):
+            kind, found = "flop", flops
+        elif CLOCK_GATE.match(master):
+            kind, found = "clock gate", gates
+        else:
+            continue
+        if name in on_chains:
+            # A spare flop that a change has put on a chain is an ordinary member of it.
+            continue
+        clock = netlist.pin_bits[name].get("CLK")
+        if not netlist.tied(clock):
+            raise NetlistError(f"spare {kind} {name} has its CLK on {clock or 'no net'}, not on a tie cell or a constant")
+        for pin in netlist.outputs[name]:
+            net = netlist.pin_bits[name].get(pin)
+            load = netlist.loads.get(net)
+            if net is not None and load:
+                raise NetlistError(f"spare {kind} {name} drives {'/'.join(load[0])} from {pin}")
+        found.add(name)
+    return flops, gates
+
+
 def check_coverage(netlist, chains, blocks):
-    """Every scan flop of this level, and every chain of each partition, on exactly one chain."""
+    """Every scan flop of this level but the spares, and every chain of each partition, on exactly one chain."""
     scan_flops = {name for name, (master, _) in netlist.module.instances.items() if SCAN_FLOP.match(master)}
     on_chains = [flop for chain in chains.values() for flop in chain["flops"] if "/" not in flop]
     twice = len(on_chains) - len(set(on_chains))
-    missing = scan_flops - set(on_chains)
+    spare_flops, spare_gates = check_spares(netlist, set(on_chains))
+    missing = scan_flops - set(on_chains) - spare_flops
     if twice:
         raise NetlistError(f"{twice} scan flops sit on two chains")
     if missing:
@@ -309,7 +368,7 @@ def check_coverage(netlist, chains, blocks):
         for pin in sorted(blocks.get(master, {})):
             if (name, pin) not in passed:
                 raise NetlistError(f"{name}.{pin} ({blocks[master][pin]['length']} flops) is on no chain of this level")
-    return len(scan_flops)
+    return len(scan_flops - spare_flops), len(spare_flops), len(spare_gates)
 
 
 # BENCH FILES
@@ -456,7 +515,7 @@ def main():
             library[block.name] = block
         netlist = Netlist(modules[options.top], library)
         chains = chains_of(netlist, blocks)
-        flops = check_coverage(netlist, chains, blocks)
+        flops, spare_flops, spare_gates = check_coverage(netlist, chains, blocks)
         write_flavors(out / "cell_flavors.v", [netlist.module] + block_modules, library)
     except (NetlistError, KeyError, ValueError, IndexError, OSError) as error:
         print(f"scan chains of {options.top}: cannot trace: {error}")
@@ -467,6 +526,7 @@ def main():
         inverters = chain["inversions"] - chain["length"]
         print(f"traced {bit:14} {chain['length']:5} flops  {inverters:3} inverters")
     print(f"traced {len(chains)} chains, {flops} scan flops of {options.top} on them")
+    print(f"scan: {spare_flops} spare flops and {spare_gates} spare clock gates exempt (unchained, clock tied, no load)")
 
     write_chains(out / "chains.svh", chains)
     if any(MEMORY.match(master) for master, _ in netlist.module.instances.values()):
