@@ -19,6 +19,7 @@ include mk/eco_release.mk
 include mk/variant.mk
 include mk/grade.mk
 include mk/lowpower.mk
+include mk/spares.mk
 include mk/spares_checks.mk
 include mk/gates.mk
 

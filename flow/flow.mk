@@ -278,7 +278,9 @@ bump-points: build/sheratan_mru/floorplan.def
 # own registers as its sign-off does. In the functional mode it also lists the core clock
 # tree, and the skew script holds the tree to the specification's limits of
 # insertion delay and skew across the hierarchy (Clocks and test).
-FLAT_DIR := build/flat
+FLAT_DIR ?= build/flat
+FLAT_TOP_RESULTS ?= $(sheratan_mru_RESULTS)
+FLAT_LANE_RESULTS ?= $(mru_lane_RESULTS)
 CLOCK_INSERTION_LIMIT := 595
 CLOCK_SKEW_LIMIT := 100
 flat-timing: flow/scripts/flat_timing.tcl scripts/clock_skew.py \
@@ -290,8 +292,8 @@ flat-timing: flow/scripts/flat_timing.tcl scripts/clock_skew.py \
 	  $(mru_lane_FLOW) run RUN_SCRIPT=flow/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$${mode}_$$corner \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_DIR)/$${mode}_$$corner.txt FLAT_TREE=$$tree \
 	    FLAT_SDC=$(HANDOFF_DIR)/sheratan_mru/sheratan_mru.$$mode.sdc FLAT_LANE_SDC=constraints/mru_lane.$$mode.sdc \
-	    FLAT_TOP_NETLIST=$(sheratan_mru_RESULTS)/6_final.v FLAT_TOP_SPEF=$(sheratan_mru_RESULTS)/6_final.spef \
-	    FLAT_LANE_NETLIST=$(mru_lane_RESULTS)/6_final.v FLAT_LANE_SPEF=$(mru_lane_RESULTS)/6_final.spef \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP_RESULTS)/6_final.spef \
+	    FLAT_LANE_NETLIST=$(FLAT_LANE_RESULTS)/6_final.v FLAT_LANE_SPEF=$(FLAT_LANE_RESULTS)/6_final.spef \
 	    FLAT_MACRO_LEFS="$(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram_32x46.lef" \
 	    FLAT_MACRO_LIBS="$(sheratan_mru_MACRO_LIBS)" > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^flat (func|shift) ' $(FLAT_DIR)/$${mode}_$$corner.log || status=1; \

@@ -3,7 +3,8 @@
 # error cause ECO's patches, then the variant's patches, applied to a copy in
 # DIR/tree. Both levels are built there by this Makefile's own rules, into
 # DIR/build, which the copy names as its build folder. Released 1.0 and 1.1
-# are not touched. $(call variant_rules,PREFIX,DIR,PATCH_DIR,SUFFIX,PLUSARGS,CHECK_VARS)
+# are not touched. $(call variant_rules,PREFIX,DIR,PATCH_DIRS,SUFFIX,PLUSARGS,CHECK_ARGS),
+# where CHECK_ARGS are variables and further targets of the copy's own checks,
 # defines the targets PREFIX-tree, -design, -lane, -top, -layout, -signoff,
 # -checks, -handoff, -pictures and -worst-paths, and the sign-off targets of
 # signoff/mru_lane_SUFFIX.toml and signoff/sheratan_mru_SUFFIX.toml.
@@ -13,16 +14,17 @@
 VARIANT_SOURCES := $(filter-out runs/%,$(shell git ls-files 2>/dev/null))
 VARIANT_LEVELS := mru_lane sheratan_mru
 
-define variant_rules
+# $(call patched_copy,PREFIX,DIR,PATCH_DIRS) defines the copy of the tracked
+# files with the error cause ECO's patches and then those of each folder in
+# PATCH_DIRS, in DIR/tree, its design descriptions, and the targets
+# PREFIX-tree and PREFIX-design.
+define patched_copy
 $(1)_DIR := $(2)
 $(1)_TREE := $(2)/tree
 $(1)_BUILD := $(2)/build
-$(1)_PATCHES = $$(sort $$(wildcard eco/error_cause/*.patch)) $$(sort $$(wildcard $(3)/*.patch))
-$(1)_BENCH_PLUSARGS := $(5)
-$(1)_SIGNOFF_NAMES := $$(VARIANT_LEVELS:%=%_$(4))
+$(1)_PATCHES = $$(sort $$(wildcard eco/error_cause/*.patch)) $$(foreach dir,$(3),$$(sort $$(wildcard $$(dir)/*.patch)))
 
-.PHONY: $(1)-tree $(1)-design $(1)-lane $(1)-top $(1)-layout $(1)-signoff $(1)-checks \
-	$(1)-handoff $(1)-pictures $(1)-worst-paths $$($(1)_SIGNOFF_NAMES:%=signoff-%)
+.PHONY: $(1)-tree $(1)-design
 
 # PATCHED COPY
 # The copy is made afresh beside the old one and synchronized into it by
@@ -51,6 +53,15 @@ $$($(1)_DESIGNS): $(2)/%.json: $(2)/tree.stamp scripts/eco_design.py
 	python3 scripts/eco_design.py $(2)/tree/designs/$$*.json --tree $(2)/tree --out $$@
 
 $(1)-design: $$($(1)_DESIGNS)
+endef
+
+define variant_rules
+$(call patched_copy,$(1),$(2),$(3))
+$(1)_BENCH_PLUSARGS := $(5)
+$(1)_SIGNOFF_NAMES := $$(VARIANT_LEVELS:%=%_$(4))
+
+.PHONY: $(1)-lane $(1)-top $(1)-layout $(1)-signoff $(1)-checks \
+	$(1)-handoff $(1)-pictures $(1)-worst-paths $$($(1)_SIGNOFF_NAMES:%=signoff-%)
 
 # LAYOUT
 # The partition to its final database and views, then the top on them
