@@ -20,6 +20,7 @@ include mk/variant.mk
 include mk/grade.mk
 include mk/lowpower.mk
 include mk/spares.mk
+include mk/hunt.mk
 include mk/spares_checks.mk
 include mk/gates.mk
 

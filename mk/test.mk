@@ -7,8 +7,11 @@ include tools/ci.mk
 TEST_JOBS ?= 4
 TEST_DIR := build/test
 TEST_CHECKS := lock,design,bench,coverage,mutants
-TEST_STEPS := function-sheratan_mru function-mru_lane function-error_cause function-grade_1125 function-lp flow-mru_lane \
-	equivalence-mru_lane early-mru_lane synthesis-sheratan_mru early-sheratan_mru floorplan-mru_lane
+TEST_STEPS := function-sheratan_mru function-mru_lane function-error_cause function-grade_1125 function-lp \
+	function-hunt flow-mru_lane equivalence-mru_lane early-mru_lane synthesis-sheratan_mru early-sheratan_mru \
+	floorplan-mru_lane
+# Steps that run side by side, each with TEST_JOBS threads
+TEST_PARALLEL ?= 2
 
 # $(call test_step,STEP,COMMAND): run one step, keep its log, and record its
 # result and time without stopping make
@@ -27,7 +30,8 @@ early_verdict = tail -1 $(1) | grep -q '^SIGNOFF PARTIAL' && ! grep -q '^FAIL' $
 
 .PHONY: test test-start $(addprefix test-,$(TEST_STEPS)) $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
 
-test: $(addprefix test-,$(TEST_STEPS))
+test: test-start
+	@$(MAKE) --no-print-directory -j $(TEST_PARALLEL) $(addprefix test-,$(TEST_STEPS))
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
 	  if grep -qs '^pass' $(TEST_DIR)/$$step.result; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
@@ -76,6 +80,14 @@ test-function-grade_1125:
 
 test-function-lp:
 	$(call test_step,function-lp,$(call variant_test,lp,lp))
+
+# Release 1.4's change: its patched bench on the patched RTL. The spare base's RTL and bench are
+# the power recovery's.
+test-function-hunt:
+	$(call test_step,function-hunt,$(MAKE) --no-print-directory hunt-tree hunt-design && \
+	  signoff run signoff/sheratan_mru_hunt.toml --only $(VARIANT_TEST_CHECKS) \
+	  -j $(TEST_JOBS) --out build/signoff/test_sheratan_mru_hunt && \
+	  python3 scripts/checks_passed.py build/signoff/test_sheratan_mru_hunt/report.json $(subst $(comma), ,$(VARIANT_TEST_CHECKS)))
 
 # PARTITION THROUGH PLACEMENT
 test-flow-mru_lane:

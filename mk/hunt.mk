@@ -1,0 +1,134 @@
+# METAL-ONLY CHANGE OF THE HUNT LIMIT
+# The function change is the patch set eco/hunt_limit/, applied after
+# lowpower/ to a copy of the tree in build/hunt, whose RTL is synthesized as
+# the reference of the change's equivalence proof. The layout change is a
+# stage on the spare base's routed top, which runs in the power recovery's
+# copy (make -C build/lp/tree hunt-layout) into build/sheratan_mru_hunt: the
+# edit of eco/hunt_limit/metal_edit.tcl on the nearest spares, found first in
+# a dry run, and routed as branches on M2 to M4 with every other wire held.
+$(eval $(call patched_copy,hunt,build/hunt,lowpower eco/hunt_limit))
+
+.PHONY: hunt-synth hunt-dry-run hunt-layout
+
+hunt-synth: hunt-tree
+	$(MAKE) --no-print-directory -C build/hunt/tree synth-sheratan_mru
+
+HUNT_EDIT := eco/hunt_limit/metal_edit.tcl
+HUNT_REACH := 30
+HUNT := build/sheratan_mru_hunt
+HUNT_RESULTS := $(HUNT)/results/asap7/sheratan_mru/base
+HUNT_LEFS := $(ASAP7_CELL_LEFS) $(ASAP7_MACRO_LEFS) $(SPARE_LANE_VIEWS)/mru_lane.lef
+HUNT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/sheratan_mru/config.mk \
+	WORK_HOME=$(HUNT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	LANE_VIEWS_DIR=$(SPARE_LANE_VIEWS) \
+	ADDITIONAL_GDS=$(SPARE_LANE_GDS) \
+	$(call router_flow_vars,sheratan_mru)
+
+# Dry run: the named nets and their drivers, the spare groups in reach and
+# the spare that each gate of the edit takes. Nothing is written but the log.
+$(HUNT)/dry_run.log: $(sheratan_mru_SPARE_RESULTS)/6_final.gds $(HUNT_EDIT) flow/scripts/metal_eco.tcl
+	mkdir -p $(HUNT)/dry
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/sheratan_mru/config.mk \
+	  WORK_HOME=$(HUNT)/dry NUM_CORES=$(NUM_CORES) LANE_VIEWS_DIR=$(SPARE_LANE_VIEWS) $(ROUTER_FLOW_VARS) \
+	  run RUN_SCRIPT=flow/scripts/metal_eco.tcl RUN_LOG_NAME_STEM=metal_dry_run \
+	  METAL_START_DB=$(sheratan_mru_SPARE_RESULTS)/6_final.odb METAL_EDIT=$(HUNT_EDIT) METAL_REACH=$(HUNT_REACH) \
+	  METAL_DRY_RUN=1 METAL_EDITED_DEF=/dev/null > $@.part 2>&1 || (tail -20 $@.part; exit 1)
+	sed -n '/^Metal edit/,$$p' $@.part
+	mv $@.part $@
+
+hunt-dry-run: $(HUNT)/dry_run.log
+
+# The edit on the spare base's database, written as DEF with the wiring as it was
+$(HUNT)/edited.def: $(HUNT)/dry_run.log
+	rm -rf $(HUNT_RESULTS)
+	mkdir -p $(HUNT_RESULTS)
+	$(HUNT_FLOW) run RUN_SCRIPT=flow/scripts/metal_eco.tcl RUN_LOG_NAME_STEM=5_7_metal_edit \
+	  METAL_START_DB=$(sheratan_mru_SPARE_RESULTS)/6_final.odb METAL_EDIT=$(HUNT_EDIT) METAL_REACH=$(HUNT_REACH) \
+	  METAL_DRY_RUN=0 METAL_EDITED_DEF=$@.part > $(HUNT)/edit.log 2>&1 || (tail -20 $(HUNT)/edit.log; exit 1)
+	mv $@.part $@
+
+# Freed wiring cut back, branches and new nets routed with every other net held
+$(HUNT)/routed.def: $(HUNT)/edited.def scripts/metal_branches.py scripts/held_wires.py flow/scripts/held_route.tcl
+	python3 scripts/metal_branches.py prepare --start $(sheratan_mru_SPARE_RESULTS)/6_final.def --edited $< \
+	  --lef $(HUNT_LEFS) --tech-lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef --ceiling 4 \
+	  --plan $(HUNT)/branches.json --merged $(HUNT)/merged.def --scratch $(HUNT)/scratch.def
+	HELD_LEFS="$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(HUNT_LEFS)" HELD_DEF_IN=$(HUNT)/scratch.def \
+	  HELD_DEF_OUT=$(HUNT)/scratch_routed.def HELD_LAYERS=M2-M4 HELD_ROUTE_LAYERS=M2-M4 \
+	  HELD_DRC_REPORT=$(HUNT)/branches_drc.rpt $(ROUTER) flow/scripts/held_route.tcl \
+	  > $(HUNT)/branches_route.log 2>&1 || (tail -20 $(HUNT)/branches_route.log; exit 1)
+	python3 scripts/metal_branches.py splice --start $(sheratan_mru_SPARE_RESULTS)/6_final.def --plan $(HUNT)/branches.json \
+	  --merged $(HUNT)/merged.def --routed $(HUNT)/scratch_routed.def --report $(HUNT)/branches_drc.rpt \
+	  --ceiling 4 --layers M1 M2 M3 M4 --out $@.part
+	mv $@.part $@
+
+# The routed DEF as the flow's filled database, then its final report and GDS
+$(HUNT_RESULTS)/6_final.gds: $(HUNT)/routed.def flow/scripts/read_routed_def.tcl $(sheratan_mru_FINISH_SCRIPTS)
+	rm -f $(addprefix $(HUNT_RESULTS)/,6_*)
+	$(HUNT_FLOW) run RUN_SCRIPT=flow/scripts/read_routed_def.tcl RUN_LOG_NAME_STEM=5_8_metal_db \
+	  ROUTED_DEF=$< > $(HUNT)/read_routed.log 2>&1 || (tail -20 $(HUNT)/read_routed.log; exit 1)
+	cp $(sheratan_mru_SPARE_RESULTS)/6_final.sdc $(HUNT_RESULTS)/6_1_fill.sdc
+	$(HUNT_FLOW) do-6_report do-gds
+	cp $(HUNT_RESULTS)/6_1_fill.sdc $(HUNT_RESULTS)/6_final.sdc
+
+hunt-layout: $(HUNT_RESULTS)/6_final.gds
+
+# OWN CHECKS OF THE CHANGE
+# The spare base's checks on the changed top, with the partition of the spare base: those of the
+# RTL and the bench in the patched copy (reset, clock gates, the clock-offset run on the final
+# netlists), those of the layout here. Flat timing holds the skew to 85 ps at SS and FF, and the
+# new flop's clock leaf must lie at neither end of it. The bench's time-out case passes on the
+# changed netlist and must fail on the spare base's.
+HUNT_COPY := $(CURDIR)/../../hunt/tree
+HUNT_CHECK_VARS = CHECKS_DIR=build/checks_hunt LANE_VIEWS_DIR=$(SPARE_LANE_VIEWS) \
+	scan_def_mru_lane=$(mru_lane_SPARE_RESULTS)/6_final.def scan_def_sheratan_mru=$(HUNT_RESULTS)/6_final.def \
+	vt_def_mru_lane=$(mru_lane_SPARE_RESULTS)/6_final.def vt_def_sheratan_mru=$(HUNT_RESULTS)/6_final.def \
+	floorplan_placed_mru_lane=$(mru_lane_SPARE_RESULTS)/6_final.def floorplan_placed_sheratan_mru=$(HUNT_RESULTS)/6_final.def \
+	mru_lane_HANDOFF_DB=$(mru_lane_SPARE_RESULTS)/6_final.odb mru_lane_HANDOFF_SPEF=$(mru_lane_SPARE_RESULTS)/6_final.spef \
+	sheratan_mru_HANDOFF_DB=$(HUNT_RESULTS)/6_final.odb sheratan_mru_HANDOFF_SPEF=$(HUNT_RESULTS)/6_final.spef \
+	GRAY_DEF=$(mru_lane_SPARE_RESULTS)/6_final.def GRAY_SPEF=$(mru_lane_SPARE_RESULTS)/6_final.spef GRAY_STAGE=final \
+	GRAY_TOP_NETLIST=$(HUNT_RESULTS)/6_final.v GRAY_TOP_SPEF=$(HUNT_RESULTS)/6_final.spef \
+	GRAY_LANE_NETLIST=$(mru_lane_SPARE_RESULTS)/6_final.v GRAY_LANE_SPEF=$(mru_lane_SPARE_RESULTS)/6_final.spef \
+	GRAY_DIR=build/gray_hunt GRAY_REPORT=build/gray_hunt/gray_bus.rst \
+	GATE_LANE_NETLIST=$(mru_lane_SPARE_RESULTS)/6_final.v GATE_TOP_NETLIST=$(HUNT_RESULTS)/6_final.v \
+	HANDOFF_DIR=build/handoff_hunt HANDOFF_SDC_WORK=build/handoff_sdc_hunt HANDOFF_LANE_VIEWS=$(SPARE_LANE_VIEWS) \
+	FLAT_DIR=build/flat_hunt CLOCK_SKEW_LIMIT=85 FLAT_TOP_RESULTS=$(HUNT_RESULTS) FLAT_LANE_RESULTS=$(mru_lane_SPARE_RESULTS)
+HUNT_BENCH_VARS = BENCH_LANE_NETLIST=$(CURDIR)/$(mru_lane_SPARE_RESULTS)/6_final.v
+HUNT_NEW_FLOP := spare_g19_sdfh
+HUNT_LAYOUT_RUN ?= metal change
+HUNT_LAYOUT_COMMIT ?= working tree
+
+.PHONY: hunt-checks hunt-timeout-fault
+hunt-checks: hunt-layout
+	@status=0; \
+	for target in check-scan-mru_lane check-scan-sheratan_mru check-vt-mru_lane check-vt-sheratan_mru \
+	    check-floorplan-sheratan_mru check-gates-mru_lane-netlist check-gates-sheratan_mru-netlist flat-timing \
+	    handoff-sdc-check gray-report; do \
+	  $(MAKE) --no-print-directory $$target $(HUNT_CHECK_VARS) GRAY_LAYOUT_RUN="$(HUNT_LAYOUT_RUN)" \
+	    GRAY_LAYOUT_COMMIT="$(HUNT_LAYOUT_COMMIT)" || { echo "change: $$target FAIL"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory -C $(HUNT_COPY) check-reset-mru_lane check-reset-sheratan_mru \
+	  check-gates-mru_lane-rtl check-gates-sheratan_mru-rtl CHECKS_DIR=build/checks_hunt || status=1; \
+	for test in clock_offset error_cause; do \
+	  $(MAKE) --no-print-directory -C $(HUNT_COPY) bench-netlist BENCH_TEST=$$test $(HUNT_BENCH_VARS) \
+	    BENCH_TOP_NETLIST=$(CURDIR)/$(HUNT_RESULTS)/6_final.v BENCH_DIR=build/bench_hunt || status=1; \
+	done; \
+	$(MAKE) --no-print-directory hunt-timeout-fault || status=1; \
+	for corner in WC BC; do \
+	  python3 scripts/clock_compare.py $(SPARE_FLAT_DIR)/tree_$$corner.tsv build/flat_hunt/tree_$$corner.tsv --corner $$corner \
+	    --new-sinks '$(HUNT_NEW_FLOP)/*' --differences-only --leaf-of '$(HUNT_NEW_FLOP)/CLK' \
+	    --skew-report build/flat_hunt/clock_$$corner.txt || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "change checks: FAIL"; exit 1; fi; echo "change checks: PASS"
+
+# The patched bench's time-out case on the spare base's netlists, which keep the old limit
+hunt-timeout-fault:
+	@status=0; $(MAKE) --no-print-directory -C $(HUNT_COPY) bench-netlist BENCH_TEST=error_cause $(HUNT_BENCH_VARS) \
+	  BENCH_TOP_NETLIST=$(CURDIR)/$(sheratan_mru_SPARE_RESULTS)/6_final.v BENCH_DIR=build/bench_hunt_fault \
+	  > build/hunt_timeout_fault.log 2>&1 || status=$$?; \
+	grep -m1 'before the hunt limit' build/hunt_timeout_fault.log || true; \
+	if [ $$status -eq 0 ] || ! grep -q 'before the hunt limit' build/hunt_timeout_fault.log; then \
+	  echo "hunt time-out fault: FAIL, the bench passed the old limit"; exit 1; fi; \
+	echo "hunt time-out fault: PASS, the bench failed on the spare base's netlists"
