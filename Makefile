@@ -34,37 +34,72 @@ clean:
 	rm -rf build/*
 
 # WHOLE SIGN-OFF
-# Every level from a clean checkout to GDS, the partition first, then the sign-off command and
-# the project's own checks, then the error cause ECO on the top's routed 1.0 database, then both
-# levels of the 1.125 GHz speed grade and of the power recovery. Each step runs whatever an
-# earlier verdict, and the last line fails unless all seven are PASS. SIGNOFF_FLAGS=--release
-# applies the release bars.
+# Every level from a clean checkout to GDS, ECOs included, then the sign-off command and the
+# project's own checks, in three chains that run side by side: release 1.0 then 1.1's ECO in
+# this tree; the 1.125 GHz speed grade (1.2) in its copy; the power recovery (1.3), then the
+# spare base and the metal-only change (1.4) in theirs. Each step runs whatever an earlier
+# verdict, and the last line fails unless all ten are PASS. SIGNOFF_FLAGS=--release applies the
+# release bars.
 SIGNOFF_RUN ?= make-signoff
 SIGNOFF_REPORTS := mru_lane sheratan_mru sheratan_mru_error_cause mru_lane_1125 sheratan_mru_1125 \
-	mru_lane_lp sheratan_mru_lp
+	mru_lane_lp sheratan_mru_lp mru_lane_spares sheratan_mru_spares sheratan_mru_hunt
+SIGNOFF_CHAINS := signoff-chain-1.0 signoff-chain-1.2 signoff-chain-1.3
+
+# A whole sign-off starts only once SIGNOFF_MEMORY_GB are free, one start at a time and
+# SIGNOFF_START_GAP seconds apart, so that chains side by side never run out of memory. A top's
+# sign-off took up to 23.7 GB, and two side by side left 14 GB free (runs top-spares-so-1 and
+# hunt-so-1), so a third waits; build/signoff_memory.txt has each run's peak from a release.
+SIGNOFF_MEMORY_GB ?= 24
+SIGNOFF_START_GAP ?= 0
+memory_gate = mkdir -p build && flock build/.signoff_start sh -c 'while [ "$$(awk "/^MemAvailable:/ { print int(\$$2 / 1048576) }" /proc/meminfo)" -lt $(SIGNOFF_MEMORY_GB) ]; do sleep 30; done; sleep $(SIGNOFF_START_GAP)' &&
+
+# Each chain runs its own steps one at a time.
+CHAIN_MAKE = $(MAKE) -j1
+
+.PHONY: $(SIGNOFF_CHAINS)
 signoff:
-	$(MAKE) gds-mru_lane
-	$(MAKE) views
-	-$(MAKE) signoff-mru_lane
-	$(MAKE) gds-sheratan_mru
-	-$(MAKE) signoff-sheratan_mru
-	$(MAKE) checks flat-timing handoff-sdc-check bench-netlist SCAN_STAGE=eco GRAY_STAGE=final
-	$(MAKE) gray-report GRAY_LAYOUT_RUN="$(SIGNOFF_RUN)" GRAY_LAYOUT_COMMIT=$$(git rev-parse --short HEAD)
-	$(MAKE) eco-signoff
-	-$(MAKE) grade-signoff GRADE=1125
-	-$(MAKE) lp-signoff
+	-$(MAKE) -k -j $(words $(SIGNOFF_CHAINS)) $(SIGNOFF_CHAINS)
 	python3 -c "import json, sys; verdicts = [json.load(open(f'build/signoff/{name}/report.json'))['verdict'] for name in sys.argv[1:]]; print('sign-off verdicts:', verdicts); sys.exit(0 if all(v == 'PASS' for v in verdicts) else 1)" $(SIGNOFF_REPORTS)
 
+signoff-chain-1.0:
+	$(CHAIN_MAKE) gds-mru_lane
+	$(CHAIN_MAKE) views
+	-$(CHAIN_MAKE) signoff-mru_lane
+	$(CHAIN_MAKE) gds-sheratan_mru
+	-$(CHAIN_MAKE) signoff-sheratan_mru
+	$(CHAIN_MAKE) checks flat-timing handoff-sdc-check bench-netlist SCAN_STAGE=eco GRAY_STAGE=final
+	$(CHAIN_MAKE) gray-report GRAY_LAYOUT_RUN="$(SIGNOFF_RUN)" GRAY_LAYOUT_COMMIT=$$(git rev-parse --short HEAD)
+	$(CHAIN_MAKE) eco-signoff
+
+signoff-chain-1.2:
+	-$(CHAIN_MAKE) grade-signoff GRADE=1125
+
+signoff-chain-1.3:
+	-$(CHAIN_MAKE) lp-signoff
+	-$(CHAIN_MAKE) spares-signoff
+	-$(CHAIN_MAKE) hunt-signoff
+
 # RELEASE
-# Release 1.3: the whole sign-off under the release bars, the rebuilt 1.0's, 1.1's and 1.2's
-# figures against those of their releases, then the hand-off views of 1.1 (the ECO's top and the
-# 1.0 partition), of both levels of the 1.125 GHz speed grade and of both levels of the power
-# recovery.
+# Release 1.4: the whole sign-off under the release bars, with the peak memory of each sign-off
+# logged, the rebuilt 1.0's, 1.1's, 1.2's and 1.3's figures against those of their releases, then
+# the hand-off views of 1.1 (the ECO's top and the 1.0 partition), of both levels of the speed
+# grade, of both levels of the power recovery and of release 1.4 (the spare partition and the
+# changed top).
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=make-release
+	mkdir -p build
+	rm -f build/signoff_memory.stop
+	python3 scripts/memory_log.py --stop build/signoff_memory.stop --out build/signoff_memory.txt &
+	-$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=make-release SIGNOFF_START_GAP=120; \
+	  echo $$? > build/release_signoff.status
+	touch build/signoff_memory.stop
+	sleep 10
+	cat build/signoff_memory.txt
 	$(MAKE) release-1.0-figures
 	$(MAKE) release-1.1-figures
 	$(MAKE) release-1.2-figures
+	$(MAKE) release-1.3-figures
 	$(MAKE) eco-handoff
 	$(MAKE) grade-handoff GRADE=1125
 	$(MAKE) lp-handoff
+	$(MAKE) release-1.4-handoff
+	test "$$(cat build/release_signoff.status)" = 0

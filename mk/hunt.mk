@@ -132,3 +132,85 @@ hunt-timeout-fault:
 	if [ $$status -eq 0 ] || ! grep -q 'before the hunt limit' build/hunt_timeout_fault.log; then \
 	  echo "hunt time-out fault: FAIL, the bench passed the old limit"; exit 1; fi; \
 	echo "hunt time-out fault: PASS, the bench failed on the spare base's netlists"
+
+# HAND-OFF OF RELEASE 1.4
+# The spare partition with the changed top: their GDS, netlists and parasitics, LEF and a Liberty
+# view for each mode and corner, each written in a session of its own, the hand-off constraints of
+# both modes and the spare tables, in build/handoff_1_4/LEVEL/.
+HUNT_HANDOFF := build/handoff_1_4
+HUNT_TOP_VIEWS := $(HUNT)/views
+
+$(HUNT_TOP_VIEWS)/sheratan_mru.lef: $(HUNT_RESULTS)/6_final.gds flow/scripts/abstract.tcl
+	for mode in $(VIEW_MODES); do for view in WC:slow TC:typical BC:fast; do \
+	  sdc=$$([ $$mode = func ] || echo constraints/sheratan_mru.$$mode.sdc); \
+	  $(HUNT_FLOW) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${mode}_$${view#*:} \
+	    CORNERS=$${view%:*} VIEW_NAME=$${mode}_$${view#*:} VIEW_SDC=$$sdc LANE_VIEW_MODE=$$mode \
+	    ABSTRACT_STAGE=6_final VIEWS_DIR=$(HUNT_TOP_VIEWS) || exit 1; \
+	done; done
+
+.PHONY: hunt-handoff
+hunt-handoff: $(HUNT_TOP_VIEWS)/sheratan_mru.lef $(SPARE_VIEWS) spares
+	$(MAKE) --no-print-directory handoff-sdc HANDOFF_DIR=$(HUNT_HANDOFF) HANDOFF_SDC_WORK=build/handoff_sdc_1_4 \
+	  HANDOFF_LANE_VIEWS=$(SPARE_LANE_VIEWS) mru_lane_HANDOFF_DB=$(mru_lane_SPARE_RESULTS)/6_final.odb \
+	  mru_lane_HANDOFF_SPEF=$(mru_lane_SPARE_RESULTS)/6_final.spef sheratan_mru_HANDOFF_DB=$(HUNT_RESULTS)/6_final.odb \
+	  sheratan_mru_HANDOFF_SPEF=$(HUNT_RESULTS)/6_final.spef
+	cp $(SPARE_LANE_VIEWS)/mru_lane.lef $(SPARE_LANE_VIEWS)/mru_lane_*.lib $(HUNT_HANDOFF)/mru_lane/
+	cp $(HUNT_TOP_VIEWS)/sheratan_mru.lef $(HUNT_TOP_VIEWS)/sheratan_mru_*.lib $(HUNT_HANDOFF)/sheratan_mru/
+	for file in gds v spef; do \
+	  cp $(mru_lane_SPARE_RESULTS)/6_final.$$file $(HUNT_HANDOFF)/mru_lane/mru_lane.$$file; \
+	  cp $(HUNT_RESULTS)/6_final.$$file $(HUNT_HANDOFF)/sheratan_mru/sheratan_mru.$$file; \
+	done
+	cp build/mru_lane_spares/mru_lane.spares.csv $(HUNT_HANDOFF)/mru_lane/
+	cp build/sheratan_mru_spares/sheratan_mru.spares.csv $(HUNT_HANDOFF)/sheratan_mru/
+	ls -l $(HUNT_HANDOFF)/*
+
+# RELEASE 1.4 FROM THE PROJECT'S ROOT
+# The spare base and the change after the power recovery, in its copy of the tree: the layouts,
+# the sign-off command on each configuration, whatever the other's verdict, and the project's own
+# checks. The change's Gray report goes to runs/gray_bus_1_4.rst.
+HUNT_SIGNOFF_NAMES := mru_lane_spares sheratan_mru_spares sheratan_mru_hunt
+.PHONY: spares-signoff hunt-signoff release-1.4-handoff $(HUNT_SIGNOFF_NAMES:%=signoff-%)
+
+$(HUNT_SIGNOFF_NAMES:%=signoff-%): signoff-%:
+	$(memory_gate) signoff run signoff/$*.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$*
+
+spares-signoff: lp-layout lp-design
+	$(MAKE) --no-print-directory -C build/lp/tree spares
+	-$(MAKE) --no-print-directory signoff-mru_lane_spares
+	-$(MAKE) --no-print-directory signoff-sheratan_mru_spares
+	$(MAKE) --no-print-directory -C build/lp/tree spares-checks SPARE_LAYOUT_RUN="$(SIGNOFF_RUN)" \
+	  SPARE_LAYOUT_COMMIT=$$(git rev-parse --short HEAD)
+
+hunt-signoff: hunt-tree hunt-design hunt-synth
+	$(MAKE) --no-print-directory -C build/lp/tree hunt-layout
+	-$(MAKE) --no-print-directory signoff-sheratan_mru_hunt
+	$(MAKE) --no-print-directory -C build/lp/tree hunt-checks HUNT_LAYOUT_RUN="$(SIGNOFF_RUN)" \
+	  HUNT_LAYOUT_COMMIT=$$(git rev-parse --short HEAD)
+	cp build/lp/build/gray_hunt/gray_bus.rst runs/gray_bus_1_4.rst
+
+release-1.4-handoff:
+	$(MAKE) --no-print-directory -C build/lp/tree hunt-handoff
+
+# LAYOUT PICTURES
+# Both spare levels with their spares marked, and the changed top with the spares that the change
+# uses and the nets that it changed marked, drawn from the final DEFs as the layout pictures are
+picture_lefs = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+# $(call spare_picture,DEF,PICTURE,RESOLUTION,LEFS,CELLS,NETS)
+spare_picture = QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(3) DEF_IN=$(1) PICTURE=$(2) \
+	PICTURE_LEFS="$(picture_lefs) $(4)" PICTURE_HIGHLIGHT="$(5)" PICTURE_HIGHLIGHT_NETS="$(6)" \
+	openroad -no_init -no_splash -exit flow/scripts/eco_picture.tcl
+HUNT_PICTURE_NETS = hunt_* $(shell python3 -c "import json, sys; print(' '.join(sorted({entry['parent'] for entry in json.load(open(sys.argv[1]))['branches'].values()})))" $(HUNT)/branches.json 2>/dev/null)
+
+.PHONY: release-1.4-pictures
+release-1.4-pictures: $(HUNT_RESULTS)/6_final.gds
+	mkdir -p build/pictures_1_4
+	$(call spare_picture,$(mru_lane_SPARE_RESULTS)/6_final.def,build/pictures_1_4/mru_lane_spares.png,$(mru_lane_PICTURE_RESOLUTION),,spare_*)
+	$(call spare_picture,$(sheratan_mru_SPARE_RESULTS)/6_final.def,build/pictures_1_4/sheratan_mru_spares.png,$(sheratan_mru_PICTURE_RESOLUTION),$(ASAP7_MACRO_LEFS) $(SPARE_LANE_VIEWS)/mru_lane.lef,spare_*)
+	$(call spare_picture,$(HUNT_RESULTS)/6_final.def,build/pictures_1_4/sheratan_mru_hunt.png,$(sheratan_mru_PICTURE_RESOLUTION),$(ASAP7_MACRO_LEFS) $(SPARE_LANE_VIEWS)/mru_lane.lef,$(shell grep -o 'spare_g[0-9]*_[a-z0-9]*' $(HUNT)/edit.log 2>/dev/null | sort -u),$(HUNT_PICTURE_NETS))
+
+# The pictures of release 1.4 into runs/, from the power recovery's copy
+.PHONY: pictures-1.4
+pictures-1.4:
+	$(MAKE) --no-print-directory -C build/lp/tree release-1.4-pictures
+	cp build/lp/build/pictures_1_4/mru_lane_spares.png build/lp/build/pictures_1_4/sheratan_mru_spares.png \
+	  build/lp/build/pictures_1_4/sheratan_mru_hunt.png runs/

@@ -7,10 +7,11 @@ include tools/ci.mk
 TEST_JOBS ?= 4
 TEST_DIR := build/test
 TEST_CHECKS := lock,design,bench,coverage,mutants
-TEST_STEPS := function-sheratan_mru function-mru_lane function-error_cause function-grade_1125 function-lp \
-	function-hunt flow-mru_lane equivalence-mru_lane early-mru_lane synthesis-sheratan_mru early-sheratan_mru \
+TEST_STEPS := flow-mru_lane function-sheratan_mru function-mru_lane function-error_cause function-grade_1125 \
+	function-lp function-hunt equivalence-mru_lane early-mru_lane synthesis-sheratan_mru early-sheratan_mru \
 	floorplan-mru_lane
-# Steps that run side by side, each with TEST_JOBS threads
+# Steps that run side by side, each with TEST_JOBS threads: the partition's flow and the steps
+# after it beside the function steps
 TEST_PARALLEL ?= 2
 
 # $(call test_step,STEP,COMMAND): run one step, keep its log, and record its

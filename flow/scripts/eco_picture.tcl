@@ -3,8 +3,9 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(DEF_IN)
 
-# Routing, supplies and fill are hidden, and the cells that the ECO added
-# are highlighted, so that they stand out at a small size.
+# Routing, supplies and fill are hidden, and the cells that a change added
+# or uses, and the nets that it changed, are highlighted, so that they stand
+# out at a small size.
 gui::show {
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
@@ -13,6 +14,11 @@ gui::show {
     }
     foreach pattern $::env(PICTURE_HIGHLIGHT) {
         select -type Inst -name $pattern -highlight 0
+    }
+    if {[info exists ::env(PICTURE_HIGHLIGHT_NETS)]} {
+        foreach pattern $::env(PICTURE_HIGHLIGHT_NETS) {
+            select -type Net -name $pattern -highlight 1
+        }
     }
     gui::fit
     save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)
