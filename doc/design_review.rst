@@ -391,3 +391,70 @@ cycle with the chip enable low and hold their read data.
      - The enables are reported at the first top layout. Should one miss, the read strobes can be
        registered a cycle ahead.
      - sign-off slack of the top
+
+Release 1.4: spare base and a change in metal
+---------------------------------------------
+
+Release 1.4 puts groups of tied-off spare cells into release 1.3's routed levels and makes the
+marker hunt limit 16,384 core cycles by rewiring them. The plan was reviewed, with the released
+RTL, bench and scripts and the sign-off command's notes, by a reviewer who worked cases through it.
+Rows 20 to 24 are that review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - Unchained spare scan flops fail the own checks: the scan tracer stops on any SDFH on no
+       chain, the floorplan check's chain rule fails, and the netlist bench stops at the tracer
+       before the eight-lane run.
+     - serious
+     - Every spare is named ``spare_*``. The checks exempt only unchained ``spare_*`` flops and
+       gates whose clock pin is tied and whose outputs have no load, and print the count. A spare
+       flop that a change chains is an ordinary member of its chain.
+     - scan, floorplan and netlist-bench checks on the spare base (24 flops and 8 gates a partition,
+       59 and 20 at the top); each fails on a clocked ``spare_*`` flop and on an unchained flop of
+       another name (``make spare-checks``)
+   * - 21
+     - The frozen clock tree lists every cell with a clock pin, so each tied spare flop and gate
+       reads as added and the spare configurations fail ``frozen``.
+     - serious
+     - ``except = ["spare_*"]`` with its reason in both spare configurations; in the change's the
+       new sink alone is excepted.
+     - ``frozen`` in the three configurations, with cells added, removed, resized and moved
+   * - 22
+     - Holding V4 and above fails with whole-net rerouting: the top's clock leaves run on M4 and
+       M5, and an ECO stage that destroys and reroutes every net whose pins change brings the leaf,
+       the scan enable, the split chain link and each freed tie net back with new V4 and M5
+       shapes, and the router moves neighbours and trunks too.
+     - serious
+     - The stage adds M1 to M4 branches to existing nets and removes only the wiring that a moved
+       pin frees; tie nets are routed on M2 and M3 in the spare base; the new flop joins its leaf
+       at an M4 wire and the chain at a link with no wiring above M4; a dry run checks the edit
+       first.
+     - ``frozen`` with ``layers`` V4 to M9 and ``base_layers`` in the change's configuration;
+       the stage's own count of nets changed above M4
+   * - 23
+     - Resynthesized, the change touches about 77 registers, since ``timed_out`` and ``settled``
+       reach them all, against a few spare groups in reach of the deskew control. Written at its
+       source it is six to eight gates and one flop.
+     - serious
+     - The edit is written at named nets of the routed netlist, checked in a dry run, and proved by
+       ``equiv`` against the resynthesized RTL. The spare kinds it needs are counted against the
+       groups in reach.
+     - ``equiv`` and ``rtl`` of the change's configuration; the record's table of edit gates
+       against spares
+   * - 24
+     - The skew across the hierarchy is 84.1 ps at SS and 84.9 ps at FF against 85 ps, so any
+       moved clock wire breaks it: a rebuilt tree moved it 15 to 20 ps between builds, an ECO route
+       moves clock wires in all eight partitions, and a new sink adds load to its leaf.
+     - serious
+     - Spares go into 1.3's routed databases with every clock net held during the tie routing, and
+       no tree is rebuilt. The new flop takes a leaf at neither end of the skew at either corner.
+     - own clock-arrival comparison of the spare base against 1.3 (within 0.041 ps, pending as
+       not equal); flat skew at SS and FF on the changed top (84.1 and 84.9 ps)

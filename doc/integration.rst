@@ -426,6 +426,73 @@ The files are written by the same scripts as below, one session for each mode an
 must not be mixed with those of 1.0, 1.1 or 1.2. The release views were built by run release-1.3
 (``make release`` in a fresh clone of commit 3b06318, ``runs/release_1_3.rst``).
 
+Release 1.4: spare cells and a change in metal
+-----------------------------------------------
+
+Release 1.4 is release 1.3 with spare cells in the base layers of both levels, so that a late
+change can go into the metal masks alone, and with the first such change: the marker hunt limit
+of 16,384 core cycles (interface note, Error causes). Function, clocks, budgets, outlines, pins,
+pin order, partitions and memories are those of 1.3 otherwise, and placement and clock trees are
+1.3's to the cell.
+
+The spares are groups of one cell of each kind below, tied off and spread by rule over each
+level. Every logic cell of a partition has a spare within 15 um, and every logic cell of the
+top's own logic (north band and channels) within 30 um. The mix follows the cells that release
+1.1's error cause change added: inverters, AND-OR gates, NAND and NOR gates, an XNOR and scan
+flops, with buffers for fanout.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells of each group
+     - cells in all
+   * - ``mru_lane`` (in each of the eight instances)
+     - 24
+     - SDFHx1, INVx1, NAND2x1, NOR2x1, XNOR2x1 or XOR2x1, AOI22x1 or OAI22x1, AO22x1, BUFx2,
+       BUFx4, an ICGx1 in every third group, and two TIELOx1
+     - 224 spares and 48 tie cells, 1.1% of the placed cells
+   * - ``sheratan_mru``
+     - 59
+     - the same
+     - 551 spares and 118 tie cells, 2.3% of the top's placed cells
+
+All are RVT and named ``spare_gN_KIND`` (``spare_gN_tie0`` and ``tie1`` for the tie cells). Every
+input is on a tie net of its group, routed on M2 and M3 only, and every output is open. The spare
+flops and clock gates are on no clock net and on no scan chain, and the scan description above
+does not count them. ``doc/spares_mru_lane.csv`` and ``doc/spares_sheratan_mru.csv`` list every
+spare with its cell and place (lower left corner, um, in the level's own coordinates), written by
+``scripts/spare_table.py`` from the final layouts.
+
+A change in metal alone is made as release 1.4's own change was:
+
+1. Write the function change as patches under ``eco/NAME/`` and prove it on the RTL with the bench.
+2. Write the logic edit at named nets of the routed netlist (``eco/hunt_limit/metal_edit.tcl`` is
+   the example): the nets and their drivers, old drivers that move to new nets, and each new gate
+   with the spare kinds it may take and its pin connections.
+3. Run the dry run (``make -C build/lp/tree hunt-dry-run`` for this change). It checks every named
+   net and driver, lists the groups in reach and maps each gate onto the nearest free spare.
+4. The stage rewires the spares, cuts back only the wiring that a moved pin frees, and routes each
+   new connection as a branch on M1 to M4 to the nearest wire or pin of its net, with every other
+   wire held. Wires and vias from V4 up do not change, nor does any cell or filler.
+5. Sign off with a ``[frozen]`` table that keeps ``base_layers`` and the layers V4 to M9, and with
+   the resynthesized patched RTL as the reference of the equivalence proof.
+
+The hunt limit change uses one spare flop and seven spare gates of two groups near the deskew
+control (``runs/release_1_4.rst``). The new flop holds the hunt timer's bit 13 and sits on the
+timer's clock leaf. It is stitched into the top's chain 65 after ``u_deskew.hunt_timer[12]``. In
+release 1.3 and the spare base the top's chains 64 to 67 hold 907, 907, 907 and 908 flops; chain 65
+now holds 908, so it returns what was shifted in, not its complement, and the data of every flop
+after the new one is inverted once more.
+
+``make release-1.4-handoff`` (and ``make release``) writes release 1.4's hand-off into
+``build/lp/build/handoff_1_4/``: for ``mru_lane`` the spare partition and for ``sheratan_mru`` the
+changed top, each with GDS, LEF, the six Liberty views, netlist, SPEF, the SDC of both modes and
+its spare table, written by the same scripts as below, one session for each mode and corner. The
+spare partition's views replace 1.3's under the changed top; neither must be mixed with the views
+of earlier releases.
+
 Hand-off views
 --------------
 

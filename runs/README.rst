@@ -694,8 +694,59 @@ describes and a later commit holds.
      - 3,636
      - 3b06318
      - ``release_1_3.rst``
+   * - lane-spares-so-1
+     - ``mru_lane`` spare base
+     - sign-off with ``--record`` on spares-2: PASS, 29 checks
+     - 20.6
+     - 0
+     - 10.3
+     - 0
+     - 0
+     - 3,716
+     - bfed110
+     - ``release_1_4.rst``
+   * - top-spares-so-1
+     - ``sheratan_mru`` spare base
+     - sign-off with ``--record`` on spares-2: PASS, 31 checks
+     - 40.0
+     - 0
+     - 7.4
+     - 0
+     - 0
+     - 3,718
+     - bfed110
+     - ``release_1_4.rst``
+   * - hunt-so-1
+     - ``sheratan_mru`` hunt limit change
+     - sign-off with ``--record`` on hunt-3: PASS, 31 checks
+     - 40.0
+     - 0
+     - 7.4
+     - 0
+     - 0
+     - 3,718
+     - 5c8d514
+     - ``release_1_4.rst``
 
 Sign-off runs without a record of their own:
+
+- spares-1 and spares-2 built release 1.4's spare base in ``build/lp/build`` (``release_1_4.rst``).
+  spares-1 (first sites, clock nets held): a sign-off of its partition passed every check but
+  ``record`` (no row yet), and the clock arrivals moved up to 0.72 ps from 1.3's (flat_spares,
+  against flat_base13, the release 1.3 layouts timed again). spares-2: sites and ties kept 0.22 um
+  from the clock wires on M1 to M3, arrivals within 0.041 ps. Two more trials of the keep-out under
+  and over the clock wires could not route the ties (158 and 227 violations).
+- hunt-1 to hunt-3 made the change on the spare base's top. hunt-1 (the first edit, on spares-1):
+  ``frozen`` and ``equiv`` passed (hunt-try-1), and flat setup was -30.6 ps at SS, sign-off -11.9
+  ps (hunt-slack-1), on the time-out path through a spare AO22. hunt-2 (the second edit, on
+  spares-2): the final report stopped on an open ``net6424`` (two branches to one pin). hunt-3: the
+  layouts of hunt-so-1.
+- spares-checks-1 ran the spare base's own checks on spares-2 before two fixes (an unquoted make
+  argument stopped every check after its first; the clock gate check counted the spare gates);
+  spares-checks-2 passed all but the clock arrival comparison (``signoff/pending``).
+  hunt-checks-1 passed every check of the change.
+- skew-ff-1 traced the two ends of the core clock's skew of release-1.3 at SS and FF, and of 1.0,
+  from that run's build folder (``clock_skew.rst``).
 
 - eco-trial-1 ran the ECO's configuration without the decks on the first full ECO layout
   (the same cells as eco-1), with the 1.0 functional constraints: 25 checks passed, among them

@@ -47,6 +47,22 @@ mru_lane_lp,setup_slack_ns,0.020568
 mru_lane_lp,synth_cells,22465
 mru_lane_lp,timed_endpoints,15496
 mru_lane_lp,wire_length_um,102041
+mru_lane_spares,bench_decision_latency_cycles,44
+mru_lane_spares,bench_evals_per_64_cycles,64
+mru_lane_spares,bench_samples_dropped,0
+mru_lane_spares,cell_area_um2,3716.38
+mru_lane_spares,core_area_um2,5662.86
+mru_lane_spares,die_area_um2,6014.7
+mru_lane_spares,excepted_endpoints,264
+mru_lane_spares,exceptions,30
+mru_lane_spares,hold_slack_ns,0.010324
+mru_lane_spares,max_delays_ns,0.47
+mru_lane_spares,period_ns,0.941
+mru_lane_spares,power_mw,6.0852
+mru_lane_spares,setup_slack_ns,0.020565
+mru_lane_spares,synth_cells,22465
+mru_lane_spares,timed_endpoints,15496
+mru_lane_spares,wire_length_um,102540
 sheratan_mru,bench_decision_latency_cycles,44
 sheratan_mru,bench_evals_per_64_cycles,64
 sheratan_mru,bench_samples_dropped,0
@@ -95,6 +111,22 @@ sheratan_mru_error_cause,setup_slack_ns,0.023875
 sheratan_mru_error_cause,synth_cells,14653
 sheratan_mru_error_cause,timed_endpoints,19854
 sheratan_mru_error_cause,wire_length_um,390014
+sheratan_mru_hunt,bench_decision_latency_cycles,44
+sheratan_mru_hunt,bench_evals_per_64_cycles,64
+sheratan_mru_hunt,bench_samples_dropped,0
+sheratan_mru_hunt,cell_area_um2,3718.15
+sheratan_mru_hunt,core_area_um2,123041
+sheratan_mru_hunt,die_area_um2,126537
+sheratan_mru_hunt,excepted_endpoints,520
+sheratan_mru_hunt,exceptions,12
+sheratan_mru_hunt,hold_slack_ns,0.007412
+sheratan_mru_hunt,max_delays_ns,0.47
+sheratan_mru_hunt,period_ns,0.941
+sheratan_mru_hunt,power_mw,84.3377
+sheratan_mru_hunt,setup_slack_ns,0.039952
+sheratan_mru_hunt,synth_cells,14564
+sheratan_mru_hunt,timed_endpoints,18926
+sheratan_mru_hunt,wire_length_um,386091
 sheratan_mru_lp,bench_decision_latency_cycles,44
 sheratan_mru_lp,bench_evals_per_64_cycles,64
 sheratan_mru_lp,bench_samples_dropped,0
@@ -111,3 +143,19 @@ sheratan_mru_lp,setup_slack_ns,0.039952
 sheratan_mru_lp,synth_cells,14589
 sheratan_mru_lp,timed_endpoints,18922
 sheratan_mru_lp,wire_length_um,385238
+sheratan_mru_spares,bench_decision_latency_cycles,44
+sheratan_mru_spares,bench_evals_per_64_cycles,64
+sheratan_mru_spares,bench_samples_dropped,0
+sheratan_mru_spares,cell_area_um2,3718.15
+sheratan_mru_spares,core_area_um2,123041
+sheratan_mru_spares,die_area_um2,126537
+sheratan_mru_spares,excepted_endpoints,520
+sheratan_mru_spares,exceptions,12
+sheratan_mru_spares,hold_slack_ns,0.007412
+sheratan_mru_spares,max_delays_ns,0.47
+sheratan_mru_spares,period_ns,0.941
+sheratan_mru_spares,power_mw,84.3353
+sheratan_mru_spares,setup_slack_ns,0.039952
+sheratan_mru_spares,synth_cells,14589
+sheratan_mru_spares,timed_endpoints,18922
+sheratan_mru_spares,wire_length_um,385684

@@ -10,28 +10,21 @@ Verilog to GDS in two modes (`func`, `shift`).
 
 ![Routed top with its eight partitions](runs/sheratan_mru.png)
 
-The design is **signed off** and released as **version 1.1**: release 1.0 with a functional ECO on
-the top that puts the cause of every error into its result beat. One `make release` in a fresh
-clone of commit 1c2bf7c with an empty build folder (run release-1.1, `runs/release_1_1.rst`,
-102.5 minutes) rebuilt release 1.0 with every figure of run release-1, applied the ECO to
-the top's routed 1.0 database, gave SIGNOFF PASS under the release bars for the partition, the 1.0
-top and the ECO's top in both modes, passed the project's own checks on both tops and wrote the
-1.1 hand-off views.
+The product is **release 1.3**, commit 3b06318: the design at 1.0625 GHz with the error cause of
+release 1.1 and 22% less power in each partition and 28% less in the unit than 1.1 on the same
+workload. One `make release` in a fresh clone of it with an empty build folder (run release-1.3,
+201 minutes, `runs/release_1_3.rst`) gave SIGNOFF PASS under the release bars for all seven
+configurations of releases 1.0 to 1.3, passed the project's own checks on each and wrote their
+hand-offs. Release 1.4, which adds spare cells to 1.3 and makes the first change in metal alone, is
+in work (see Release 1.4 below); it becomes the product once one release run signs it off.
 
-Release 1.2 adds a **1.125 GHz speed grade** of 1.1 (core clock 888 ps, lane clocks 1.777 ns) in
-the same outlines and pins, and is commit 9e50ddd. One `make release` in a fresh clone of it with an
-empty build folder (run release-1.2, 126.2 minutes, `runs/release_1_2.rst`) rebuilt 1.0 and 1.1
-with every figure of release-1 and release-1.1, gave SIGNOFF PASS under the release bars for all
-five configurations (1.0 partition and top, 1.1's ECO top, the grade's partition and top), passed
-the project's own checks on each and wrote the 1.1 and grade hand-offs.
-
-Release 1.3, the power recovery, is the product at 1.0625 GHz with 22% less power in each
-partition and 28% less in the unit on the same workload (see Release 1.3 below), and is commit
-3b06318. One `make release` in a fresh clone of it with an empty build folder (run release-1.3,
-201 minutes, `runs/release_1_3.rst`) rebuilt 1.0, 1.1 and 1.2 with every figure of their releases,
-gave SIGNOFF PASS under the release bars for all seven configurations (the five of 1.2 and both
-power recovery levels), passed the project's own checks on each and wrote the 1.1, grade and
-power recovery hand-offs.
+| release | commit | what it is |
+|---|---|---|
+| 1.0 | a5eb737 | the signed-off design at 1.0625 GHz |
+| 1.1 | 1c2bf7c | 1.0 with a functional ECO on the top that reports the cause of every error |
+| 1.2 | 9e50ddd | 1.1 as a 1.125 GHz speed grade, in the same outlines and pins |
+| 1.3 | 3b06318 | the power recovery: 1.1's function at 1.0625 GHz with clock gating, the product |
+| 1.4 | in work | 1.3 with spare cells in the base layers of both levels, and the marker hunt limit raised to 16,384 core cycles in metal alone |
 
 ## Targets and results
 
@@ -40,36 +33,67 @@ is the same in 1.0 and 1.1; the 1.1 column gives the top after the ECO and flat 
 The grade's column is release 1.2's 1.125 GHz build of both levels, against the same limits at
 888 ps.
 
-| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (3b06318, release-1.3; the same figures as lp-so-lane-4, lp-so-top-3 and lp-checks-2 on the layouts of 5084ce2 with the RTL of 152a035) |
-|---|---|---|---|---|---|
-| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) | **PASS** under the release bars, 30 checks, both modes (`signoff/mru_lane_lp.toml`, lp-so-lane-4) |
-| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | **PASS** under the release bars, 32 checks, both modes (`signoff/sheratan_mru_lp.toml`, lp-so-top-3, on the final RTL 152a035) |
-| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.7 / +10.1 ps (+19.4 as released, before flat timing dropped the engine's joint-input delay; flatfix-4) | lane as 1.0; top +23.9 / +10.7 ps; flat +17.5 / +10.1 ps (+17.0 as released; flatfix-4) | at 888 ps: lane +34.7 / +10.7 ps; top +40.8 / +10.0 ps; flat +36.0 / +10.6 ps (+34.7 as released; flatfix-4) | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps; flat +16.5 / +9.3 ps |
-| core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps | 497.2 ps | 571.2 ps |
-| core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF | 69.8 ps at SS, 61.8 ps at FF | 84.1 ps at SS, 84.9 ps at FF (job's bar 85 ps) |
-| lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated, lane-6 stage report) | as 1.0 (partition unchanged) | 108 ps mean latency (sign-off, SS) | 147 ps mean latency (sign-off, SS); partition skew within sign-off's clocks check |
-| Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS, 55.8 ps and 1.9 ps at FF (`runs/gray_bus.rst`) | the same figures in the ECO's top (`runs/gray_bus_1_1.rst`) | worst 123.8 ps and 6.4 ps at SS (`runs/gray_bus_1125.rst`) | worst 119.2 ps and 4.3 ps at SS (`runs/gray_bus_lp.rst`) |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.30% (9.1 mV) | partition 0.22%; top 1.30% (9.1 mV) | partition 0.24%; top 1.16% | partition 0.19%; top 1.10% |
-| SLVT share | at most 25% | lane 9.7%, top's own cells 3.4% (lane-6, top-15 stage reports) | top's own cells 3.3%, 8.9% with the partitions | lane 8.5%, top 6.2%, 8.3% with the partitions | lane 8.0%, top 5.8%, 7.8% with the partitions |
-| sustained evaluations | at least 64 per 64 cycles | 64 | 64 | 64 | 64 |
-| samples dropped | 0 | 0 | 0 | 0 | 0 |
-| decision latency | at most 48 cycles | 44 | 44 | 44 (39.1 ns) | 44 |
-| eight lanes at independent phase, +-100 ppm, four samples of skew | decisions match the model | 106 beats (192 decisions) and 192 tone-cut lines match, 4.000 samples of skew, on the RTL and on both final netlists (`runs/clock_offset.rst`) | match on the patched RTL and on the ECO's netlist with the patched testbench | match on both final netlists at 888.9 ps, 4.000 samples of skew | match on both final netlists (lp-checks-2) |
-| error cause in every error beat (1.1) | each of the five causes, checked against the model | | bench run `error_cause` passes on the patched RTL and both netlists, and fails on the 1.0 RTL | bench run `error_cause` passes at +period_ns=0.8889 | bench run `error_cause` passes on the patched RTL |
-| coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.0% and 98.7% | top 99.0% and 98.9% | lane 98.8% and 98.9%; top 99.0% and 98.9% | lane 98.8% and 97.0%; top 99.0% and 97.7% |
-| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% (`runs/mutants.rst`) | top 96.7% and 75% | lane 90% and 95%; top 96.7% and 75% | lane 96.7% and 80%; top 96.7% and 80% |
-| ECO size (1.1's own targets) | added at most 490, removed 26, moved and resized 0, rerouted nets 1,000 | | 456 added, 26 removed, 0 moved, 0 resized, 835 nets rerouted | |  |
-| lane partition size | about 30,000 cells | 22,274 synthesized at `TONES` = 8 (`runs/synthesis.rst`); 24,699 placed | the same | 22,551 synthesized; 25,115 placed | 22,465 synthesized; 25,076 placed |
-| top logic size | about 16,000 cells | 14,193 synthesized; 27,895 placed | 14,653 synthesized; 28,325 placed | 14,787 synthesized; 29,309 placed | 14,589 synthesized; 28,713 placed |
-| unit size | about 256,000 cells as placed | 225,487 placed (eight partitions and the top) | 225,917 placed | 230,229 placed |  229,321 placed |
-| outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | unchanged, held by the ECO's frozen check | unchanged, held by the grade's frozen check | unchanged, held by the frozen check |
-| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) | 10 passed, 0 failed, 18.1 minutes, empty HOME, with the grade's lock, design and bench at both levels (353 s), beside release-1.2 (cb56091, ci-13) | passed at the landing of 0690ba7 in 19.3 minutes, with the power recovery's lock, design and bench at both levels |
-| power on the workload at TT (1.3's own goals) | partition at most 6.98 mW, unit at most 99.3 mW | partition 7.76 mW, unit 116.7 mW | partition 7.76 mW, unit 116.85 mW | partition 8.35 mW, unit 123.8 mW | partition **6.08 mW** (-21.6%), unit **84.33 mW** (-27.8%), of which 19.12 mW of saving is the memory clocks, an estimate; 103.45 mW without it |
+| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (3b06318, release-1.3; the same figures as lp-so-lane-4, lp-so-top-3 and lp-checks-2 on the layouts of 5084ce2 with the RTL of 152a035) | release 1.4, in work (spare base and change of 5c8d514: lane-spares-so-1, top-spares-so-1, hunt-so-1 with `--record`, own checks spares-checks-2 and hunt-checks-1; no release run yet) |
+|---|---|---|---|---|---|---|
+| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) | **PASS** under the release bars, 30 checks, both modes (`signoff/mru_lane_lp.toml`, lp-so-lane-4) | **PASS**, 29 checks, both modes, on the spare partition (`signoff/mru_lane_spares.toml`, lane-spares-so-1); not yet under the release bars |
+| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | **PASS** under the release bars, 32 checks, both modes (`signoff/sheratan_mru_lp.toml`, lp-so-top-3, on the final RTL 152a035) | **PASS**, 31 checks, both modes, on the spare base (`signoff/sheratan_mru_spares.toml`, top-spares-so-1) and on the changed top (`signoff/sheratan_mru_hunt.toml`, hunt-so-1); not yet under the release bars |
+| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.7 / +10.1 ps (+19.4 as released, before flat timing dropped the engine's joint-input delay; flatfix-4) | lane as 1.0; top +23.9 / +10.7 ps; flat +17.5 / +10.1 ps (+17.0 as released; flatfix-4) | at 888 ps: lane +34.7 / +10.7 ps; top +40.8 / +10.0 ps; flat +36.0 / +10.6 ps (+34.7 as released; flatfix-4) | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps; flat +16.5 / +9.3 ps | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps, spare base and change alike; flat +16.5 / +9.2 ps |
+| core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps | 497.2 ps | 571.2 ps | 571.3 ps |
+| core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF | 69.8 ps at SS, 61.8 ps at FF | 84.1 ps at SS, 84.9 ps at FF (job's bar 85 ps) | 84.1 ps at SS, 84.9 ps at FF, spare base and change (job's bar 85 ps); the new flop's leaf at neither end |
+| lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated, lane-6 stage report) | as 1.0 (partition unchanged) | 108 ps mean latency (sign-off, SS) | 147 ps mean latency (sign-off, SS); partition skew within sign-off's clocks check | 147 ps mean latency (sign-off, SS), as 1.3 |
+| Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS, 55.8 ps and 1.9 ps at FF (`runs/gray_bus.rst`) | the same figures in the ECO's top (`runs/gray_bus_1_1.rst`) | worst 123.8 ps and 6.4 ps at SS (`runs/gray_bus_1125.rst`) | worst 119.2 ps and 4.3 ps at SS (`runs/gray_bus_lp.rst`) | worst 119.2 ps and 4.3 ps at SS on the changed top (`runs/gray_bus_1_4.rst`) |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.30% (9.1 mV) | partition 0.22%; top 1.30% (9.1 mV) | partition 0.24%; top 1.16% | partition 0.19%; top 1.10% | partition 0.19%; top 1.10% |
+| SLVT share | at most 25% | lane 9.7%, top's own cells 3.4% (lane-6, top-15 stage reports) | top's own cells 3.3%, 8.9% with the partitions | lane 8.5%, top 6.2%, 8.3% with the partitions | lane 8.0%, top 5.8%, 7.8% with the partitions | lane 8.5%, top 4.1%, 7.5% with the partitions (spares-checks-2) |
+| sustained evaluations | at least 64 per 64 cycles | 64 | 64 | 64 | 64 | 64 |
+| samples dropped | 0 | 0 | 0 | 0 | 0 | 0 |
+| decision latency | at most 48 cycles | 44 | 44 | 44 (39.1 ns) | 44 | 44 |
+| eight lanes at independent phase, +-100 ppm, four samples of skew | decisions match the model | 106 beats (192 decisions) and 192 tone-cut lines match, 4.000 samples of skew, on the RTL and on both final netlists (`runs/clock_offset.rst`) | match on the patched RTL and on the ECO's netlist with the patched testbench | match on both final netlists at 888.9 ps, 4.000 samples of skew | match on both final netlists (lp-checks-2) | match on the final netlists of the spare base and of the change |
+| error cause in every error beat (1.1) | each of the five causes, checked against the model | | bench run `error_cause` passes on the patched RTL and both netlists, and fails on the 1.0 RTL | bench run `error_cause` passes at +period_ns=0.8889 | bench run `error_cause` passes on the patched RTL | bench run `error_cause` with the 16,384-cycle limit passes on the patched RTL and the changed netlists, and fails on the spare base's netlists |
+| coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.0% and 98.7% | top 99.0% and 98.9% | lane 98.8% and 98.9%; top 99.0% and 98.9% | lane 98.8% and 97.0%; top 99.0% and 97.7% | lane 98.8% and 97.0%; top 99.0% and 97.7% (the change's RTL too) |
+| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% (`runs/mutants.rst`) | top 96.7% and 75% | lane 90% and 95%; top 96.7% and 75% | lane 96.7% and 80%; top 96.7% and 80% | lane 96.7% and 80%; top 96.7% and 80% (the change's RTL too) |
+| ECO size (1.1's own targets) | added at most 490, removed 26, moved and resized 0, rerouted nets 1,000 | | 456 added, 26 removed, 0 moved, 0 resized, 835 nets rerouted | |  | spare base: 272 and 669 cells added, none moved, removed or resized, 48 and 118 nets routed (the ties); change: none added, removed, moved or resized, 20 nets rerouted, V4 to M9 unchanged |
+| lane partition size | about 30,000 cells | 22,274 synthesized at `TONES` = 8 (`runs/synthesis.rst`); 24,699 placed | the same | 22,551 synthesized; 25,115 placed | 22,465 synthesized; 25,076 placed | 22,465 synthesized; 25,348 placed with 272 spare cells |
+| top logic size | about 16,000 cells | 14,193 synthesized; 27,895 placed | 14,653 synthesized; 28,325 placed | 14,787 synthesized; 29,309 placed | 14,589 synthesized; 28,713 placed | 14,564 synthesized (the change); 29,382 placed with 669 spare cells |
+| unit size | about 256,000 cells as placed | 225,487 placed (eight partitions and the top) | 225,917 placed | 230,229 placed |  229,321 placed | 232,166 placed |
+| outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | unchanged, held by the ECO's frozen check | unchanged, held by the grade's frozen check | unchanged, held by the frozen check | unchanged, held by the frozen checks |
+| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) | 10 passed, 0 failed, 18.1 minutes, empty HOME, with the grade's lock, design and bench at both levels (353 s), beside release-1.2 (cb56091, ci-13) | passed at the landing of 0690ba7 in 19.3 minutes, with the power recovery's lock, design and bench at both levels | CI_CELL |
+| power on the workload at TT (1.3's own goals) | partition at most 6.98 mW, unit at most 99.3 mW | partition 7.76 mW, unit 116.7 mW | partition 7.76 mW, unit 116.85 mW | partition 8.35 mW, unit 123.8 mW | partition **6.08 mW** (-21.6%), unit **84.33 mW** (-27.8%), of which 19.12 mW of saving is the memory clocks, an estimate; 103.45 mW without it | partition 6.085 mW, unit 84.34 mW (spare base 84.335 mW), as 1.3 |
 
 Placed counts are sign-off's `placed_cells` (taps, buffers and clock tree included, fill excluded).
 Figures that rest on the memories' typical-only Liberty view are estimates. The top's bump map is
 assumed (one bump a rail every 50 um both ways, each a 16 um pad over the M9 straps), since the
 requirements give none.
+
+## Release 1.4
+
+Release 1.4 is release 1.3 made ready for changes in metal alone, with the first one made: spare
+cells in the base layers of both levels and the marker hunt limit raised from 8,192 to 16,384 core
+cycles (error cause 2). It is in work: its three configurations gave SIGNOFF PASS one by one and its
+own checks pass, but no release run has signed it off yet, so release 1.3 stays the product.
+
+- The spare base (`make -C build/lp/tree spares`, `mk/spares.mk`): groups of tied-off spares put
+  into 1.3's routed databases by a stage that moves no cell of 1.3 and reroutes no net but the
+  new tie nets: 24 groups (272 cells) in the partition, every logic cell within 9.5 um of a spare
+  against 15 um; 59 groups (669 cells) at the top, within 27.3 um against 30 um. Tables:
+  `doc/spares_mru_lane.csv`, `doc/spares_sheratan_mru.csv`; the metal-only procedure is in
+  `doc/integration.rst`. Sign-off: `signoff/mru_lane_spares.toml` (lane-spares-so-1) and
+  `signoff/sheratan_mru_spares.toml` (top-spares-so-1), SIGNOFF PASS with 1.3's figures.
+- The change: `eco/hunt_limit/` patches the RTL, interface note, model, cases and bench (time-out
+  bounded from both sides), and `eco/hunt_limit/metal_edit.tcl` writes the edit at named nets of
+  the routed top: seven spare gates and one spare flop of two groups, routed as branches on M2 to
+  M4 with every other wire held (`make -C build/lp/tree hunt-dry-run hunt-layout`). Sign-off:
+  `signoff/sheratan_mru_hunt.toml` (hunt-so-1), SIGNOFF PASS, `equiv` against the resynthesized RTL
+  and `frozen` on `base_layers` and V4 to M9: no cell added, removed, moved or resized, 20 nets
+  rerouted below V4. Record and pictures: `runs/release_1_4.rst`, `runs/mru_lane_spares.png`,
+  `runs/sheratan_mru_spares.png`, `runs/sheratan_mru_hunt.png`.
+- Also closed: every clock gate of 1.3 and 1.4 is checked in reset and when idle (`mk/gates.mk`,
+  in the power recovery's checks); why 1.3's skew is worse at FF is recorded
+  (`runs/clock_skew.rst`); `make signoff` and `make release` run the 1.0/1.1, 1.2 and 1.3/1.4
+  chains side by side with a memory gate, and take in 1.4 and 1.3's recorded figures.
+- Open: the clock arrival of every sink of the spare base is within 0.041 ps of 1.3's at SS and
+  0.021 ps at FF, not equal (`signoff/pending`, three attempts); the release run of 1.4, and with
+  it `runs/release_1_4.csv`, is still to come; the restructured `make signoff` and `make release`
+  have been run only in parts.
 
 ## Release 1.3
 
@@ -207,6 +231,11 @@ and `make release` rebuild it first and compare its figures with those of releas
 - The ECO's scan flops went into two of the top's chains, not one, since one chain would have left
   the balance limit of 5% (961 flops against a mean of 907).
 - The memories have no layout and a typical Liberty view only.
+- The spare base's clock arrivals differ from 1.3's by up to 0.041 ps: tie wires pass under and
+  over the clock's M4 and M5 wires, which the extraction counts. Its flat skew is 1.3's, 84.1 ps
+  at SS and 84.9 ps at FF against the job's 85 ps, with 0.9 and 0.1 ps to spare.
+- A spare kind that only every second or third group holds reaches less far: the top's XOR2,
+  XNOR2, AOI22 and OAI22 are up to 79 um from a logic cell, its clock gates 105 um.
 
 ## Layout of the repository
 
@@ -216,7 +245,7 @@ and `make release` rebuild it first and compare its figures with those of releas
 | `sim/` | simulation models of the memory macros and of the kit cells that the RTL instantiates |
 | `model/` | bit-accurate reference model and the case generator |
 | `tests/` | generated cases (`cases/`), fault patches, reset and scan testbenches |
-| `eco/` | the patches of each functional ECO to the 1.0 tree |
+| `eco/` | the patches of each functional ECO to the 1.0 tree, and of release 1.4's change with its edit in metal |
 | `grades/` | the patches of each speed grade to the 1.1 tree |
 | `lowpower/` | the patches of the power recovery (release 1.3) to the 1.1 tree |
 | `tb/` | self-checking top-level testbench |
@@ -239,13 +268,18 @@ programs that `tools/README.rst` lists for synthesis, place and route, simulatio
 - `make test` runs what CI runs (`.ci/run` calls it).
 - `make bench` runs the sign-off command's design and testbench checks at both levels.
 - `make place-LEVEL`, `make gds-LEVEL` build a level through placement or to GDS under `build/`.
-- `make signoff` rebuilds both levels of release 1.0 from a clean checkout, runs the sign-off
-  command at each and the project's own checks (reset, scan, SLVT, flat timing, the hand-off
-  constraint check, the clock-offset run on both final netlists, the sixteen-bus Gray report), then
-  builds the error cause ECO on the top's routed database, signs it off and runs the same checks on
-  it, then builds both levels of the 1.125 GHz grade and signs them off with the same checks.
-  `make release` does all of it under the release bars, compares the rebuilt 1.0's and 1.1's
-  figures with release-1's and release-1.1's, and builds the 1.1 and grade hand-offs.
+- `make signoff` rebuilds every release from a clean checkout in three chains side by side: both
+  levels of 1.0 with the sign-off command and the project's own checks (reset, scan, SLVT, flat
+  timing, the hand-off constraint check, the clock-offset run on both final netlists, the
+  sixteen-bus Gray report), then 1.1's error cause ECO on the top's routed database; both levels
+  of the 1.125 GHz grade (1.2); both levels of the power recovery (1.3), then the spare base and
+  the metal-only change of 1.4, each with the same checks. A whole sign-off starts only with
+  24 GB free. `make release` does all of it under the release bars, logs each sign-off's peak
+  memory, compares the rebuilt 1.0's to 1.3's figures with their releases' and builds every
+  hand-off.
+- `make -C build/lp/tree spares`, `hunt-dry-run`, `hunt-layout`, `spares-checks` and
+  `hunt-checks`, and `make spares-signoff`, `hunt-signoff` and `release-1.4-handoff`, run 1.4's
+  steps one at a time.
 - `make eco-tree`, `make eco-synth`, `make eco-layout`, `make eco-checks` and `make eco-handoff` run
   the ECO's steps one at a time, in `build/eco/error_cause/`.
 - `make handoff` (or `make handoff-LEVEL`) writes each level's hand-off views into
