@@ -112,8 +112,9 @@ spare-tables:
 # Release 1.3's checks on the spare layouts: scan through every chain and the floorplan check
 # with the spares exempt, SLVT share, the clock gates, flat timing with the job's 85 ps of skew,
 # every sink's clock arrival against release 1.3's at SS and FF, the hand-off constraint check,
-# the eight-lane clock-offset run on the final netlists and the Gray report. Release 1.3's flat
-# timing (build/flat) must stand. The spare tables come with the layouts.
+# the eight-lane clock-offset run on the final netlists and the Gray report, and the exemption's
+# own passing and failing runs on copies of release 1.3's layouts. Release 1.3's flat timing
+# (build/flat) must stand. The spare tables come with the layouts.
 SPARE_CHECKS_DIR := build/checks_spares
 SPARE_FLAT_DIR := build/flat_spares
 SPARE_LAYOUT_RUN ?= spare base
@@ -140,6 +141,7 @@ spares-checks: spares
 	  $(MAKE) --no-print-directory $$target $(SPARE_CHECK_VARS) GRAY_LAYOUT_RUN="$(SPARE_LAYOUT_RUN)" \
 	    GRAY_LAYOUT_COMMIT="$(SPARE_LAYOUT_COMMIT)" || { echo "spares: $$target FAIL"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory spare-checks SCAN_STAGE=eco CHECKS_DIR=build/checks_spare_faults || status=1; \
 	for corner in WC BC; do \
 	  python3 scripts/clock_compare.py build/flat/tree_$$corner.tsv $(SPARE_FLAT_DIR)/tree_$$corner.tsv --corner $$corner \
 	    || status=1; \
