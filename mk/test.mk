@@ -11,8 +11,10 @@ TEST_STEPS := flow-mru_lane function-sheratan_mru function-mru_lane function-err
 	function-lp function-hunt equivalence-mru_lane early-mru_lane synthesis-sheratan_mru early-sheratan_mru \
 	floorplan-mru_lane
 # Steps that run side by side, each with TEST_JOBS threads: the partition's flow and the steps
-# after it beside the function steps
+# after it beside the function steps. Within a step make runs one job at a time, since the
+# stock flow's rules do not run side by side.
 TEST_PARALLEL ?= 2
+STEP_MAKE = $(MAKE) -j1 --no-print-directory
 
 # $(call test_step,STEP,COMMAND): run one step, keep its log, and record its
 # result and time without stopping make
@@ -59,7 +61,7 @@ test-function-mru_lane:
 # where the 1.0 RTL stands under the lock
 ECO_TEST_CHECKS := lock,design,bench
 test-function-error_cause:
-	$(call test_step,function-error_cause,$(MAKE) --no-print-directory eco-tree eco-design && \
+	$(call test_step,function-error_cause,$(STEP_MAKE) eco-tree eco-design && \
 	  signoff run signoff/sheratan_mru_error_cause.toml --only $(ECO_TEST_CHECKS) \
 	  -j $(TEST_JOBS) --out build/signoff/test_error_cause && \
 	  python3 scripts/checks_passed.py build/signoff/test_error_cause/report.json $(subst $(comma), ,$(ECO_TEST_CHECKS)))
@@ -68,7 +70,7 @@ test-function-error_cause:
 # the 1.125 GHz speed grade and the power recovery
 VARIANT_TEST_CHECKS := lock,design,bench
 # $(call variant_test,PREFIX,SUFFIX)
-variant_test = $(MAKE) --no-print-directory $(1)-tree $(1)-design && \
+variant_test = $(STEP_MAKE) $(1)-tree $(1)-design && \
 	  signoff run signoff/sheratan_mru_$(2).toml --only $(VARIANT_TEST_CHECKS) \
 	  -j $(TEST_JOBS) --out build/signoff/test_sheratan_mru_$(2) && \
 	  python3 scripts/checks_passed.py build/signoff/test_sheratan_mru_$(2)/report.json $(subst $(comma), ,$(VARIANT_TEST_CHECKS)) && \
@@ -85,24 +87,24 @@ test-function-lp:
 # Release 1.4's change: its patched bench on the patched RTL. The spare base's RTL and bench are
 # the power recovery's.
 test-function-hunt:
-	$(call test_step,function-hunt,$(MAKE) --no-print-directory hunt-tree hunt-design && \
+	$(call test_step,function-hunt,$(STEP_MAKE) hunt-tree hunt-design && \
 	  signoff run signoff/sheratan_mru_hunt.toml --only $(VARIANT_TEST_CHECKS) \
 	  -j $(TEST_JOBS) --out build/signoff/test_sheratan_mru_hunt && \
 	  python3 scripts/checks_passed.py build/signoff/test_sheratan_mru_hunt/report.json $(subst $(comma), ,$(VARIANT_TEST_CHECKS)))
 
 # PARTITION THROUGH PLACEMENT
 test-flow-mru_lane:
-	$(call test_step,flow-mru_lane,$(MAKE) --no-print-directory place-mru_lane \
+	$(call test_step,flow-mru_lane,$(STEP_MAKE) place-mru_lane \
 	  NUM_CORES=$(TEST_JOBS) SYNTH_THREADS=$(TEST_JOBS) && \
-	  $(MAKE) --no-print-directory place-logs-mru_lane)
+	  $(STEP_MAKE) place-logs-mru_lane)
 
 test-equivalence-mru_lane: test-flow-mru_lane
 	$(call test_step,equivalence-mru_lane,$(call passed,flow-mru_lane) && \
-	  $(MAKE) --no-print-directory equivalence-mru_lane EQUIVALENCE_THREADS=$(TEST_JOBS) NUM_CORES=$(TEST_JOBS))
+	  $(STEP_MAKE) equivalence-mru_lane EQUIVALENCE_THREADS=$(TEST_JOBS) NUM_CORES=$(TEST_JOBS))
 
 test-floorplan-mru_lane: test-flow-mru_lane
 	$(call test_step,floorplan-mru_lane,$(call passed,flow-mru_lane) && \
-	  $(MAKE) --no-print-directory check-floorplan-mru_lane)
+	  $(STEP_MAKE) check-floorplan-mru_lane)
 
 # EARLY SIGN-OFF
 test-early-mru_lane: test-flow-mru_lane
@@ -112,7 +114,7 @@ test-early-mru_lane: test-flow-mru_lane
 	  cat $(TEST_DIR)/early-mru_lane.run; $(call early_verdict,$(TEST_DIR)/early-mru_lane.run))
 
 test-synthesis-sheratan_mru:
-	$(call test_step,synthesis-sheratan_mru,$(MAKE) --no-print-directory synth-sheratan_mru SYNTH_THREADS=$(TEST_JOBS))
+	$(call test_step,synthesis-sheratan_mru,$(STEP_MAKE) synth-sheratan_mru SYNTH_THREADS=$(TEST_JOBS))
 
 test-early-sheratan_mru: test-synthesis-sheratan_mru
 	$(call test_step,early-sheratan_mru,$(call passed,synthesis-sheratan_mru) && \
