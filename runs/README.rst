@@ -745,6 +745,11 @@ Sign-off runs without a record of their own:
   argument stopped every check after its first; the clock gate check counted the spare gates);
   spares-checks-2 passed all but the clock arrival comparison (``signoff/pending``).
   hunt-checks-1 passed every check of the change.
+- ci-14 ran ``.ci/run`` in a clean clone of e870ddf with an empty HOME: 12 of 12 steps passed in
+  9.4 minutes, two steps side by side (the partition's flow 54 s, the top's function step with
+  mutants 502 s, the change's lock, design and bench 42 s). A first start on 37cb2d1 failed the
+  partition's flow at once: the stock flow's rules ran under the side-by-side job server (fixed in
+  e870ddf).
 - skew-ff-1 traced the two ends of the core clock's skew of release-1.3 at SS and FF, and of 1.0,
   from that run's build folder (``clock_skew.rst``).
 
