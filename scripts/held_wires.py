@@ -3,8 +3,8 @@
 
 hold:   every clock net (or every net but the named ones) becomes a special net with its shapes as
         special wires, so that the router takes them as fixed. On the layers given, the wires
-        of a net with a non-default rule are widened by the rule's extra spacing, so that new
-        wires keep that spacing from them.
+        of a net with a non-default rule are widened by the rule's extra spacing, and a net of
+        its own can keep the routing a given distance from every clock wire.
 splice: the regular nets of the routed DEF replace those of the DEF that the layout continues
         from, so the held nets keep their own entries. Every other line stays as it is.
 """
@@ -335,8 +335,8 @@ def check(args, spliced):
         failures.append(f"{own} routing violations on the routed nets or their cells, see {args.report}")
     print(f"held wires: {len(routed)} nets routed on {' '.join(sorted(allowed))}, {len(moved)} other nets rerouted, "
           f"0 of them clock nets" if not clocks else f"held wires: {len(clocks)} clock nets changed")
-    print(f"held wires: {own} violations on the routed nets or their cells, {held} on other nets "
-          "(held wires widened for the routing, which the layout does not keep, and their neighbours)")
+    print(f"held wires: {own} violations on the routed nets or their cells, {held} among the held wires and "
+          "the clock keep-out, which the layout does not keep as the routing drew them")
     for failure in failures:
         print(f"held wires: FAIL {failure}")
     if failures:
