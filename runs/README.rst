@@ -727,6 +727,39 @@ describes and a later commit holds.
      - 3,718
      - 5c8d514
      - ``release_1_4.rst``
+   * - lane-spares-so-2
+     - ``mru_lane`` spare base
+     - sign-off under ``--release`` on spares-2: PASS, 30 checks
+     - 20.6
+     - 0
+     - 10.3
+     - 0
+     - 0
+     - 3,716
+     - 00feeca
+     - ``release_1_4.rst``
+   * - top-spares-so-3
+     - ``sheratan_mru`` spare base
+     - sign-off under ``--release`` on spares-2: PASS, 32 checks
+     - 40.0
+     - 0
+     - 7.4
+     - 0
+     - 0
+     - 3,718
+     - 00feeca
+     - ``release_1_4.rst``
+   * - hunt-so-2
+     - ``sheratan_mru`` hunt limit change
+     - sign-off under ``--release`` on hunt-3: PASS, 32 checks
+     - 40.0
+     - 0
+     - 7.4
+     - 0
+     - 0
+     - 3,718
+     - 00feeca
+     - ``release_1_4.rst``
 
 Sign-off runs without a record of their own:
 
@@ -750,6 +783,14 @@ Sign-off runs without a record of their own:
   mutants 502 s, the change's lock, design and bench 42 s). A first start on 37cb2d1 failed the
   partition's flow at once: the stock flow's rules ran under the side-by-side job server (fixed in
   e870ddf).
+- lane-spares-so-2 ran the spare partition's configuration under ``--release`` at 00feeca on
+  spares-2: SIGNOFF PASS, 30 checks, every figure equal to lane-spares-so-1's row.
+  top-spares-so-2 started with it, side by side, under ``--release``: 30 checks passed, but
+  ``levels`` found no run of the partition's own for its GDS and ``record`` read 35.654 mW against
+  84.335, because the partition's run folder was emptied when both started, so the top took none
+  of the partitions' power. A top's run must start after its partition's (``make signoff`` runs
+  them in that order); top-spares-so-3 ran it again after lane-spares-so-2 and passed, 32 checks.
+  hunt-so-2, started after lane-spares-so-2, passed 32 checks under ``--release``.
 - skew-ff-1 traced the two ends of the core clock's skew of release-1.3 at SS and FF, and of 1.0,
   from that run's build folder (``clock_skew.rst``).
 

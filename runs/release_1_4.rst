@@ -295,9 +295,12 @@ leaf at neither end of the skew passed. The error cause run fails, as it must, o
 netlists (errors 8,199 cycles after the start, hunt-timeout-fault). The patched bench also passed
 on the patched RTL, in sign-off's ``bench`` (hunt-so-1) and in CI's function-hunt step.
 
-The sign-off command passed all 29, 31 and 31 checks of the three configurations (with
-``--record``, not yet under ``--release``). A top's sign-off peaked at 23.7 GB (hunt-so-1) and
-22.2 GB (top-spares-so-1); run side by side they left 14.0 GB of the machine free.
+The sign-off command passed all 29, 31 and 31 checks of the three configurations with
+``--record`` (lane-spares-so-1, top-spares-so-1, hunt-so-1), and then all 30, 32 and 32 under
+``--release`` at 00feeca (lane-spares-so-2, top-spares-so-3, hunt-so-2), every figure equal to its
+recorded row. A top's sign-off peaked at 22.2 to 23.7 GB and the partition's at 9.4 GB; two run
+side by side left 14.0 to 15.8 GB of the machine free. No release run has yet rebuilt 1.0 to 1.4
+from a clean build folder, so ``runs/release_1_4.csv`` does not exist yet.
 
 What failed on the way
 ----------------------
@@ -315,6 +318,10 @@ What failed on the way
 - The change's first stage route gave ``net6424`` two branches to the same pin, one of which the
   scratch DEF dropped: the final report stopped on an open net (RCX-0570). Branches of one net to
   one pin are now one branch.
+- top-spares-so-2 started beside lane-spares-so-2 and failed ``levels`` and ``record``: the
+  partition's run folder was emptied when both started, so the top found no run of its partition
+  and took none of the partitions' power (35.654 mW against 84.335). top-spares-so-3, after the
+  partition's run, passed.
 - spares-checks-1 stopped every check after its first on an unquoted make argument, and the clock
   gate check counted the spare gates as missing from its list; both were mended for
   spares-checks-2.

@@ -16,7 +16,8 @@ workload. One `make release` in a fresh clone of it with an empty build folder (
 201 minutes, `runs/release_1_3.rst`) gave SIGNOFF PASS under the release bars for all seven
 configurations of releases 1.0 to 1.3, passed the project's own checks on each and wrote their
 hand-offs. Release 1.4, which adds spare cells to 1.3 and makes the first change in metal alone, is
-in work (see Release 1.4 below); it becomes the product once one release run signs it off.
+in work (see Release 1.4 below): its three configurations pass sign-off under the release bars one
+by one, and it becomes the product once one release run signs it off.
 
 | release | commit | what it is |
 |---|---|---|
@@ -33,10 +34,10 @@ is the same in 1.0 and 1.1; the 1.1 column gives the top after the ECO and flat 
 The grade's column is release 1.2's 1.125 GHz build of both levels, against the same limits at
 888 ps.
 
-| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (3b06318, release-1.3; the same figures as lp-so-lane-4, lp-so-top-3 and lp-checks-2 on the layouts of 5084ce2 with the RTL of 152a035) | release 1.4, in work (spare base and change of 5c8d514: lane-spares-so-1, top-spares-so-1, hunt-so-1 with `--record`, own checks spares-checks-2 and hunt-checks-1; no release run yet) |
+| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (3b06318, release-1.3; the same figures as lp-so-lane-4, lp-so-top-3 and lp-checks-2 on the layouts of 5084ce2 with the RTL of 152a035) | release 1.4, in work (spare base and change of 5c8d514: lane-spares-so-2, top-spares-so-3, hunt-so-2 under the release bars at 00feeca, own checks spares-checks-2 and hunt-checks-1; no release run yet) |
 |---|---|---|---|---|---|---|
-| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) | **PASS** under the release bars, 30 checks, both modes (`signoff/mru_lane_lp.toml`, lp-so-lane-4) | **PASS**, 29 checks, both modes, on the spare partition (`signoff/mru_lane_spares.toml`, lane-spares-so-1); not yet under the release bars |
-| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | **PASS** under the release bars, 32 checks, both modes (`signoff/sheratan_mru_lp.toml`, lp-so-top-3, on the final RTL 152a035) | **PASS**, 31 checks, both modes, on the spare base (`signoff/sheratan_mru_spares.toml`, top-spares-so-1) and on the changed top (`signoff/sheratan_mru_hunt.toml`, hunt-so-1); not yet under the release bars |
+| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) | **PASS** under the release bars, 30 checks, both modes (`signoff/mru_lane_lp.toml`, lp-so-lane-4) | **PASS** under the release bars, 30 checks, both modes, on the spare partition (`signoff/mru_lane_spares.toml`, lane-spares-so-2) |
+| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | **PASS** under the release bars, 32 checks, both modes (`signoff/sheratan_mru_lp.toml`, lp-so-top-3, on the final RTL 152a035) | **PASS** under the release bars, 32 checks, both modes, on the spare base (`signoff/sheratan_mru_spares.toml`, top-spares-so-3) and on the changed top (`signoff/sheratan_mru_hunt.toml`, hunt-so-2) |
 | setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.7 / +10.1 ps (+19.4 as released, before flat timing dropped the engine's joint-input delay; flatfix-4) | lane as 1.0; top +23.9 / +10.7 ps; flat +17.5 / +10.1 ps (+17.0 as released; flatfix-4) | at 888 ps: lane +34.7 / +10.7 ps; top +40.8 / +10.0 ps; flat +36.0 / +10.6 ps (+34.7 as released; flatfix-4) | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps; flat +16.5 / +9.3 ps | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps, spare base and change alike; flat +16.5 / +9.2 ps |
 | core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps | 497.2 ps | 571.2 ps | 571.3 ps |
 | core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF | 69.8 ps at SS, 61.8 ps at FF | 84.1 ps at SS, 84.9 ps at FF (job's bar 85 ps) | 84.1 ps at SS, 84.9 ps at FF, spare base and change (job's bar 85 ps); the new flop's leaf at neither end |
@@ -68,8 +69,9 @@ requirements give none.
 
 Release 1.4 is release 1.3 made ready for changes in metal alone, with the first one made: spare
 cells in the base layers of both levels and the marker hunt limit raised from 8,192 to 16,384 core
-cycles (error cause 2). It is in work: its three configurations gave SIGNOFF PASS one by one and its
-own checks pass, but no release run has signed it off yet, so release 1.3 stays the product.
+cycles (error cause 2). It is in work: its three configurations gave SIGNOFF PASS under the release
+bars one by one (lane-spares-so-2, top-spares-so-3, hunt-so-2 at 00feeca) and its own checks pass,
+but no release run has signed it off from a clean build yet, so release 1.3 stays the product.
 
 - The spare base (`make -C build/lp/tree spares`, `mk/spares.mk`): groups of tied-off spares put
   into 1.3's routed databases by a stage that moves no cell of 1.3 and reroutes no net but the
@@ -77,12 +79,14 @@ own checks pass, but no release run has signed it off yet, so release 1.3 stays 
   against 15 um; 59 groups (669 cells) at the top, within 27.3 um against 30 um. Tables:
   `doc/spares_mru_lane.csv`, `doc/spares_sheratan_mru.csv`; the metal-only procedure is in
   `doc/integration.rst`. Sign-off: `signoff/mru_lane_spares.toml` (lane-spares-so-1) and
-  `signoff/sheratan_mru_spares.toml` (top-spares-so-1), SIGNOFF PASS with 1.3's figures.
+  `signoff/sheratan_mru_spares.toml` (top-spares-so-1 with `--record`, top-spares-so-3 under the
+  release bars), SIGNOFF PASS with 1.3's figures.
 - The change: `eco/hunt_limit/` patches the RTL, interface note, model, cases and bench (time-out
   bounded from both sides), and `eco/hunt_limit/metal_edit.tcl` writes the edit at named nets of
   the routed top: seven spare gates and one spare flop of two groups, routed as branches on M2 to
   M4 with every other wire held (`make -C build/lp/tree hunt-dry-run hunt-layout`). Sign-off:
-  `signoff/sheratan_mru_hunt.toml` (hunt-so-1), SIGNOFF PASS, `equiv` against the resynthesized RTL
+  `signoff/sheratan_mru_hunt.toml` (hunt-so-1, and hunt-so-2 under the release bars), SIGNOFF PASS,
+  `equiv` against the resynthesized RTL
   and `frozen` on `base_layers` and V4 to M9: no cell added, removed, moved or resized, 20 nets
   rerouted below V4. Record and pictures: `runs/release_1_4.rst`, `runs/mru_lane_spares.png`,
   `runs/sheratan_mru_spares.png`, `runs/sheratan_mru_hunt.png`.
