@@ -110,7 +110,7 @@ spare-tables:
 
 # OWN CHECKS OF THE SPARE BASE
 # Release 1.3's checks on the spare layouts: scan through every chain and the floorplan check
-# with the spares exempt, SLVT share, the clock gates, flat timing with the job's 85 ps of skew,
+# with the spares exempt, SLVT share, the clock gates, flat timing with the project's 85 ps of skew,
 # every sink's clock arrival against release 1.3's at SS and FF, the hand-off constraint check,
 # the eight-lane clock-offset run on the final netlists and the Gray report, and the exemption's
 # own passing and failing runs on copies of release 1.3's layouts. Release 1.3's flat timing

@@ -124,7 +124,7 @@ needed.
 Release 1.3 at FF
 -----------------
 
-The power recovery met the job's 85 ps with 84.1 ps at SS and 84.9 ps at FF (run release-1.3). Up
+The power recovery met the project's 85 ps with 84.1 ps at SS and 84.9 ps at FF (run release-1.3). Up
 to release 1.2 the FF figure was 8 to 14 ps below the SS one, and the 1.0 layouts of the same run
 read 81.2 and 67.4 ps. We took the worst pair of each corner from the run's tree lists and traced
 both branches in a flat session built as flat timing builds it, on the same layouts (run

@@ -39,7 +39,7 @@ unchanged and keep rebuilding. Everything runs in the power recovery's copy of t
      - +99.7 / +10.4 ps
      - +99.7 / +10.4 ps
      - +99.7 / +10.4 ps
-   * - core clock skew across the hierarchy, SS / FF (job's bar 85 ps)
+   * - core clock skew across the hierarchy, SS / FF (the project's bar 85 ps)
      - 84.1 / 84.9 ps
      - 84.1 / 84.9 ps
      - 84.1 / 84.9 ps
@@ -162,7 +162,7 @@ less far. ``doc/spares_mru_lane.csv`` and ``doc/spares_sheratan_mru.csv`` list e
 Clock arrival against release 1.3
 ---------------------------------
 
-The job asks every sink's clock arrival at SS and FF to equal 1.3's. Flat timing lists the
+Release 1.4's plan holds every sink's clock arrival at SS and FF equal to 1.3's. Flat timing lists the
 arrival at each of the 30,511 sinks, and ``scripts/clock_compare.py`` compares the lists. Three
 attempts:
 
