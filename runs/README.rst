@@ -791,6 +791,9 @@ Sign-off runs without a record of their own:
   of the partitions' power. A top's run must start after its partition's (``make signoff`` runs
   them in that order); top-spares-so-3 ran it again after lane-spares-so-2 and passed, 32 checks.
   hunt-so-2, started after lane-spares-so-2, passed 32 checks under ``--release``.
+- spares-3 and hunt-4 rebuilt the spare base and the change from the scripts of 9d85296 (``make -C
+  build/lp/tree spares hunt-layout``, 102 s): all three final DEFs are identical to those of
+  spares-2 and hunt-3 but for their header comments.
 - skew-ff-1 traced the two ends of the core clock's skew of release-1.3 at SS and FF, and of 1.0,
   from that run's build folder (``clock_skew.rst``).
 
