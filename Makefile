@@ -45,13 +45,20 @@ SIGNOFF_REPORTS := mru_lane sheratan_mru sheratan_mru_error_cause mru_lane_1125 
 	mru_lane_lp sheratan_mru_lp mru_lane_spares sheratan_mru_spares sheratan_mru_hunt
 SIGNOFF_CHAINS := signoff-chain-1.0 signoff-chain-1.2 signoff-chain-1.3
 
-# A whole sign-off starts only once SIGNOFF_MEMORY_GB are free, one start at a time and
-# SIGNOFF_START_GAP seconds apart, so that chains side by side never run out of memory. A top's
-# sign-off took up to 23.7 GB, and two side by side left 14 GB free (runs top-spares-so-1 and
-# hunt-so-1), so a third waits; build/signoff_memory.txt has each run's peak from a release.
-SIGNOFF_MEMORY_GB ?= 24
+# A whole sign-off starts only once its expected peak fits, with those of the sign-offs already
+# running, in SIGNOFF_MEMORY_BUDGET, and the machine has that much free, one start at a time and
+# SIGNOFF_START_GAP seconds apart. A top's sign-off took up to 23.7 GB and a partition's 9.4 GB;
+# two tops side by side left 14 GB free (top-spares-so-1 and hunt-so-1), since their peaks fell at
+# different times, but three killed one (release-1.4a). build/signoff_memory.txt has each run's
+# peak from a release.
+SIGNOFF_TOP_GB ?= 24
+SIGNOFF_LANE_GB ?= 10
+SIGNOFF_MEMORY_BUDGET ?= 48
 SIGNOFF_START_GAP ?= 0
-memory_gate = mkdir -p build && flock build/.signoff_start sh -c 'while [ "$$(awk "/^MemAvailable:/ { print int(\$$2 / 1048576) }" /proc/meminfo)" -lt $(SIGNOFF_MEMORY_GB) ]; do sleep 30; done; sleep $(SIGNOFF_START_GAP)' &&
+# $(call memory_gate,NAME)
+memory_gate = mkdir -p build && python3 scripts/memory_gate.py --name $(1) --folder build/.signoff_memory \
+	--gb $(if $(filter mru_lane%,$(1)),$(SIGNOFF_LANE_GB),$(SIGNOFF_TOP_GB)) --budget $(SIGNOFF_MEMORY_BUDGET) \
+	--gap $(SIGNOFF_START_GAP) &&
 
 # Each chain runs its own steps one at a time.
 CHAIN_MAKE = $(MAKE) -j1

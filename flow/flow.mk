@@ -230,7 +230,7 @@ picture-$(1): runs/$(1).png
 
 # Whole sign-off run of a level, alone on the machine
 signoff-$(1):
-	$$(memory_gate) signoff run signoff/$(1).toml -j $$(NUM_CORES) $$(SIGNOFF_FLAGS) --out build/signoff/$(1)
+	$$(call memory_gate,$(1)) signoff run signoff/$(1).toml -j $$(NUM_CORES) $$(SIGNOFF_FLAGS) --out build/signoff/$(1)
 
 early-synth-$(1): build/$(1)/synth/$(1).v
 	signoff run signoff/$(1).toml --early build/$(1)/synth/$(1).v --out build/signoff/$(1).early

@@ -59,7 +59,7 @@ eco-handoff: eco-views
 # and the project's own checks
 eco-signoff:
 	$(MAKE) --no-print-directory eco-layout eco-design
-	-$(memory_gate) signoff run $(ECO_SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/sheratan_mru_$(ECO)
+	-$(call memory_gate,sheratan_mru_$(ECO)) signoff run $(ECO_SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/sheratan_mru_$(ECO)
 	$(MAKE) --no-print-directory eco-checks
 
 # FIGURES OF RELEASE 1.0

@@ -172,7 +172,7 @@ HUNT_SIGNOFF_NAMES := mru_lane_spares sheratan_mru_spares sheratan_mru_hunt
 .PHONY: spares-signoff hunt-signoff release-1.4-handoff $(HUNT_SIGNOFF_NAMES:%=signoff-%)
 
 $(HUNT_SIGNOFF_NAMES:%=signoff-%): signoff-%:
-	$(memory_gate) signoff run signoff/$*.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$*
+	$(call memory_gate,$*) signoff run signoff/$*.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$*
 
 spares-signoff: lp-layout lp-design
 	$(MAKE) --no-print-directory -C build/lp/tree spares
@@ -187,6 +187,13 @@ hunt-signoff: hunt-tree hunt-design hunt-synth
 	$(MAKE) --no-print-directory -C build/lp/tree hunt-checks HUNT_LAYOUT_RUN="$(SIGNOFF_RUN)" \
 	  HUNT_LAYOUT_COMMIT=$$(git rev-parse --short HEAD)
 	cp build/lp/build/gray_hunt/gray_bus.rst runs/gray_bus_1_4.rst
+
+# Release 1.4's sign-off figures against those of its release run, for a later
+# release that rebuilds it
+.PHONY: release-1.4-figures
+release-1.4-figures:
+	python3 scripts/compare_figures.py --record runs/release_1_4.csv \
+	  $(foreach name,$(HUNT_SIGNOFF_NAMES),$(name)=build/signoff/$(name)/report.json)
 
 release-1.4-handoff:
 	$(MAKE) --no-print-directory -C build/lp/tree hunt-handoff

@@ -78,7 +78,7 @@ $(1)-layout: $(1)-top
 # first, whose run the top's levels check reads. Each runs whatever the other's
 # verdict, and the project's own checks follow in the copy.
 $$($(1)_SIGNOFF_NAMES:%=signoff-%): signoff-%:
-	$$(memory_gate) signoff run signoff/$$*.toml -j $$(NUM_CORES) $$(SIGNOFF_FLAGS) --out build/signoff/$$*
+	$$(call memory_gate,$$*) signoff run signoff/$$*.toml -j $$(NUM_CORES) $$(SIGNOFF_FLAGS) --out build/signoff/$$*
 
 $(1)-signoff: $(1)-layout $(1)-design
 	-$$(MAKE) --no-print-directory signoff-mru_lane_$(4)

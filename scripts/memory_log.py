@@ -69,14 +69,21 @@ def main():
             peaks[name] = max(peaks.get(name, 0), total)
         free = available_kib()
         lowest = free if lowest is None else min(lowest, free)
+        write(args.out, peaks, lowest)
         time.sleep(args.interval)
 
-    with open(args.out, "w") as out:
+    write(args.out, peaks, lowest)
+    sys.stdout.write(open(args.out).read())
+    return 0
+
+
+def write(path, peaks, lowest):
+    """The table so far, rewritten at every sample, so that a release that is stopped keeps it."""
+    with open(path + ".part", "w") as out:
         for name, peak in sorted(peaks.items()):
             out.write(f"memory {name}: peak {peak / 1048576:.1f} GB\n")
         out.write(f"memory machine: least available {(lowest or 0) / 1048576:.1f} GB\n")
-    sys.stdout.write(open(args.out).read())
-    return 0
+    os.replace(path + ".part", path)
 
 
 if __name__ == "__main__":

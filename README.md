@@ -277,8 +277,9 @@ programs that `tools/README.rst` lists for synthesis, place and route, simulatio
   timing, the hand-off constraint check, the clock-offset run on both final netlists, the
   sixteen-bus Gray report), then 1.1's error cause ECO on the top's routed database; both levels
   of the 1.125 GHz grade (1.2); both levels of the power recovery (1.3), then the spare base and
-  the metal-only change of 1.4, each with the same checks. A whole sign-off starts only with
-  24 GB free. `make release` does all of it under the release bars, logs each sign-off's peak
+  the metal-only change of 1.4, each with the same checks. A whole sign-off starts only when its
+  expected peak (24 GB a top, 10 GB a partition) fits, with those of the sign-offs already
+  running, in 48 GB, and that much is free. `make release` does all of it under the release bars, logs each sign-off's peak
   memory, compares the rebuilt 1.0's to 1.3's figures with their releases' and builds every
   hand-off.
 - `make -C build/lp/tree spares`, `hunt-dry-run`, `hunt-layout`, `spares-checks` and
