@@ -388,7 +388,7 @@ differs, and the top's tree is balanced to the grade's partition.
 Release 1.3: power recovery
 ---------------------------
 
-Release 1.3 is the product at 1.0625 GHz with less power on the same workload. It has the
+Release 1.3 is the 1.0625 GHz design with less power on the same workload. It has the
 function of release 1.1 at every port (error causes included), the same clocks, budgets,
 outlines, pins, pin order, partitions and memories, so it drops into the same chip floorplan in
 place of 1.1. Placement and clock trees are its own. What changes for the integrator:
@@ -433,7 +433,7 @@ Release 1.4 is release 1.3 with spare cells in the base layers of both levels, s
 change can go into the metal masks alone, and with the first such change: the marker hunt limit
 of 16,384 core cycles (interface note, Error causes). Function, clocks, budgets, outlines, pins,
 pin order, partitions and memories are those of 1.3 otherwise, and placement and clock trees are
-1.3's to the cell.
+1.3's to the cell. It is the current product (commit 546e385, release run release-1.4).
 
 The spares are groups of one cell of each kind below, tied off and spread by rule over each
 level. Every logic cell of a partition has a spare within 15 um, and every logic cell of the

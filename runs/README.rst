@@ -760,6 +760,20 @@ describes and a later commit holds.
      - 3,718
      - 00feeca
      - ``release_1_4.rst``
+   * - release-1.4
+     - all
+     - ``make release`` in a fresh clone: PASS for all ten configurations (1.0, 1.1's ECO top, the
+       grade, the power recovery, the spare base and the changed top), own checks PASS but the
+       spare base's clock arrival comparison (pending), 1.0's to 1.3's figures equal their
+       releases' (figures: the changed top)
+     - 40.0
+     - 0
+     - 7.4
+     - 0
+     - 0
+     - 3,718
+     - 546e385
+     - ``release_1_4.rst``
 
 Sign-off runs without a record of their own:
 
@@ -794,6 +808,26 @@ Sign-off runs without a record of their own:
 - spares-3 and hunt-4 rebuilt the spare base and the change from the scripts of 9d85296 (``make -C
   build/lp/tree spares hunt-layout``, 102 s): all three final DEFs are identical to those of
   spares-2 and hunt-3 but for their header comments.
+- release-1.4a started ``make release`` on 98801ae in a fresh clone with an empty build folder.
+  The three partitions' sign-offs passed, but three top sign-offs (1.0's, the grade's and the power
+  recovery's) each started with 24 GB free within six minutes and later peaked together: the
+  kernel killed 1.0's top run for lack of memory (``Killed``, exit 137) 16 minutes in. It was
+  stopped; 546e385 admits a sign-off by its expected peak beside those still running (at most two
+  tops), and release-1.4 started again on that commit.
+- release-1.4 ran ``make release`` on 546e385 in a fresh clone beside the locked files with an
+  empty build folder, from 09:25 to 12:50 (205 minutes), exit 0. SIGNOFF PASS under ``--release``
+  for all ten configurations: ``mru_lane`` 29, ``sheratan_mru`` 31, ``sheratan_mru_error_cause``
+  32, ``mru_lane_1125`` 30, ``sheratan_mru_1125`` 32, ``mru_lane_lp`` 30, ``sheratan_mru_lp`` 32,
+  ``mru_lane_spares`` 30, ``sheratan_mru_spares`` 32 and ``sheratan_mru_hunt`` 32 checks. The
+  figure comparisons of 1.0, 1.1, 1.2 and 1.3 passed. Own checks: 1.0's, the ECO's, the grade's,
+  the power recovery's (with the clock gate check, whose fault target failed as it must) and the
+  change's passed; the spare base's passed all but the clock arrival comparison (0.0414 ps at SS,
+  0.0212 ps at FF, as in ``signoff/pending``). Note that ``make release`` exits 0 on the sign-off
+  verdicts alone, so that miss shows only in its log (``spare base checks: FAIL``). Peak memory:
+  partitions 11.5 to 12.9 GB, tops 20.8 to 22.5 GB, never less than 15.7 GB free; at most two
+  tops ran side by side. ``runs/release_1_4.csv`` was written from its reports, and
+  ``make release-1.4-figures`` on the reports of lane-spares-so-2, top-spares-so-3 and hunt-so-2
+  found every figure equal.
 - skew-ff-1 traced the two ends of the core clock's skew of release-1.3 at SS and FF, and of 1.0,
   from that run's build folder (``clock_skew.rst``).
 

@@ -16,7 +16,8 @@ unchanged and keep rebuilding. Everything runs in the power recovery's copy of t
   change on the spare base's top.
 
 .. list-table:: Release 1.3 (release-1.3), the spare base (lane-spares-so-1, top-spares-so-1,
-   flat_spares) and the changed top (hunt-so-1, flat_hunt), all at 5c8d514's layouts
+   flat_spares) and the changed top (hunt-so-1, flat_hunt), all at 5c8d514's layouts; the release
+   run release-1.4 (546e385) gave the same sign-off figures
    :header-rows: 1
 
    * - figure
@@ -299,8 +300,45 @@ The sign-off command passed all 29, 31 and 31 checks of the three configurations
 ``--record`` (lane-spares-so-1, top-spares-so-1, hunt-so-1), and then all 30, 32 and 32 under
 ``--release`` at 00feeca (lane-spares-so-2, top-spares-so-3, hunt-so-2), every figure equal to its
 recorded row. A top's sign-off peaked at 22.2 to 23.7 GB and the partition's at 9.4 GB; two run
-side by side left 14.0 to 15.8 GB of the machine free. No release run has yet rebuilt 1.0 to 1.4
-from a clean build folder, so ``runs/release_1_4.csv`` does not exist yet.
+side by side left 14.0 to 15.8 GB of the machine free.
+
+Release run
+-----------
+
+Run release-1.4 was ``make release`` at 546e385 in a fresh clone beside the locked files, with an
+empty build folder: three chains side by side (1.0 then 1.1; the grade; 1.3 then the spare base
+and the change), 205 minutes, exit 0. Every configuration gave SIGNOFF PASS under ``--release``:
+
+.. code-block:: text
+
+   SIGNOFF PASS mru_lane: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   SIGNOFF PASS sheratan_mru: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS sheratan_mru_error_cause: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS mru_lane_1125: 30 passed; not applicable: macros, antenna, rebuilt, levels
+   SIGNOFF PASS sheratan_mru_1125: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS mru_lane_lp: 30 passed; not applicable: macros, antenna, rebuilt, levels
+   SIGNOFF PASS sheratan_mru_lp: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS mru_lane_spares: 30 passed; not applicable: macros, antenna, rebuilt, levels
+   SIGNOFF PASS sheratan_mru_spares: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS sheratan_mru_hunt: 32 passed; not applicable: antenna, rebuilt
+
+The rebuilt 1.0, 1.1, 1.2 and 1.3 matched the figures of their releases (four figure comparisons
+passed). The own checks of 1.0, the ECO, the grade, the power recovery (with the clock gate check)
+and the change passed. The spare base's passed all but the clock arrival comparison, as before:
+
+.. code-block:: text
+
+   clock compare WC: 30511 sinks, 0 new, largest difference 0.0414 ps at u_lane_1/u_ctrl.tone_setting[5].start[21]$_SDFFE_PP0P_/CLK (tolerance 0.01 ps)
+   clock compare BC: 30511 sinks, 0 new, largest difference 0.0212 ps at u_lane_6/u_ctrl.tone_setting[5].start[21]$_SDFFE_PP0P_/CLK (tolerance 0.01 ps)
+   spare base checks: FAIL
+
+``make release`` exits on the sign-off verdicts alone, so this miss is seen only in its log; it
+stands in ``signoff/pending`` after three attempts. The figures of the three 1.4 configurations
+are in ``runs/release_1_4.csv`` (written by ``scripts/compare_figures.py --write release-1.4``),
+and ``make release-1.4-figures`` on the earlier runs lane-spares-so-2, top-spares-so-3 and
+hunt-so-2 found every figure equal. Each sign-off's peak memory was logged: partitions 11.5 to
+12.9 GB, tops 20.8 to 22.5 GB, and the machine never had less than 15.7 GB free, with at most two
+tops side by side. The hand-offs of 1.1, the grade, the power recovery and 1.4 were written.
 
 What failed on the way
 ----------------------
@@ -322,6 +360,11 @@ What failed on the way
   partition's run folder was emptied when both started, so the top found no run of its partition
   and took none of the partitions' power (35.654 mW against 84.335). top-spares-so-3, after the
   partition's run, passed.
+- The first release run (release-1.4a, at 98801ae) started each sign-off once 24 GB were free.
+  Three top sign-offs started that way within six minutes and later peaked together, and the
+  kernel killed 1.0's top run for lack of memory. The run was stopped; a sign-off now starts only
+  when its expected peak (24 GB a top, 10 GB a partition) fits beside those still running within
+  48 GB (``scripts/memory_gate.py``), and release-1.4 ran on that commit.
 - spares-checks-1 stopped every check after its first on an unquoted make argument, and the clock
   gate check counted the spare gates as missing from its list; both were mended for
   spares-checks-2.

@@ -10,22 +10,23 @@ Verilog to GDS in two modes (`func`, `shift`).
 
 ![Routed top with its eight partitions](runs/sheratan_mru.png)
 
-The product is **release 1.3**, commit 3b06318: the design at 1.0625 GHz with the error cause of
-release 1.1 and 22% less power in each partition and 28% less in the unit than 1.1 on the same
-workload. One `make release` in a fresh clone of it with an empty build folder (run release-1.3,
-201 minutes, `runs/release_1_3.rst`) gave SIGNOFF PASS under the release bars for all seven
-configurations of releases 1.0 to 1.3, passed the project's own checks on each and wrote their
-hand-offs. Release 1.4, which adds spare cells to 1.3 and makes the first change in metal alone, is
-in work (see Release 1.4 below): its three configurations pass sign-off under the release bars one
-by one, and it becomes the product once one release run signs it off.
+The product is **release 1.4**, commit 546e385: release 1.3 (the design at 1.0625 GHz with the
+error cause of release 1.1 and 22% less power in each partition and 28% less in the unit than 1.1)
+with spare cells in the base layers of both levels, and the first change made with them in metal
+alone, the marker hunt limit raised to 16,384 core cycles. One `make release` in a fresh clone of
+it with an empty build folder (run release-1.4, 205 minutes, `runs/release_1_4.rst`) gave SIGNOFF
+PASS under the release bars for all ten configurations of releases 1.0 to 1.4 and wrote their
+hand-offs. The project's own checks passed on each but one: every clock arrival of the spare base
+is within 0.041 ps of 1.3's rather than equal, a miss that stands in `signoff/pending` after three
+attempts, so the spare base is not signed off in that one respect (see Release 1.4 below).
 
 | release | commit | what it is |
 |---|---|---|
 | 1.0 | a5eb737 | the signed-off design at 1.0625 GHz |
 | 1.1 | 1c2bf7c | 1.0 with a functional ECO on the top that reports the cause of every error |
 | 1.2 | 9e50ddd | 1.1 as a 1.125 GHz speed grade, in the same outlines and pins |
-| 1.3 | 3b06318 | the power recovery: 1.1's function at 1.0625 GHz with clock gating, the product |
-| 1.4 | in work | 1.3 with spare cells in the base layers of both levels, and the marker hunt limit raised to 16,384 core cycles in metal alone |
+| 1.3 | 3b06318 | the power recovery: 1.1's function at 1.0625 GHz with clock gating |
+| 1.4 | 546e385 | 1.3 with spare cells in the base layers of both levels, and the marker hunt limit raised to 16,384 core cycles in metal alone, the product |
 
 ## Targets and results
 
@@ -34,7 +35,7 @@ is the same in 1.0 and 1.1; the 1.1 column gives the top after the ECO and flat 
 The grade's column is release 1.2's 1.125 GHz build of both levels, against the same limits at
 888 ps.
 
-| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (3b06318, release-1.3; the same figures as lp-so-lane-4, lp-so-top-3 and lp-checks-2 on the layouts of 5084ce2 with the RTL of 152a035) | release 1.4, in work (spare base and change of 5c8d514: lane-spares-so-2, top-spares-so-3, hunt-so-2 under the release bars at 00feeca, own checks spares-checks-2 and hunt-checks-1; no release run yet) |
+| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (3b06318, release-1.3; the same figures as lp-so-lane-4, lp-so-top-3 and lp-checks-2 on the layouts of 5084ce2 with the RTL of 152a035) | release 1.4, spare base and changed top (546e385, release-1.4; the same figures as lane-spares-so-2, top-spares-so-3, hunt-so-2, spares-checks-2 and hunt-checks-1 on the layouts of 5c8d514) |
 |---|---|---|---|---|---|---|
 | sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) | **PASS** under the release bars, 30 checks, both modes (`signoff/mru_lane_lp.toml`, lp-so-lane-4) | **PASS** under the release bars, 30 checks, both modes, on the spare partition (`signoff/mru_lane_spares.toml`, lane-spares-so-2) |
 | sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | **PASS** under the release bars, 32 checks, both modes (`signoff/sheratan_mru_lp.toml`, lp-so-top-3, on the final RTL 152a035) | **PASS** under the release bars, 32 checks, both modes, on the spare base (`signoff/sheratan_mru_spares.toml`, top-spares-so-3) and on the changed top (`signoff/sheratan_mru_hunt.toml`, hunt-so-2) |
@@ -69,9 +70,12 @@ requirements give none.
 
 Release 1.4 is release 1.3 made ready for changes in metal alone, with the first one made: spare
 cells in the base layers of both levels and the marker hunt limit raised from 8,192 to 16,384 core
-cycles (error cause 2). It is in work: its three configurations gave SIGNOFF PASS under the release
-bars one by one (lane-spares-so-2, top-spares-so-3, hunt-so-2 at 00feeca) and its own checks pass,
-but no release run has signed it off from a clean build yet, so release 1.3 stays the product.
+cycles (error cause 2). It is the product, commit 546e385: the release run release-1.4 (`make
+release` in a fresh clone with an empty build folder, 205 minutes) gave SIGNOFF PASS under the
+release bars for its three configurations and for the seven of 1.0 to 1.3, whose figures matched
+their releases'. Its figures are in `runs/release_1_4.csv`, which `make release-1.4-figures`
+compares with a rebuild. Its own checks passed but for the spare base's clock arrival comparison
+(Open, below).
 
 - The spare base (`make -C build/lp/tree spares`, `mk/spares.mk`): groups of tied-off spares put
   into 1.3's routed databases by a stage that moves no cell of 1.3 and reroutes no net but the
@@ -95,15 +99,16 @@ but no release run has signed it off from a clean build yet, so release 1.3 stay
   (`runs/clock_skew.rst`); `make signoff` and `make release` run the 1.0/1.1, 1.2 and 1.3/1.4
   chains side by side with a memory gate, and take in 1.4 and 1.3's recorded figures.
 - Open: the clock arrival of every sink of the spare base is within 0.041 ps of 1.3's at SS and
-  0.021 ps at FF, not equal (`signoff/pending`, three attempts); the release run of 1.4, and with
-  it `runs/release_1_4.csv`, is still to come; the restructured `make signoff` and `make release`
-  have been run only in parts.
+  0.021 ps at FF, not equal as the plan asks (`signoff/pending`, three attempts; release-1.4 read
+  0.0414 and 0.0212 ps). Flat skew and the latest arrival are unchanged at 0.1 ps. `make release`
+  exits on the sign-off verdicts alone, so an own check's failure shows only in its log.
 
 ## Release 1.3
 
-Release 1.3 is **the product at 1.0625 GHz**: release 1.1's function at every port, the same
-clocks, budgets, outlines, pins, partitions and memories, with less power on the same workload.
-Releases 1.0, 1.1 and 1.2 are kept exactly as they were and rebuild with their recorded figures.
+Release 1.3 is the power recovery at 1.0625 GHz, the product until release 1.4: release 1.1's
+function at every port, the same clocks, budgets, outlines, pins, partitions and memories, with
+less power on the same workload. Releases 1.0, 1.1 and 1.2 are kept exactly as they were and
+rebuild with their recorded figures.
 
 - What changed: every register group of a tone clocks only in its own load cycle, counted from
   the release (a clock gate each, 77 a partition), the NCO settings, readout word, mixer inputs
