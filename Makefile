@@ -38,8 +38,9 @@ clean:
 # project's own checks, in three chains that run side by side: release 1.0 then 1.1's ECO in
 # this tree; the 1.125 GHz speed grade (1.2) in its copy; the power recovery (1.3), then the
 # spare base and the metal-only change (1.4) in theirs. Each step runs whatever an earlier
-# verdict, and the last line fails unless all ten are PASS. SIGNOFF_FLAGS=--release applies the
-# release bars.
+# verdict; a failed step of the project's own checks is listed in build/signoff_steps.failed, and
+# the last line fails unless all ten verdicts are PASS and no step failed. SIGNOFF_FLAGS=--release
+# applies the release bars.
 SIGNOFF_RUN ?= make-signoff
 SIGNOFF_REPORTS := mru_lane sheratan_mru sheratan_mru_error_cause mru_lane_1125 sheratan_mru_1125 \
 	mru_lane_lp sheratan_mru_lp mru_lane_spares sheratan_mru_spares sheratan_mru_hunt
@@ -65,8 +66,12 @@ CHAIN_MAKE = $(MAKE) -j1
 
 .PHONY: $(SIGNOFF_CHAINS)
 signoff:
-	-$(MAKE) -k -j $(words $(SIGNOFF_CHAINS)) $(SIGNOFF_CHAINS)
-	python3 -c "import json, sys; verdicts = [json.load(open(f'build/signoff/{name}/report.json'))['verdict'] for name in sys.argv[1:]]; print('sign-off verdicts:', verdicts); sys.exit(0 if all(v == 'PASS' for v in verdicts) else 1)" $(SIGNOFF_REPORTS)
+	mkdir -p build && rm -f build/signoff_steps.failed
+	$(MAKE) -k -j $(words $(SIGNOFF_CHAINS)) $(SIGNOFF_CHAINS) || echo "a chain stopped" >> build/signoff_steps.failed
+	python3 -c "import json, sys; verdicts = [json.load(open(f'build/signoff/{name}/report.json'))['verdict'] for name in sys.argv[1:]]; print('sign-off verdicts:', verdicts); sys.exit(0 if all(v == 'PASS' for v in verdicts) else 1)" $(SIGNOFF_REPORTS); \
+	  verdicts=$$?; \
+	  if [ -s build/signoff_steps.failed ]; then echo "failed steps:"; cat build/signoff_steps.failed; exit 1; fi; \
+	  exit $$verdicts
 
 signoff-chain-1.0:
 	$(CHAIN_MAKE) gds-mru_lane
@@ -76,19 +81,19 @@ signoff-chain-1.0:
 	-$(CHAIN_MAKE) signoff-sheratan_mru
 	$(CHAIN_MAKE) checks flat-timing handoff-sdc-check bench-netlist SCAN_STAGE=eco GRAY_STAGE=final
 	$(CHAIN_MAKE) gray-report GRAY_LAYOUT_RUN="$(SIGNOFF_RUN)" GRAY_LAYOUT_COMMIT=$$(git rev-parse --short HEAD)
-	$(CHAIN_MAKE) eco-signoff
+	$(CHAIN_MAKE) eco-signoff || echo eco-signoff >> build/signoff_steps.failed
 
 signoff-chain-1.2:
-	-$(CHAIN_MAKE) grade-signoff GRADE=1125
+	$(CHAIN_MAKE) grade-signoff GRADE=1125 || echo grade-signoff >> build/signoff_steps.failed
 
 signoff-chain-1.3:
-	-$(CHAIN_MAKE) lp-signoff
-	-$(CHAIN_MAKE) spares-signoff
-	-$(CHAIN_MAKE) hunt-signoff
+	$(CHAIN_MAKE) lp-signoff || echo lp-signoff >> build/signoff_steps.failed
+	$(CHAIN_MAKE) spares-signoff || echo spares-signoff >> build/signoff_steps.failed
+	$(CHAIN_MAKE) hunt-signoff || echo hunt-signoff >> build/signoff_steps.failed
 
 # RELEASE
-# Release 1.4: the whole sign-off under the release bars, with the peak memory of each sign-off
-# logged, the rebuilt 1.0's, 1.1's, 1.2's and 1.3's figures against those of their releases, then
+# The whole sign-off under the release bars, with the peak memory of each sign-off logged, the
+# rebuilt 1.0's, 1.1's, 1.2's, 1.3's and 1.4's figures against those of their releases, then
 # the hand-off views of 1.1 (the ECO's top and the 1.0 partition), of both levels of the speed
 # grade, of both levels of the power recovery and of release 1.4 (the spare partition and the
 # changed top).
@@ -105,6 +110,7 @@ release:
 	$(MAKE) release-1.1-figures
 	$(MAKE) release-1.2-figures
 	$(MAKE) release-1.3-figures
+	$(MAKE) release-1.4-figures
 	$(MAKE) eco-handoff
 	$(MAKE) grade-handoff GRADE=1125
 	$(MAKE) lp-handoff

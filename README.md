@@ -100,8 +100,10 @@ compares with a rebuild. Its own checks passed but for the spare base's clock ar
   chains side by side with a memory gate, and take in 1.4 and 1.3's recorded figures.
 - Open: the clock arrival of every sink of the spare base is within 0.041 ps of 1.3's at SS and
   0.021 ps at FF, not equal as the plan asks (`signoff/pending`, three attempts; release-1.4 read
-  0.0414 and 0.0212 ps). Flat skew and the latest arrival are unchanged at 0.1 ps. `make release`
-  exits on the sign-off verdicts alone, so an own check's failure shows only in its log.
+  0.0414 and 0.0212 ps). Flat skew and the latest arrival are unchanged at 0.1 ps. At 546e385
+  `make release` exited on the sign-off verdicts alone, so that miss showed only in its log; from
+  the next commit on, `make signoff` and `make release` also fail on a failed step of the own
+  checks, and so fail while this miss stands.
 
 ## Release 1.3
 
@@ -284,7 +286,8 @@ programs that `tools/README.rst` lists for synthesis, place and route, simulatio
   of the 1.125 GHz grade (1.2); both levels of the power recovery (1.3), then the spare base and
   the metal-only change of 1.4, each with the same checks. A whole sign-off starts only when its
   expected peak (24 GB a top, 10 GB a partition) fits, with those of the sign-offs already
-  running, in 48 GB, and that much is free. `make release` does all of it under the release bars, logs each sign-off's peak
+  running, in 48 GB, and that much is free. `make signoff` fails unless every verdict is PASS
+  and every step of the own checks passed. `make release` does all of it under the release bars, logs each sign-off's peak
   memory, compares the rebuilt 1.0's to 1.3's figures with their releases' and builds every
   hand-off.
 - `make -C build/lp/tree spares`, `hunt-dry-run`, `hunt-layout`, `spares-checks` and
