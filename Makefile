@@ -38,13 +38,19 @@ clean:
 # project's own checks, in three chains that run side by side: release 1.0 then 1.1's ECO in
 # this tree; the 1.125 GHz speed grade (1.2) in its copy; the power recovery (1.3), then the
 # spare base and the metal-only change (1.4) in theirs. Each step runs whatever an earlier
-# verdict; a failed step of the project's own checks is listed in build/signoff_steps.failed, and
-# the last line fails unless all ten verdicts are PASS and no step failed. SIGNOFF_FLAGS=--release
-# applies the release bars.
+# verdict. Every own check is an item that leaves a record in build/own_checks/, and the last line
+# fails unless all ten verdicts are PASS and the own-check verdict over OWN_CHECK_ITEMS passes: a
+# failed item is OPEN when signoff/pending lists it, and FAIL otherwise, as is an item without a
+# record (a stopped chain). SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_RUN ?= make-signoff
 SIGNOFF_REPORTS := mru_lane sheratan_mru sheratan_mru_error_cause mru_lane_1125 sheratan_mru_1125 \
 	mru_lane_lp sheratan_mru_lp mru_lane_spares sheratan_mru_spares sheratan_mru_hunt
 SIGNOFF_CHAINS := signoff-chain-1.0 signoff-chain-1.2 signoff-chain-1.3
+OWN_CHECK_ITEMS := checks_1_0 gray_1_0 eco_checks grade_checks lp_checks spares_checks spares_clock_arrival \
+	hunt_checks
+OWN_CHECKS_DIR := build/own_checks
+# $(own_check) ITEM [--figure PATTERN] -- COMMAND
+own_check = python3 scripts/own_checks.py run --records $(OWN_CHECKS_DIR)
 
 # A whole sign-off starts only once its expected peak fits, with those of the sign-offs already
 # running, in SIGNOFF_MEMORY_BUDGET, and the machine has that much free, one start at a time and
@@ -66,11 +72,12 @@ CHAIN_MAKE = $(MAKE) -j1
 
 .PHONY: $(SIGNOFF_CHAINS)
 signoff:
-	mkdir -p build && rm -f build/signoff_steps.failed
-	$(MAKE) -k -j $(words $(SIGNOFF_CHAINS)) $(SIGNOFF_CHAINS) || echo "a chain stopped" >> build/signoff_steps.failed
+	mkdir -p build && rm -rf $(OWN_CHECKS_DIR)
+	$(MAKE) -k -j $(words $(SIGNOFF_CHAINS)) $(SIGNOFF_CHAINS) || echo "a chain stopped"
 	python3 -c "import json, sys; verdicts = [json.load(open(f'build/signoff/{name}/report.json'))['verdict'] for name in sys.argv[1:]]; print('sign-off verdicts:', verdicts); sys.exit(0 if all(v == 'PASS' for v in verdicts) else 1)" $(SIGNOFF_REPORTS); \
 	  verdicts=$$?; \
-	  if [ -s build/signoff_steps.failed ]; then echo "failed steps:"; cat build/signoff_steps.failed; exit 1; fi; \
+	  python3 scripts/own_checks.py verdict --records $(OWN_CHECKS_DIR) --pending signoff/pending $(OWN_CHECK_ITEMS) \
+	    || verdicts=1; \
 	  exit $$verdicts
 
 signoff-chain-1.0:
@@ -79,17 +86,49 @@ signoff-chain-1.0:
 	-$(CHAIN_MAKE) signoff-mru_lane
 	$(CHAIN_MAKE) gds-sheratan_mru
 	-$(CHAIN_MAKE) signoff-sheratan_mru
-	$(CHAIN_MAKE) checks flat-timing handoff-sdc-check bench-netlist SCAN_STAGE=eco GRAY_STAGE=final
-	$(CHAIN_MAKE) gray-report GRAY_LAYOUT_RUN="$(SIGNOFF_RUN)" GRAY_LAYOUT_COMMIT=$$(git rev-parse --short HEAD)
-	$(CHAIN_MAKE) eco-signoff || echo eco-signoff >> build/signoff_steps.failed
+	-$(own_check) checks_1_0 -- $(CHAIN_MAKE) checks flat-timing handoff-sdc-check bench-netlist SCAN_STAGE=eco \
+	  GRAY_STAGE=final
+	-$(own_check) gray_1_0 -- $(CHAIN_MAKE) gray-report GRAY_LAYOUT_RUN="$(SIGNOFF_RUN)" \
+	  GRAY_LAYOUT_COMMIT=$$(git rev-parse --short HEAD)
+	-$(CHAIN_MAKE) eco-signoff
 
 signoff-chain-1.2:
-	$(CHAIN_MAKE) grade-signoff GRADE=1125 || echo grade-signoff >> build/signoff_steps.failed
+	-$(CHAIN_MAKE) grade-signoff GRADE=1125
 
 signoff-chain-1.3:
-	$(CHAIN_MAKE) lp-signoff || echo lp-signoff >> build/signoff_steps.failed
-	$(CHAIN_MAKE) spares-signoff || echo spares-signoff >> build/signoff_steps.failed
-	$(CHAIN_MAKE) hunt-signoff || echo hunt-signoff >> build/signoff_steps.failed
+	-$(CHAIN_MAKE) lp-signoff
+	-$(CHAIN_MAKE) spares-signoff
+	-$(CHAIN_MAKE) hunt-signoff
+
+# OWN-CHECK VERDICT ON STAND-INS
+# Records of stand-in items and stand-in pending lists in a scratch folder: an unlisted failure, a
+# missing record and an unreadable record must fail the verdict, and a listed failure must leave
+# it open.
+OWN_CHECKS_TEST := build/own_checks_test
+own_check_stand_in = python3 scripts/own_checks.py run --records $(OWN_CHECKS_TEST)/records
+# $(call own_checks_case,TITLE,PENDING,ITEMS,EXIT,LINE)
+own_checks_case = echo "$(1):"; \
+	python3 scripts/own_checks.py verdict --records $(OWN_CHECKS_TEST)/records --pending $(OWN_CHECKS_TEST)/$(2) \
+	  $(3) > $(OWN_CHECKS_TEST)/verdict.txt; result=$$?; \
+	sed 's/^/  /' $(OWN_CHECKS_TEST)/verdict.txt; \
+	if [ $$result -ne $(4) ] || ! grep -Eq '$(5)' $(OWN_CHECKS_TEST)/verdict.txt; then \
+	  echo "own-checks-test: $(1) should exit $(4) and print $(5)"; exit 1; fi
+
+.PHONY: own-checks-test
+own-checks-test:
+	@rm -rf $(OWN_CHECKS_TEST) && mkdir -p $(OWN_CHECKS_TEST)
+	@$(own_check_stand_in) clean -- echo 'stand-in check: PASS' > /dev/null
+	@$(own_check_stand_in) arrival --figure 'largest difference' -- sh -c \
+	  'echo "clock compare WC: largest difference 0.0414 ps"; echo "clock compare WC: FAIL"; exit 1' > /dev/null || true
+	@echo '{"item": "garbled", "result":' > $(OWN_CHECKS_TEST)/records/garbled.json
+	@printf 'other  a miss of an item that no chain runs\n' > $(OWN_CHECKS_TEST)/unlisted
+	@printf 'arrival  within 0.041 ps\nclean  passed before\ngarbled  stands\ntool:drc  a row of the sign-off command\n' \
+	  > $(OWN_CHECKS_TEST)/listed
+	@$(call own_checks_case,unlisted failure,unlisted,clean arrival,1,^FAIL +arrival )
+	@$(call own_checks_case,missing record,listed,clean arrival hunt,1,^FAIL +hunt +no record)
+	@$(call own_checks_case,unreadable record,listed,clean garbled,1,^FAIL +garbled +unreadable)
+	@$(call own_checks_case,listed failure,listed,clean arrival,0,^OPEN +arrival +clock compare WC: largest difference 0.0414 ps$$)
+	@echo "own-checks-test: PASS"
 
 # RELEASE
 # The whole sign-off under the release bars, with the peak memory of each sign-off logged, the

@@ -60,7 +60,7 @@ eco-handoff: eco-views
 eco-signoff:
 	$(MAKE) --no-print-directory eco-layout eco-design
 	-$(call memory_gate,sheratan_mru_$(ECO)) signoff run $(ECO_SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/sheratan_mru_$(ECO)
-	$(MAKE) --no-print-directory eco-checks
+	$(own_check) eco_checks -- $(MAKE) --no-print-directory eco-checks
 
 # FIGURES OF RELEASE 1.0
 # A rebuilt 1.0 must give every figure of the release-1 run, to the record's precision.

@@ -178,14 +178,18 @@ spares-signoff: lp-layout lp-design
 	$(MAKE) --no-print-directory -C build/lp/tree spares
 	-$(MAKE) --no-print-directory signoff-mru_lane_spares
 	-$(MAKE) --no-print-directory signoff-sheratan_mru_spares
-	$(MAKE) --no-print-directory -C build/lp/tree spares-checks SPARE_LAYOUT_RUN="$(SIGNOFF_RUN)" \
-	  SPARE_LAYOUT_COMMIT=$$(git rev-parse --short HEAD)
+	status=0; \
+	$(own_check) spares_checks -- $(MAKE) --no-print-directory -C build/lp/tree spares-checks \
+	  SPARE_LAYOUT_RUN="$(SIGNOFF_RUN)" SPARE_LAYOUT_COMMIT=$$(git rev-parse --short HEAD) || status=1; \
+	$(own_check) spares_clock_arrival --figure 'largest difference' -- \
+	  $(MAKE) --no-print-directory -C build/lp/tree spares-clock-arrival || status=1; \
+	exit $$status
 
 hunt-signoff: hunt-tree hunt-design hunt-synth
 	$(MAKE) --no-print-directory -C build/lp/tree hunt-layout
 	-$(MAKE) --no-print-directory signoff-sheratan_mru_hunt
-	$(MAKE) --no-print-directory -C build/lp/tree hunt-checks HUNT_LAYOUT_RUN="$(SIGNOFF_RUN)" \
-	  HUNT_LAYOUT_COMMIT=$$(git rev-parse --short HEAD)
+	$(own_check) hunt_checks -- $(MAKE) --no-print-directory -C build/lp/tree hunt-checks \
+	  HUNT_LAYOUT_RUN="$(SIGNOFF_RUN)" HUNT_LAYOUT_COMMIT=$$(git rev-parse --short HEAD)
 	cp build/lp/build/gray_hunt/gray_bus.rst runs/gray_bus_1_4.rst
 
 # Release 1.4's sign-off figures against those of its release run, for a later

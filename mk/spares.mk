@@ -111,12 +111,14 @@ spare-tables:
 # OWN CHECKS OF THE SPARE BASE
 # Release 1.3's checks on the spare layouts: scan through every chain and the floorplan check
 # with the spares exempt, SLVT share, the clock gates, flat timing with the project's 85 ps of skew,
-# every sink's clock arrival against release 1.3's at SS and FF, the hand-off constraint check,
-# the eight-lane clock-offset run on the final netlists and the Gray report, and the exemption's
-# own passing and failing runs on copies of release 1.3's layouts. Release 1.3's flat timing
-# (build/flat) must stand. The spare tables come with the layouts.
+# the hand-off constraint check, the eight-lane clock-offset run on the final netlists and the Gray
+# report, and the exemption's own passing and failing runs on copies of release 1.3's layouts. The
+# spare tables come with the layouts. spares-clock-arrival then compares every sink's clock arrival
+# with release 1.3's at SS and FF, from the trees of both flat timing runs, so release 1.3's
+# (build/flat) must stand and spares-checks must have run.
 SPARE_CHECKS_DIR := build/checks_spares
 SPARE_FLAT_DIR := build/flat_spares
+SPARE_CLOCK_REFERENCE := build/flat
 SPARE_LAYOUT_RUN ?= spare base
 SPARE_LAYOUT_COMMIT ?= working tree
 SPARE_CHECK_VARS = CHECKS_DIR=$(SPARE_CHECKS_DIR) LANE_VIEWS_DIR=$(SPARE_LANE_VIEWS) \
@@ -142,8 +144,13 @@ spares-checks: spares
 	    GRAY_LAYOUT_COMMIT="$(SPARE_LAYOUT_COMMIT)" || { echo "spares: $$target FAIL"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory spare-checks SCAN_STAGE=eco CHECKS_DIR=build/checks_spare_faults || status=1; \
-	for corner in WC BC; do \
-	  python3 scripts/clock_compare.py build/flat/tree_$$corner.tsv $(SPARE_FLAT_DIR)/tree_$$corner.tsv --corner $$corner \
-	    || status=1; \
-	done; \
 	if [ $$status -ne 0 ]; then echo "spare base checks: FAIL"; exit 1; fi; echo "spare base checks: PASS"
+
+.PHONY: spares-clock-arrival
+spares-clock-arrival:
+	@status=0; \
+	for corner in WC BC; do \
+	  python3 scripts/clock_compare.py $(SPARE_CLOCK_REFERENCE)/tree_$$corner.tsv $(SPARE_FLAT_DIR)/tree_$$corner.tsv \
+	    --corner $$corner || status=1; \
+	done; \
+	exit $$status

@@ -83,7 +83,7 @@ $$($(1)_SIGNOFF_NAMES:%=signoff-%): signoff-%:
 $(1)-signoff: $(1)-layout $(1)-design
 	-$$(MAKE) --no-print-directory signoff-mru_lane_$(4)
 	-$$(MAKE) --no-print-directory signoff-sheratan_mru_$(4)
-	$$(MAKE) --no-print-directory $(1)-checks
+	$$(own_check) $(1)_checks -- $$(MAKE) --no-print-directory $(1)-checks
 
 # OWN CHECKS
 # The same checks as for 1.0, run by the copy's own rules on the copy's

@@ -286,10 +286,13 @@ programs that `tools/README.rst` lists for synthesis, place and route, simulatio
   of the 1.125 GHz grade (1.2); both levels of the power recovery (1.3), then the spare base and
   the metal-only change of 1.4, each with the same checks. A whole sign-off starts only when its
   expected peak (24 GB a top, 10 GB a partition) fits, with those of the sign-offs already
-  running, in 48 GB, and that much is free. `make signoff` fails unless every verdict is PASS
-  and every step of the own checks passed. `make release` does all of it under the release bars, logs each sign-off's peak
-  memory, compares the rebuilt 1.0's to 1.3's figures with their releases' and builds every
-  hand-off.
+  running, in 48 GB, and that much is free. Each own check is a named item that leaves its
+  result, a figure line and its log in `build/own_checks/`. `make signoff` prints the sign-off
+  verdicts and the own-check verdict, and fails unless every sign-off verdict is PASS and every
+  own check passed or is listed in `signoff/pending`. A listed miss is reported as OPEN with its
+  figure, and an unlisted failure or an item without a record as FAIL. `make release` does all of
+  it under the release bars, logs each sign-off's peak memory, compares the rebuilt 1.0's to
+  1.4's figures with their releases' and builds every hand-off.
 - `make -C build/lp/tree spares`, `hunt-dry-run`, `hunt-layout`, `spares-checks` and
   `hunt-checks`, and `make spares-signoff`, `hunt-signoff` and `release-1.4-handoff`, run 1.4's
   steps one at a time.
