@@ -1,4 +1,4 @@
-include = ["signoff/sheratan_mru.limits.toml", "signoff/sheratan_mru.common.toml"]
+include = ["signoff/sheratan_mru.limits.toml", "signoff/sheratan_mru.common.toml", "signoff/sheratan_mru.product.toml"]
 design = "designs/sheratan_mru.json"
 
 # The partition's build, whose views and GDS the top reads

@@ -1,7 +1,7 @@
 # The top at the 1.125 GHz speed grade: release 1.1's function in the same outline, pins, partitions
 # and memories. The design is the grade's patched copy of the tree, which make grade-tree builds,
 # and the partition's views are the grade's own.
-include = ["signoff/sheratan_mru_1125.limits.toml", "signoff/sheratan_mru.common.toml"]
+include = ["signoff/sheratan_mru_1125.limits.toml", "signoff/sheratan_mru.common.toml", "signoff/sheratan_mru.product.toml"]
 design = "$grade/sheratan_mru.json"
 
 [vars]

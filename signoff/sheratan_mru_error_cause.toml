@@ -1,6 +1,6 @@
 # Release 1.1: the error cause ECO on the top's routed 1.0 database. The limits, corners, modes,
 # memories and power are the top's own; the design is the patched copy that make builds.
-include = ["signoff/sheratan_mru.limits.toml", "signoff/sheratan_mru.common.toml"]
+include = ["signoff/sheratan_mru.limits.toml", "signoff/sheratan_mru.common.toml", "signoff/sheratan_mru.product.toml"]
 design = "$eco/design.json"
 
 [vars]

@@ -2,7 +2,7 @@
 # base's routed top by rewiring spare cells. The design is the copy of the tree with the patches of
 # eco/hunt_limit/ after those of the power recovery, which make hunt-tree builds, and the layout is
 # made by make -C build/lp/tree hunt-layout. The partitions are the spare base's.
-include = ["signoff/sheratan_mru.limits.toml", "signoff/sheratan_mru.common.toml"]
+include = ["signoff/sheratan_mru.limits.toml", "signoff/sheratan_mru.common.toml", "signoff/sheratan_mru.product.toml"]
 design = "$hunt/sheratan_mru.json"
 
 [vars]

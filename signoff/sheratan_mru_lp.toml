@@ -2,7 +2,7 @@
 # outline, pins, partitions and memories, with each memory's clock gated by its chip enable. The
 # design is the patched copy of the tree, which make lp-tree builds, and the partitions are the
 # power recovery's own.
-include = ["signoff/sheratan_mru.limits.toml", "signoff/sheratan_mru.common.toml"]
+include = ["signoff/sheratan_mru.limits.toml", "signoff/sheratan_mru.common.toml", "signoff/sheratan_mru.product.toml"]
 design = "$lp/sheratan_mru.json"
 
 [vars]

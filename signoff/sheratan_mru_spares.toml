@@ -2,7 +2,7 @@
 # spare cells in its base layers, over the spare partition's views. The design is release 1.3's,
 # from the patched copy of the tree that make lp-tree builds, and make -C build/lp/tree spares
 # builds the layout.
-include = ["signoff/sheratan_mru.limits.toml", "signoff/sheratan_mru.common.toml"]
+include = ["signoff/sheratan_mru.limits.toml", "signoff/sheratan_mru.common.toml", "signoff/sheratan_mru.product.toml"]
 design = "$lp/sheratan_mru.json"
 
 [vars]
