@@ -8,7 +8,7 @@ TEST_JOBS ?= 4
 TEST_DIR := build/test
 TEST_CHECKS := lock,design,bench,coverage,mutants
 TEST_STEPS := flow-mru_lane function-sheratan_mru function-mru_lane function-error_cause function-grade_1125 \
-	function-lp function-hunt equivalence-mru_lane early-mru_lane synthesis-sheratan_mru early-sheratan_mru \
+	function-lp function-hunt function-compact equivalence-mru_lane early-mru_lane synthesis-sheratan_mru early-sheratan_mru \
 	floorplan-mru_lane
 # Steps that run side by side, each with TEST_JOBS threads: the partition's flow and the steps
 # after it beside the function steps. Within a step make runs one job at a time, since the
@@ -91,6 +91,13 @@ test-function-hunt:
 	  signoff run signoff/sheratan_mru_hunt.toml --only $(VARIANT_TEST_CHECKS) \
 	  -j $(TEST_JOBS) --out build/signoff/test_sheratan_mru_hunt && \
 	  python3 scripts/checks_passed.py build/signoff/test_sheratan_mru_hunt/report.json $(subst $(comma), ,$(VARIANT_TEST_CHECKS)))
+
+# Release 1.5's compact derivative: the same bench on the RTL with the weight memory pairs
+test-function-compact:
+	$(call test_step,function-compact,$(STEP_MAKE) compact-tree compact-design && \
+	  signoff run signoff/sheratan_mru_compact.toml --only $(VARIANT_TEST_CHECKS) \
+	  -j $(TEST_JOBS) --out build/signoff/test_sheratan_mru_compact && \
+	  python3 scripts/checks_passed.py build/signoff/test_sheratan_mru_compact/report.json $(subst $(comma), ,$(VARIANT_TEST_CHECKS)))
 
 # PARTITION THROUGH PLACEMENT
 test-flow-mru_lane:

@@ -478,6 +478,8 @@ def main():
     parser.add_argument("--margin", type=float, required=True, help="um kept for the group's own spread")
     parser.add_argument("--pitch", type=float, default=2.0, help="um between candidate targets")
     parser.add_argument("--search", type=float, default=6.0, help="um from its target that a spare may go")
+    parser.add_argument("--cover", choices=["smaller", "greedy"], default="smaller",
+                        help="smaller: the smaller of the grid and the greedy cover; greedy: targets on the cells alone")
     parser.add_argument("--plan", required=True)
     args = parser.parse_args()
 
@@ -485,8 +487,10 @@ def main():
     cells, skipped = read_cells(args.def_file, sizes, classes)
     # The smaller of an even grid and a greedy cover: the grid serves a full rectangle, such as the
     # partition, and the greedy cover a sparse one, such as the top's band and channels.
-    targets = min(grid_cover(cells, args.reach - args.margin),
-                  greedy_cover(cells, args.reach - args.margin, args.pitch), key=len)
+    # A band with partitions below it wants the greedy cover, whose targets lie where the cells are:
+    # the grid can put a target over a partition, out of a spare's search from any free site.
+    greedy = greedy_cover(cells, args.reach - args.margin, args.pitch)
+    targets = greedy if args.cover == "greedy" else min(grid_cover(cells, args.reach - args.margin), greedy, key=len)
     targets.sort(key=lambda point: (round(point[1] / 10), point[0]))
 
     tie = f"TIELOx1_ASAP7_75t_{THRESHOLD}"
