@@ -156,3 +156,13 @@ release-1.5-figures:
 compact-check-%:
 	$(MAKE) --no-print-directory -C $(COMPACT_COPY) $* $(COMPACT_CHECK_VARS) GRAY_LAYOUT_RUN="$(COMPACT_LAYOUT_RUN)" \
 	  GRAY_LAYOUT_COMMIT="$(COMPACT_LAYOUT_COMMIT)"
+
+# WORST PATHS BY CLASS
+# The copy's record of the derivative's top with the spare partition, as runs/worst_paths_1_5.rst;
+# WORST_LAYOUT_RUNS and WORST_LAYOUT_COMMIT must name the layouts.
+.PHONY: compact-worst-paths
+compact-worst-paths:
+	$(MAKE) --no-print-directory -C $(COMPACT_COPY) worst-paths $(COMPACT_FLOW_VARS) HANDOFF_DIR=build/handoff_compact \
+	  WORST_LANE_RESULTS=$(COMPACT_LANE_RESULTS) WORST_TOP_RESULTS=$(COMPACT_RESULTS) WORST_LANE_VIEWS=$(COMPACT_LANE)/views \
+	  WORST_LAYOUT_RUNS="$(WORST_LAYOUT_RUNS)" WORST_LAYOUT_COMMIT="$(WORST_LAYOUT_COMMIT)"
+	cp $(COMPACT_COPY)/runs/worst_paths.rst runs/worst_paths_1_5.rst
