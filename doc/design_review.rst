@@ -458,3 +458,54 @@ Rows 20 to 24 are that review's.
        no tree is rebuilt. The new flop takes a leaf at neither end of the skew at either corner.
      - own clock-arrival comparison of the spare base against 1.3 (within 0.041 ps, pending as
        not equal); flat skew at SS and FF on the changed top (84.1 and 84.9 ps)
+
+Release 1.5: the compact derivative
+-----------------------------------
+
+Release 1.5 builds each weight memory of release 1.4 from two 256x64 halves and shrinks the top's
+north band to their height, over release 1.4's spare partition. The plan was reviewed, with the
+requirements, the derivative's locked limits, the released RTL, floorplan, clock and spare scripts,
+their run records and the kit's memory views, by a reviewer who worked cases through it. Rows 25
+to 27 are that review's. The plan was fixed before design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 25
+     - A rebuilt top tree against the project's 85 ps at both corners. Release 1.4 reads 84.1 ps
+       at SS and 84.9 ps at FF; its FF pair is a top register late against a partition register,
+       because the top's SLVT subtree keeps 67% of its SS delay at FF and the partitions' RVT tree
+       56%, while the balance and the trim work at SS alone. The memory branch step would also
+       re-parent and pad a gate shared by two halves twice.
+     - serious
+     - The top's tree and pads are built of the partitions' threshold class as far as the
+       insertion limit allows, and the balance is checked at SS and FF. A gate with two memories
+       is handled once and padded to its later clock pin.
+     - flat skew at SS and FF on the derivative, with both sinks named (``runs/release_1_5.rst``)
+   * - 26
+     - The pair's orientation and gap do not follow from the plan. The 256x64 has its 139 signal
+       pins on one 42 um edge on M4 and blocks M1 to M4, and the grid keeps 2 um round each
+       memory. Both halves facing the middle turns one half's pins onto the other's back; pins
+       facing outward puts the gate 16.7 um from each clock pin. The wider pair also stands over
+       more of each lane's north pins, which cannot move.
+     - serious
+     - Pins face each other across a gap of about 12 um sized from the M3, M5 and M7 pitches (west
+       half mirrored), the gate at the gap's north end beside both clock pins. The band below and
+       beside each pair leaves the partitions' north pins their way out.
+     - global route overflow near the pairs; the floorplan check's macro rules; the layout picture
+   * - 27
+     - Spares placed before the clock tree. The scan stitch during placement stops on a scan flop
+       that is not a core clock register, a cover planned before the tree and its repairs misses
+       cells added later (1.4's top was 27.3 um from a spare against 30), and tie nets routed with
+       the design can climb above M3, which a later change holding V4 to M9 cannot free.
+     - serious
+     - Spares go in after the tree and its repair and before global routing, their tie nets are
+       routed first on M2 and M3, and the 30 um rule is measured on the final layout.
+     - spare distribution and tie net layers of the derivative's final DEF (``make compact-spares``)
+

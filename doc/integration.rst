@@ -493,6 +493,35 @@ its spare table, written by the same scripts as below, one session for each mode
 spare partition's views replace 1.3's under the changed top; neither must be mixed with the views
 of earlier releases.
 
+Release 1.5: the compact derivative
+-----------------------------------
+
+Release 1.5 is release 1.4's function in a smaller top. Each weight memory is a pair of 256x64
+halves (``fakeram_256x64``, 16.72 x 42 um), ``u_macro_low`` with bits 63:0 and ``u_macro_high``
+with bits 127:64 of every word, on one address, enables and gated clock, so words, address map
+and read latency are release 1.4's. The four 32x46 record memories stay. The partition is release
+1.4's spare partition, views and all, so its pins, timing views and spare table are the same.
+
+The top's die is **603.936 x 164.160 um** (99,142 um2) against the product's 603.936 x 209.520 um.
+The partitions keep their places (partition k from x = 12.096 + 73.872 k um, on the south edge),
+and every signal pin keeps its x position and edge. Only the north pins move, with the north
+edge, 45.36 um down. The M9 straps run from y = 2.151 to 162.009 um at the same x positions, and
+the assumed bump map on the same 50 um grid has 36 ``VDD`` and 33 ``VSS`` bumps. The pairs stand
+at the north edge over the channels between lanes 2k and 2k+1, each 45.664 um wide with a
+12.224 um routing gap between its halves.
+
+The derivative has its own spares, put in after the clock tree (45 groups, 420 spares and 90 tie
+cells, every logic cell of the top within 30 um of a group), with tie nets on M2 and M3 only, so
+a later change in metal is made as release 1.4's was. ``make compact-handoff`` (and ``make
+release``) writes the hand-off into ``build/compact/build/handoff_1_5/``: for ``mru_lane`` the
+spare partition and for ``sheratan_mru`` the derivative's top, each with GDS, LEF, the six Liberty
+views, netlist, SPEF, the SDC of both modes and its spare table. The derivative's views must not
+be mixed with the product's: outline, memories and the top's timing differ.
+
+The core clock's skew across the hierarchy is 89.4 ps at SS and 68.4 ps at FF, within the
+specification's 100 ps but over the project's own 85 ps at SS (``signoff/pending``,
+``runs/release_1_5.rst``); the latest register sees the clock at 571.4 ps.
+
 Hand-off views
 --------------
 

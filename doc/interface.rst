@@ -181,7 +181,9 @@ Weight word
 A weight word holds the eight complex weights of one lane for one segment of four samples.
 Weight t sits in bits 16t+15:16t, with the real part (signed, 8 bits) in the low byte and the
 imaginary part in the high byte. Weight words live in the weight memory of the lane pair
-(lane / 2) at address segment x 2 + (lane mod 2).
+(lane / 2) at address segment x 2 + (lane mod 2). In release 1.5 each weight memory is a pair of
+256x64 halves, bits 63:0 in one and bits 127:64 in the other, with the same word, address map and
+read latency.
 
 Test record
 ~~~~~~~~~~~

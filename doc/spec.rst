@@ -481,6 +481,37 @@ memory, and the clock balance gives the memory pins their own target among the t
 that the gate's delay does not make the memories the latest sinks of the core clock. The
 memories' enables are timed to the gate's clock pin, which is earlier than the memory's.
 
+Compact derivative (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 keeps the function of release 1.4 and builds each weight memory from two 256x64
+macros (``fakeram_256x64``) inside the same wrapper, ``mru_sram_256x128``. The low half
+(``u_macro_low``) holds bits 63:0 of every word and the high half (``u_macro_high``) bits 127:64.
+Both halves share the address, the chip enable, the write enable and the clock of the wrapper's
+one clock gate, so every access reads or writes the whole word in one cycle. The word, the
+address map and the read latency are those of the 256x128. The record memories do not change.
+
+The kit's Liberty gives the 256x64 the same figures as the 256x128 for each clock edge
+(1.345 pJ), each input toggle (0.013 pJ) and leakage (128.9 uW), and half its area (687.97 um2
+against 1,375.94 um2). A pair is clocked in the same cycles as one 256x128, so its clock-pin
+energy and leakage double, while its 128 data pins switch as before. Its Liberty power is
+therefore about twice that of a 256x128, which release 1.4 counted at 0.49 mW for each weight
+memory on the workload. The sign-off adds 2.0 mW to each half, the 4.0 mW of a 256x128 halved,
+so a pair carries the same added figure as before. As in release 1.3, these figures rest on the
+abstract memory model and are estimates.
+
+The derivative's top gets a clock tree of its own on the spare partition, whose tree is RVT and
+fixed. The trunk from the clock mux to the partitions' pins stays SLVT, because an RVT trunk
+brought the pins alone to 383 to 415 ps at the tree and the partitions add about 265 ps, against
+the 595 ps insertion limit. Below the trunk, the top's subtree takes RVT from its leaves up, and
+its pads and those of the memory branches are RVT, so that its registers keep about the share of
+their SS delay at FF that the partitions' do. The balance does this on the placement estimates
+after the tree, as far as the subtree's mean arrival stays under its target (the latest partition
+pin plus 265 ps), and the trim on the routed database goes on, level by level and then buffer by
+buffer, on the extracted wires. A swap keeps each buffer's size, footprint and pins. The clock
+gate of a pair is one cell with two memory clock pins; the balance moves it up a level once and
+pads it to the later of the two pins.
+
 Crossings
 ~~~~~~~~~
 
@@ -551,6 +582,42 @@ of their half, about a quarter of the width in from each side. The sequencer and
 at the middle of the north edge, each lane's ``tone_cut`` lines above the lane that serves them,
 and ``core_clk`` at the northwest corner. The top routes M1 to M7. M8 and M9 carry a power mesh
 fed from bumps on M9, joined to the partitions' M5 straps by stacked vias.
+
+Top of the compact derivative (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the partition row as it is, so the width stays 603.936 um, and only the band
+above the row shrinks. Its height follows from what the band holds:
+
+- the weight memory pairs, 42 um tall, flush with the north core edge as far as the 2.16 um step
+  allows (1.2 um below it, inside their keep-out), with the grid's 2 um keep-out below them;
+- the top's logic, 3,718 um2 of cells at release 1.4, which filled 5.4% of 1.4's band (the core
+  less the partitions and memories, channels included) and fills 8.9% of the derivative's
+  41,800 um2;
+- room under each pair for the partitions' north pins, which are fixed since the partition is
+  reused: 20.2 um between the partitions' north edge (96.61 um) and the pairs' keep-out
+  (116.8 um), against 24.5 um under the 256x128s of release 1.4.
+
+A die area of at most 100,000 um2 allows 165.58 um of height. On the 2.16 um step of eight rows,
+which keeps the partitions' rows and the memories' M4 pins on the top's grid, the core is 159.84
+um high and the die 603.936 x 164.160 um (99,142 um2, 21.6% under the product's 126,537 um2). The
+memories need no more height than that, and the logic's band needs less, so we take the whole
+allowance for the routing under the pairs.
+
+Each pair is centred on the channel where its 256x128 stood. The halves face each other across a
+gap of 12.22 um (12 um rounded to the 0.432 um step), the low half west and mirrored. The gap
+carries the pair's 267 nets (each half's 128 data pins, the shared address, enables and gated
+clock) south: on M3, M5 and M7 it holds 339, 254 and 191 tracks, so those nets need about a third
+of them even if none left over the halves, which block only M1 to M4. The pair's clock
+gate stands in the top row of the gap, beside both clock pins at the north end of the pin edges.
+Only the gate and its pads may stand in a gap. The pair covers 17.7 um of each of its two lanes'
+north edges, whose M5 pins leave straight north into the band and cross over the pair on M5 where
+they must.
+
+The grid is that of release 1.4 with the weight memories' macro grid on the 256x64. Its straps
+reach the shorter band from the same M8 and M9 mesh, and the bumps stand on the same 50 um grid,
+so we expect the top's static drop to stay under 2% (a half at 2 mW has the power density of a
+256x128 at 4 mW).
 
 RTL freeze
 ----------

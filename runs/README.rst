@@ -774,7 +774,63 @@ describes and a later commit holds.
      - 3,718
      - 546e385
      - ``release_1_4.rst``
-
+   * - compact-b1
+     - ``sheratan_mru`` compact derivative
+     - GDS, release 1.4's clock tree and pads on the derivative's floorplan; flat skew 87.2 ps SS,
+       76.4 ps FF (limit 85)
+     - not kept
+     - 0
+     - not kept
+     - 0
+     - 0
+     - not kept
+     - 85b1134+
+     - ``release_1_5.rst``
+   * - compact-2
+     - ``sheratan_mru`` compact derivative
+     - GDS, top subtree RVT from the leaves on the estimates; flat skew 99.1 / 66.9 ps
+     - 33.8
+     - 0
+     - not kept
+     - 0
+     - 0
+     - not kept
+     - 85b1134+
+     - ``release_1_5.rst``
+   * - compact-3
+     - ``sheratan_mru`` compact derivative
+     - GDS, and RVT levels on the extracted wires, ties first on M2 and M3; flat skew 90.1 / 68.4 ps
+     - not kept
+     - 0
+     - not kept
+     - 1
+     - 0
+     - not kept
+     - 85b1134+
+     - ``release_1_5.rst``
+   * - compact-4
+     - ``sheratan_mru`` compact derivative
+     - GDS, and single buffers of the next level: the released layout; flat skew 89.4 / 68.4 ps,
+       latest 571.4 ps
+     - 44.5
+     - 0
+     - +7.4 (flat, FF)
+     - 1
+     - 0
+     - 3,990
+     - 85b1134
+     - ``release_1_5.rst``
+   * - compact-5
+     - ``sheratan_mru`` compact derivative
+     - GDS, pin targets offset from compact-4's flat timing; flat skew 94.7 / 67.1 ps; not kept
+     - 39.8
+     - 0
+     - not kept
+     - 1
+     - 0
+     - not kept
+     - 85b1134+
+     - ``release_1_5.rst``
 Sign-off runs without a record of their own:
 
 - spares-1 and spares-2 built release 1.4's spare base in ``build/lp/build`` (``release_1_4.rst``).
@@ -966,6 +1022,24 @@ Sign-off runs without a record of their own:
   row of ``signoff.csv``. It failed ir (``top_ir.rst``) and levels, and bench, structure and
   mutants on design and bench files that were corrected while it ran. The RTL was then frozen with
   a change in ``mru_result_tx``, so the top's layout must be rebuilt from a new synthesis.
+
+- compact-cts-1 and compact-cts-2 stopped the derivative's top at the clock tree: an all-RVT tree
+  put the partitions' pins at 383 to 415 ps (the top's target 696.5 ps against the 595 ps limit),
+  and an SLVT tree with the whole top subtree RVT put the top's registers at 650.8 ps against a
+  579.4 ps target, both on the placement estimates (``release_1_5.rst``).
+- compact-so-1 signed off compact-3 at 85b1134+: 29 checks passed, ``levels`` failed (the spare
+  partition's GDS was newer than its last sign-off run) and ``record`` had no row. lane-spares-so-3
+  signed off the spare partition (PASS, 30 checks) and was overtaken when a make rebuilt the spare
+  partition's GDS (same DEF). compact-so-2 was stopped for that rebuild. lane-spares-so-4 signed off
+  the rebuilt partition: SIGNOFF PASS, 30 checks.
+- compact-so-3 ran the derivative's configuration with ``--record`` on compact-4 at 85b1134: SIGNOFF
+  PASS, 30 checks, setup +48.3 ps, hold +5.7 ps, IR drop 0.84%, power 85.94 mW, die 99,142 um2,
+  coverage 99.0% and 97.7%, mutants 96.7% and 80%, faults 3 of 3. It wrote the derivative's rows of
+  ``signoff.csv``.
+- compact-checks-1 and -2 were stopped or ran on a top whose final files a rebuild had removed.
+  compact-checks-3 ran every own check of the derivative on compact-4: all passed (flat timing
+  against the specification's 100 ps), and ``make compact-clock-skew`` failed on the project's
+  85 ps at SS (89.4 ps), the pending item ``compact_clock_skew``.
 
 Open items are in ``signoff/pending``. The layout pictures ``mru_lane.png`` and
 ``sheratan_mru.png`` are drawn from the final DEF of lane-4 and top-11 (``make picture-mru_lane``,

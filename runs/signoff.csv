@@ -95,6 +95,22 @@ sheratan_mru_1125,setup_slack_ns,0.040836
 sheratan_mru_1125,synth_cells,14787
 sheratan_mru_1125,timed_endpoints,19854
 sheratan_mru_1125,wire_length_um,403941
+sheratan_mru_compact,bench_decision_latency_cycles,44
+sheratan_mru_compact,bench_evals_per_64_cycles,64
+sheratan_mru_compact,bench_samples_dropped,0
+sheratan_mru_compact,cell_area_um2,3644.26
+sheratan_mru_compact,core_area_um2,95842.6
+sheratan_mru_compact,die_area_um2,99142.1
+sheratan_mru_compact,excepted_endpoints,520
+sheratan_mru_compact,exceptions,12
+sheratan_mru_compact,hold_slack_ns,0.00574
+sheratan_mru_compact,max_delays_ns,0.47
+sheratan_mru_compact,period_ns,0.941
+sheratan_mru_compact,power_mw,85.9416
+sheratan_mru_compact,setup_slack_ns,0.048299
+sheratan_mru_compact,synth_cells,14581
+sheratan_mru_compact,timed_endpoints,18966
+sheratan_mru_compact,wire_length_um,356556
 sheratan_mru_error_cause,bench_decision_latency_cycles,44
 sheratan_mru_error_cause,bench_evals_per_64_cycles,64
 sheratan_mru_error_cause,bench_samples_dropped,0

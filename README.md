@@ -20,6 +20,13 @@ hand-offs. The project's own checks passed on each but one: every clock arrival 
 is within 0.041 ps of 1.3's rather than equal, a miss that stands in `signoff/pending` after three
 attempts, so the spare base is not signed off in that one respect (see Release 1.4 below).
 
+Release 1.5, the **compact derivative**, gives 1.4's function in a top 21.6% smaller: each weight
+memory is a pair of 256x64 SRAMs, and the top is 603.936 x 164.160 um (99,142 um2) over 1.4's
+spare partition. Its top gives SIGNOFF PASS (compact-so-3 on the layout compact-4 of 85b1134), but
+it has not yet been through a release run, and the core clock skew across the hierarchy misses the
+project's 85 ps at SS (89.4 ps), a miss that stands in `signoff/pending` after four attempts. 1.4
+stays the product in the requirements' memories and outline.
+
 | release | commit | what it is |
 |---|---|---|
 | 1.0 | a5eb737 | the signed-off design at 1.0625 GHz |
@@ -27,6 +34,7 @@ attempts, so the spare base is not signed off in that one respect (see Release 1
 | 1.2 | 9e50ddd | 1.1 as a 1.125 GHz speed grade, in the same outlines and pins |
 | 1.3 | 3b06318 | the power recovery: 1.1's function at 1.0625 GHz with clock gating |
 | 1.4 | 546e385 | 1.3 with spare cells in the base layers of both levels, and the marker hunt limit raised to 16,384 core cycles in metal alone, the product |
+| 1.5 | not yet released (figures from 85b1134) | the compact derivative: 1.4's function with each weight memory as two 256x64 halves, in a 99,142 um2 top |
 
 ## Targets and results
 
@@ -35,36 +43,68 @@ is the same in 1.0 and 1.1; the 1.1 column gives the top after the ECO and flat 
 The grade's column is release 1.2's 1.125 GHz build of both levels, against the same limits at
 888 ps.
 
-| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (3b06318, release-1.3; the same figures as lp-so-lane-4, lp-so-top-3 and lp-checks-2 on the layouts of 5084ce2 with the RTL of 152a035) | release 1.4, spare base and changed top (546e385, release-1.4; the same figures as lane-spares-so-2, top-spares-so-3, hunt-so-2, spares-checks-2 and hunt-checks-1 on the layouts of 5c8d514) |
-|---|---|---|---|---|---|---|
-| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) | **PASS** under the release bars, 30 checks, both modes (`signoff/mru_lane_lp.toml`, lp-so-lane-4) | **PASS** under the release bars, 30 checks, both modes, on the spare partition (`signoff/mru_lane_spares.toml`, lane-spares-so-2) |
-| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | **PASS** under the release bars, 32 checks, both modes (`signoff/sheratan_mru_lp.toml`, lp-so-top-3, on the final RTL 152a035) | **PASS** under the release bars, 32 checks, both modes, on the spare base (`signoff/sheratan_mru_spares.toml`, top-spares-so-3) and on the changed top (`signoff/sheratan_mru_hunt.toml`, hunt-so-2) |
-| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.7 / +10.1 ps (+19.4 as released, before flat timing dropped the engine's joint-input delay; flatfix-4) | lane as 1.0; top +23.9 / +10.7 ps; flat +17.5 / +10.1 ps (+17.0 as released; flatfix-4) | at 888 ps: lane +34.7 / +10.7 ps; top +40.8 / +10.0 ps; flat +36.0 / +10.6 ps (+34.7 as released; flatfix-4) | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps; flat +16.5 / +9.3 ps | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps, spare base and change alike; flat +16.5 / +9.2 ps |
-| core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps | 497.2 ps | 571.2 ps | 571.3 ps |
-| core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF | 69.8 ps at SS, 61.8 ps at FF | 84.1 ps at SS, 84.9 ps at FF (job's bar 85 ps) | 84.1 ps at SS, 84.9 ps at FF, spare base and change (the project's bar 85 ps); the new flop's leaf at neither end |
-| lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated, lane-6 stage report) | as 1.0 (partition unchanged) | 108 ps mean latency (sign-off, SS) | 147 ps mean latency (sign-off, SS); partition skew within sign-off's clocks check | 147 ps mean latency (sign-off, SS), as 1.3 |
-| Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS, 55.8 ps and 1.9 ps at FF (`runs/gray_bus.rst`) | the same figures in the ECO's top (`runs/gray_bus_1_1.rst`) | worst 123.8 ps and 6.4 ps at SS (`runs/gray_bus_1125.rst`) | worst 119.2 ps and 4.3 ps at SS (`runs/gray_bus_lp.rst`) | worst 119.2 ps and 4.3 ps at SS on the changed top (`runs/gray_bus_1_4.rst`) |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.30% (9.1 mV) | partition 0.22%; top 1.30% (9.1 mV) | partition 0.24%; top 1.16% | partition 0.19%; top 1.10% | partition 0.19%; top 1.10% |
-| SLVT share | at most 25% | lane 9.7%, top's own cells 3.4% (lane-6, top-15 stage reports) | top's own cells 3.3%, 8.9% with the partitions | lane 8.5%, top 6.2%, 8.3% with the partitions | lane 8.0%, top 5.8%, 7.8% with the partitions | lane 8.5%, top 4.1%, 7.5% with the partitions (spares-checks-2) |
-| sustained evaluations | at least 64 per 64 cycles | 64 | 64 | 64 | 64 | 64 |
-| samples dropped | 0 | 0 | 0 | 0 | 0 | 0 |
-| decision latency | at most 48 cycles | 44 | 44 | 44 (39.1 ns) | 44 | 44 |
-| eight lanes at independent phase, +-100 ppm, four samples of skew | decisions match the model | 106 beats (192 decisions) and 192 tone-cut lines match, 4.000 samples of skew, on the RTL and on both final netlists (`runs/clock_offset.rst`) | match on the patched RTL and on the ECO's netlist with the patched testbench | match on both final netlists at 888.9 ps, 4.000 samples of skew | match on both final netlists (lp-checks-2) | match on the final netlists of the spare base and of the change |
-| error cause in every error beat (1.1) | each of the five causes, checked against the model | | bench run `error_cause` passes on the patched RTL and both netlists, and fails on the 1.0 RTL | bench run `error_cause` passes at +period_ns=0.8889 | bench run `error_cause` passes on the patched RTL | bench run `error_cause` with the 16,384-cycle limit passes on the patched RTL and the changed netlists, and fails on the spare base's netlists |
-| coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.0% and 98.7% | top 99.0% and 98.9% | lane 98.8% and 98.9%; top 99.0% and 98.9% | lane 98.8% and 97.0%; top 99.0% and 97.7% | lane 98.8% and 97.0%; top 99.0% and 97.7% (the change's RTL too) |
-| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% (`runs/mutants.rst`) | top 96.7% and 75% | lane 90% and 95%; top 96.7% and 75% | lane 96.7% and 80%; top 96.7% and 80% | lane 96.7% and 80%; top 96.7% and 80% (the change's RTL too) |
-| ECO size (1.1's own targets) | added at most 490, removed 26, moved and resized 0, rerouted nets 1,000 | | 456 added, 26 removed, 0 moved, 0 resized, 835 nets rerouted | |  | spare base: 272 and 669 cells added, none moved, removed or resized, 48 and 118 nets routed (the ties); change: none added, removed, moved or resized, 20 nets rerouted, V4 to M9 unchanged |
-| lane partition size | about 30,000 cells | 22,274 synthesized at `TONES` = 8 (`runs/synthesis.rst`); 24,699 placed | the same | 22,551 synthesized; 25,115 placed | 22,465 synthesized; 25,076 placed | 22,465 synthesized; 25,348 placed with 272 spare cells |
-| top logic size | about 16,000 cells | 14,193 synthesized; 27,895 placed | 14,653 synthesized; 28,325 placed | 14,787 synthesized; 29,309 placed | 14,589 synthesized; 28,713 placed | 14,564 synthesized (the change); 29,382 placed with 669 spare cells |
-| unit size | about 256,000 cells as placed | 225,487 placed (eight partitions and the top) | 225,917 placed | 230,229 placed |  229,321 placed | 232,166 placed |
-| outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | unchanged, held by the ECO's frozen check | unchanged, held by the grade's frozen check | unchanged, held by the frozen check | unchanged, held by the frozen checks |
-| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) | 10 passed, 0 failed, 18.1 minutes, empty HOME, with the grade's lock, design and bench at both levels (353 s), beside release-1.2 (cb56091, ci-13) | passed at the landing of 0690ba7 in 19.3 minutes, with the power recovery's lock, design and bench at both levels | 12 passed, 0 failed, 9.4 minutes, empty HOME, two steps side by side, with the change's lock, design and bench (42 s) (e870ddf, ci-14) |
-| power on the workload at TT (1.3's own goals) | partition at most 6.98 mW, unit at most 99.3 mW | partition 7.76 mW, unit 116.7 mW | partition 7.76 mW, unit 116.85 mW | partition 8.35 mW, unit 123.8 mW | partition **6.08 mW** (-21.6%), unit **84.33 mW** (-27.8%), of which 19.12 mW of saving is the memory clocks, an estimate; 103.45 mW without it | partition 6.085 mW, unit 84.34 mW (spare base 84.335 mW), as 1.3 |
+| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (3b06318, release-1.3; the same figures as lp-so-lane-4, lp-so-top-3 and lp-checks-2 on the layouts of 5084ce2 with the RTL of 152a035) | release 1.4, spare base and changed top (546e385, release-1.4; the same figures as lane-spares-so-2, top-spares-so-3, hunt-so-2, spares-checks-2 and hunt-checks-1 on the layouts of 5c8d514) | release 1.5, compact derivative (85b1134, compact-so-3 on the layout compact-4 over lane-spares-so-4; not yet a release run) |
+|---|---|---|---|---|---|---|---|
+| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) | **PASS** under the release bars, 30 checks, both modes (`signoff/mru_lane_lp.toml`, lp-so-lane-4) | **PASS** under the release bars, 30 checks, both modes, on the spare partition (`signoff/mru_lane_spares.toml`, lane-spares-so-2) | 1.4's spare partition unchanged: **PASS**, 30 checks (lane-spares-so-4, without the release bars) |
+| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | **PASS** under the release bars, 32 checks, both modes (`signoff/sheratan_mru_lp.toml`, lp-so-top-3, on the final RTL 152a035) | **PASS** under the release bars, 32 checks, both modes, on the spare base (`signoff/sheratan_mru_spares.toml`, top-spares-so-3) and on the changed top (`signoff/sheratan_mru_hunt.toml`, hunt-so-2) | **PASS**, 30 checks, both modes (`signoff/sheratan_mru_compact.toml`, compact-so-3 with `--record`); not yet under the release bars |
+| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.7 / +10.1 ps (+19.4 as released, before flat timing dropped the engine's joint-input delay; flatfix-4) | lane as 1.0; top +23.9 / +10.7 ps; flat +17.5 / +10.1 ps (+17.0 as released; flatfix-4) | at 888 ps: lane +34.7 / +10.7 ps; top +40.8 / +10.0 ps; flat +36.0 / +10.6 ps (+34.7 as released; flatfix-4) | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps; flat +16.5 / +9.3 ps | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps, spare base and change alike; flat +16.5 / +9.2 ps | lane as 1.4; top +48.3 / +5.7 ps; flat +16.5 / +7.4 ps |
+| core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps | 497.2 ps | 571.2 ps | 571.3 ps | 571.4 ps |
+| core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF | 69.8 ps at SS, 61.8 ps at FF | 84.1 ps at SS, 84.9 ps at FF (job's bar 85 ps) | 84.1 ps at SS, 84.9 ps at FF, spare base and change (the project's bar 85 ps); the new flop's leaf at neither end | **89.4 ps at SS**, over the project's 85 ps (pending, four attempts); 68.4 ps at FF (`runs/release_1_5.rst`) |
+| lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated, lane-6 stage report) | as 1.0 (partition unchanged) | 108 ps mean latency (sign-off, SS) | 147 ps mean latency (sign-off, SS); partition skew within sign-off's clocks check | 147 ps mean latency (sign-off, SS), as 1.3 | as 1.4 (the spare partition) |
+| Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS, 55.8 ps and 1.9 ps at FF (`runs/gray_bus.rst`) | the same figures in the ECO's top (`runs/gray_bus_1_1.rst`) | worst 123.8 ps and 6.4 ps at SS (`runs/gray_bus_1125.rst`) | worst 119.2 ps and 4.3 ps at SS (`runs/gray_bus_lp.rst`) | worst 119.2 ps and 4.3 ps at SS on the changed top (`runs/gray_bus_1_4.rst`) | worst 119.2 ps and 4.3 ps at SS (`runs/gray_bus_1_5.rst`) |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.30% (9.1 mV) | partition 0.22%; top 1.30% (9.1 mV) | partition 0.24%; top 1.16% | partition 0.19%; top 1.10% | partition 0.19%; top 1.10% | partition 0.19% (1.4's run); top 0.84% |
+| SLVT share | at most 25% | lane 9.7%, top's own cells 3.4% (lane-6, top-15 stage reports) | top's own cells 3.3%, 8.9% with the partitions | lane 8.5%, top 6.2%, 8.3% with the partitions | lane 8.0%, top 5.8%, 7.8% with the partitions | lane 8.5%, top 4.1%, 7.5% with the partitions (spares-checks-2) | lane 8.5%, top 10.2%, 8.7% with the partitions (compact-checks-3) |
+| sustained evaluations | at least 64 per 64 cycles | 64 | 64 | 64 | 64 | 64 | 64 |
+| samples dropped | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| decision latency | at most 48 cycles | 44 | 44 | 44 (39.1 ns) | 44 | 44 | 44 |
+| eight lanes at independent phase, +-100 ppm, four samples of skew | decisions match the model | 106 beats (192 decisions) and 192 tone-cut lines match, 4.000 samples of skew, on the RTL and on both final netlists (`runs/clock_offset.rst`) | match on the patched RTL and on the ECO's netlist with the patched testbench | match on both final netlists at 888.9 ps, 4.000 samples of skew | match on both final netlists (lp-checks-2) | match on the final netlists of the spare base and of the change | match on the derivative's final netlists (compact-checks-3) |
+| error cause in every error beat (1.1) | each of the five causes, checked against the model | | bench run `error_cause` passes on the patched RTL and both netlists, and fails on the 1.0 RTL | bench run `error_cause` passes at +period_ns=0.8889 | bench run `error_cause` passes on the patched RTL | bench run `error_cause` with the 16,384-cycle limit passes on the patched RTL and the changed netlists, and fails on the spare base's netlists | bench run `error_cause` with the 16,384-cycle limit passes on the derivative's RTL and final netlists |
+| coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.0% and 98.7% | top 99.0% and 98.9% | lane 98.8% and 98.9%; top 99.0% and 98.9% | lane 98.8% and 97.0%; top 99.0% and 97.7% | lane 98.8% and 97.0%; top 99.0% and 97.7% (the change's RTL too) | top 99.0% and 97.7%, as 1.4 |
+| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% (`runs/mutants.rst`) | top 96.7% and 75% | lane 90% and 95%; top 96.7% and 75% | lane 96.7% and 80%; top 96.7% and 80% | lane 96.7% and 80%; top 96.7% and 80% (the change's RTL too) | top 96.7% and 80%, as 1.4 |
+| ECO size (1.1's own targets) | added at most 490, removed 26, moved and resized 0, rerouted nets 1,000 | | 456 added, 26 removed, 0 moved, 0 resized, 835 nets rerouted | |  | spare base: 272 and 669 cells added, none moved, removed or resized, 48 and 118 nets routed (the ties); change: none added, removed, moved or resized, 20 nets rerouted, V4 to M9 unchanged | no change in metal; the top's own spares: 420 spares and 90 ties in 45 groups, farthest logic cell 29.8 um (limit 30), ties on M2 and M3 only |
+| lane partition size | about 30,000 cells | 22,274 synthesized at `TONES` = 8 (`runs/synthesis.rst`); 24,699 placed | the same | 22,551 synthesized; 25,115 placed | 22,465 synthesized; 25,076 placed | 22,465 synthesized; 25,348 placed with 272 spare cells | as 1.4 |
+| top logic size | about 16,000 cells | 14,193 synthesized; 27,895 placed | 14,653 synthesized; 28,325 placed | 14,787 synthesized; 29,309 placed | 14,589 synthesized; 28,713 placed | 14,564 synthesized (the change); 29,382 placed with 669 spare cells | 14,581 synthesized; 29,045 placed with 510 spare cells |
+| unit size | about 256,000 cells as placed | 225,487 placed (eight partitions and the top) | 225,917 placed | 230,229 placed |  229,321 placed | 232,166 placed | 231,829 placed |
+| outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | unchanged, held by the ECO's frozen check | unchanged, held by the grade's frozen check | unchanged, held by the frozen check | unchanged, held by the frozen checks | lane as 1.4; top 603.936 x 164.160 um, 99,142 um2 (goal at most 100,000), held by the floorplan check |
+| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) | 10 passed, 0 failed, 18.1 minutes, empty HOME, with the grade's lock, design and bench at both levels (353 s), beside release-1.2 (cb56091, ci-13) | passed at the landing of 0690ba7 in 19.3 minutes, with the power recovery's lock, design and bench at both levels | 12 passed, 0 failed, 9.4 minutes, empty HOME, two steps side by side, with the change's lock, design and bench (42 s) (e870ddf, ci-14) | ci-15 (below) |
+| power on the workload at TT (1.3's own goals) | partition at most 6.98 mW, unit at most 99.3 mW | partition 7.76 mW, unit 116.7 mW | partition 7.76 mW, unit 116.85 mW | partition 8.35 mW, unit 123.8 mW | partition **6.08 mW** (-21.6%), unit **84.33 mW** (-27.8%), of which 19.12 mW of saving is the memory clocks, an estimate; 103.45 mW without it | partition 6.085 mW, unit 84.34 mW (spare base 84.335 mW), as 1.3 | unit **85.94 mW** (goal 99.3); the memories' clock pins draw 5.16 mW of it, and ungated would draw 34.30 mW, so 115.1 mW without the memory clock gating (estimates) |
 
 Placed counts are sign-off's `placed_cells` (taps, buffers and clock tree included, fill excluded).
 Figures that rest on the memories' typical-only Liberty view are estimates. The top's bump map is
 assumed (one bump a rail every 50 um both ways, each a 16 um pad over the M9 straps), since the
 requirements give none.
+
+## Release 1.5
+
+Release 1.5 is the compact derivative of the product: release 1.4's function, with each of the four
+weight memories built of two 256x64 halves (bits 63:0 and 127:64 of one word, on one address,
+enables and gated clock), in a top whose north band shrinks to the halves' 42 um. It reuses 1.4's
+spare partition as it is. 1.4 stays the product in the requirements' memories and outline. The
+figures below come from the layout compact-4 of 85b1134 and its sign-off compact-so-3; no release
+run has built it yet.
+
+- How: `compact/` patches a copy of the tree after `lowpower/` and `eco/hunt_limit/` (RTL wrapper,
+  design description and constraints, floorplan, power grid, clock balance and trim, spares,
+  floorplan check), and `mk/compact.mk` builds the top over the spare partition
+  (`make compact-layout`), signs it off (`signoff/sheratan_mru_compact.toml`), runs the own checks
+  (`make compact-checks`, `make compact-clock-skew`) and writes the hand-off (`make
+  compact-handoff`, into `build/compact/build/handoff_1_5/`). `make signoff` runs it after the spare
+  partition, beside the metal-only change. Record: `runs/release_1_5.rst`; floorplan derivation:
+  `doc/spec.rst` (Top of the compact derivative); review rows 25 to 27 of `doc/design_review.rst`.
+- Closed: the outline (99,142 um2 against at most 100,000), SIGNOFF PASS of the top with 30
+  checks, the power goal (85.94 mW), every own check but the project's skew bar (reset, clock
+  gates, scan with 45 spare flops and 15 spare gates exempt, SLVT, floorplan with the pairs' new
+  rule, flat timing in both modes at SS and FF within the specification's limits, the hand-off
+  constraint check, the Gray report, the spare distribution and tie layers, the clock-offset and
+  error cause runs on the final netlists), the three faults of its configuration (the error cause,
+  the old hunt limit and a pair with its halves swapped on write), and its hand-off views.
+- Open: the core clock skew across the hierarchy is 89.4 ps at SS against the project's 85 ps
+  (68.4 ps at FF; the specification's 100 ps is met). After four attempts the worst pair is two
+  partition registers, whose spread the reused partition sets; the top's own registers are now
+  centred at SS and 9.0 ps after the partitions' at FF, where 1.4's tree on this floorplan put them
+  24.7 ps after (`signoff/pending`, `compact_clock_skew`). Global routing ends with one overflowing
+  edge at the north end of pair 2's gap (detailed routing clean). The release run (`make release`
+  in a fresh clone, all eleven configurations) and `runs/release_1_5.csv` are still to come.
 
 ## Release 1.4
 
@@ -101,9 +141,10 @@ compares with a rebuild. Its own checks passed but for the spare base's clock ar
 - Open: the clock arrival of every sink of the spare base is within 0.041 ps of 1.3's at SS and
   0.021 ps at FF, not equal as the plan asks (`signoff/pending`, three attempts; release-1.4 read
   0.0414 and 0.0212 ps). Flat skew and the latest arrival are unchanged at 0.1 ps. At 546e385
-  `make release` exited on the sign-off verdicts alone, so that miss showed only in its log; from
-  the next commit on, `make signoff` and `make release` also fail on a failed step of the own
-  checks, and so fail while this miss stands.
+  `make release` exited on the sign-off verdicts alone, so that miss showed only in its log. The
+  own checks are now named items with the sign-off command's verdicts: `make signoff` prints this
+  miss as OPEN with its figure (item `spares_clock_arrival`) and fails only on an unlisted failure
+  or a missing record.
 
 ## Release 1.3
 
@@ -245,6 +286,10 @@ and `make release` rebuild it first and compare its figures with those of releas
 - The spare base's clock arrivals differ from 1.3's by up to 0.041 ps: tie wires pass under and
   over the clock's M4 and M5 wires, which the extraction counts. Its flat skew is 1.3's, 84.1 ps
   at SS and 84.9 ps at FF against the project's 85 ps, with 0.9 and 0.1 ps to spare.
+- The compact derivative misses the project's 85 ps of core clock skew at SS (89.4 ps), set by two
+  partition registers: the top times each partition's clock pin through its timing view, and the
+  pads' slew moves the partition's registers by a few ps that the top does not see
+  (`runs/release_1_5.rst`).
 - A spare kind that only every second or third group holds reaches less far: the top's XOR2,
   XNOR2, AOI22 and OAI22 are up to 79 um from a logic cell, its clock gates 105 um.
 
@@ -259,6 +304,7 @@ and `make release` rebuild it first and compare its figures with those of releas
 | `eco/` | the patches of each functional ECO to the 1.0 tree, and of release 1.4's change with its edit in metal |
 | `grades/` | the patches of each speed grade to the 1.1 tree |
 | `lowpower/` | the patches of the power recovery (release 1.3) to the 1.1 tree |
+| `compact/` | the patches of the compact derivative (release 1.5) after the power recovery's and the hunt limit's |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | flow settings and the floorplan, pin, power-grid, scan, clock, ECO and report scripts |
@@ -283,8 +329,9 @@ programs that `tools/README.rst` lists for synthesis, place and route, simulatio
   levels of 1.0 with the sign-off command and the project's own checks (reset, scan, SLVT, flat
   timing, the hand-off constraint check, the clock-offset run on both final netlists, the
   sixteen-bus Gray report), then 1.1's error cause ECO on the top's routed database; both levels
-  of the 1.125 GHz grade (1.2); both levels of the power recovery (1.3), then the spare base and
-  the metal-only change of 1.4, each with the same checks. A whole sign-off starts only when its
+  of the 1.125 GHz grade (1.2); both levels of the power recovery (1.3), then the spare base,
+  and then the metal-only change of 1.4 beside the compact derivative's top (1.5), each with the
+  same checks. A whole sign-off starts only when its
   expected peak (24 GB a top, 10 GB a partition) fits, with those of the sign-offs already
   running, in 48 GB, and that much is free. Each own check is a named item that leaves its
   result, a figure line and its log in `build/own_checks/`. `make signoff` prints the sign-off
@@ -296,6 +343,10 @@ programs that `tools/README.rst` lists for synthesis, place and route, simulatio
 - `make -C build/lp/tree spares`, `hunt-dry-run`, `hunt-layout`, `spares-checks` and
   `hunt-checks`, and `make spares-signoff`, `hunt-signoff` and `release-1.4-handoff`, run 1.4's
   steps one at a time.
+- `make compact-tree`, `compact-layout`, `compact-checks`, `compact-clock-skew`,
+  `compact-spares`, `compact-handoff`, `compact-pictures` and `compact-worst-paths`, and `make
+  compact-signoff`, run release 1.5's steps; `make compact-check-TARGET` runs one check of the
+  copy on the derivative's layout.
 - `make eco-tree`, `make eco-synth`, `make eco-layout`, `make eco-checks` and `make eco-handoff` run
   the ECO's steps one at a time, in `build/eco/error_cause/`.
 - `make handoff` (or `make handoff-LEVEL`) writes each level's hand-off views into
