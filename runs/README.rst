@@ -1040,6 +1040,9 @@ Sign-off runs without a record of their own:
   compact-checks-3 ran every own check of the derivative on compact-4: all passed (flat timing
   against the specification's 100 ps), and ``make compact-clock-skew`` failed on the project's
   85 ps at SS (89.4 ps), the pending item ``compact_clock_skew``.
+- ci-15 ran ``.ci/run`` in a clean clone of 85b1134 with an empty HOME: the own-check verdict test
+  passed and 13 of 13 steps in 9.8 minutes, the derivative's lock, design and bench among them
+  (50 s).
 
 Open items are in ``signoff/pending``. The layout pictures ``mru_lane.png`` and
 ``sheratan_mru.png`` are drawn from the final DEF of lane-4 and top-11 (``make picture-mru_lane``,
