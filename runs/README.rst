@@ -1040,6 +1040,10 @@ Sign-off runs without a record of their own:
   compact-checks-3 ran every own check of the derivative on compact-4: all passed (flat timing
   against the specification's 100 ps), and ``make compact-clock-skew`` failed on the project's
   85 ps at SS (89.4 ps), the pending item ``compact_clock_skew``.
+- compact-so-4 ran ``make compact-signoff SIGNOFF_FLAGS=--release`` at cc7f452 on compact-4 (no
+  stage rebuilt): SIGNOFF PASS under the release bars, 31 checks, the figures of compact-so-3; its
+  own-check items gave compact_checks PASS and compact_clock_skew FAIL at 89.4 ps, which the verdict
+  over both items printed as OPEN (exit 0).
 - ci-15 ran ``.ci/run`` in a clean clone of 85b1134 with an empty HOME: the own-check verdict test
   passed and 13 of 13 steps in 9.8 minutes, the derivative's lock, design and bench among them
   (50 s).

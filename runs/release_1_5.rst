@@ -305,5 +305,9 @@ What failed on the way
   lane-spares-so-4 signed off the partition's new GDS, and the top was built again to the same
   trim and flat figures (compact-4).
 
-Not done in this release's session: the release run of all eleven configurations, and so
-``runs/release_1_5.csv`` and the sign-off under the release bars.
+``make compact-signoff SIGNOFF_FLAGS=--release`` then ran on compact-4 without rebuilding a stage
+(compact-so-4): SIGNOFF PASS under the release bars, 31 checks with the record, and the own-check
+verdict over its two items printed ``compact_clock_skew`` as OPEN with its 89.4 ps.
+
+Not done yet: the release run of all eleven configurations from a clean clone, and so
+``runs/release_1_5.csv``.

@@ -22,9 +22,10 @@ attempts, so the spare base is not signed off in that one respect (see Release 1
 
 Release 1.5, the **compact derivative**, gives 1.4's function in a top 21.6% smaller: each weight
 memory is a pair of 256x64 SRAMs, and the top is 603.936 x 164.160 um (99,142 um2) over 1.4's
-spare partition. Its top gives SIGNOFF PASS (compact-so-3 on the layout compact-4 of 85b1134), but
-it has not yet been through a release run, and the core clock skew across the hierarchy misses the
-project's 85 ps at SS (89.4 ps), a miss that stands in `signoff/pending` after four attempts. 1.4
+spare partition. Its top gives SIGNOFF PASS under the release bars (compact-so-4 on the layout
+compact-4 of 85b1134), but it has not yet been through a clean release run, and the core clock skew
+across the hierarchy misses the project's 85 ps at SS (89.4 ps), a miss that stands in
+`signoff/pending` after four attempts. 1.4
 stays the product in the requirements' memories and outline.
 
 | release | commit | what it is |
@@ -46,7 +47,7 @@ The grade's column is release 1.2's 1.125 GHz build of both levels, against the 
 | target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (3b06318, release-1.3; the same figures as lp-so-lane-4, lp-so-top-3 and lp-checks-2 on the layouts of 5084ce2 with the RTL of 152a035) | release 1.4, spare base and changed top (546e385, release-1.4; the same figures as lane-spares-so-2, top-spares-so-3, hunt-so-2, spares-checks-2 and hunt-checks-1 on the layouts of 5c8d514) | release 1.5, compact derivative (85b1134, compact-so-3 on the layout compact-4 over lane-spares-so-4; not yet a release run) |
 |---|---|---|---|---|---|---|---|
 | sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) | **PASS** under the release bars, 30 checks, both modes (`signoff/mru_lane_lp.toml`, lp-so-lane-4) | **PASS** under the release bars, 30 checks, both modes, on the spare partition (`signoff/mru_lane_spares.toml`, lane-spares-so-2) | 1.4's spare partition unchanged: **PASS**, 30 checks (lane-spares-so-4, without the release bars) |
-| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | **PASS** under the release bars, 32 checks, both modes (`signoff/sheratan_mru_lp.toml`, lp-so-top-3, on the final RTL 152a035) | **PASS** under the release bars, 32 checks, both modes, on the spare base (`signoff/sheratan_mru_spares.toml`, top-spares-so-3) and on the changed top (`signoff/sheratan_mru_hunt.toml`, hunt-so-2) | **PASS**, 30 checks, both modes (`signoff/sheratan_mru_compact.toml`, compact-so-3 with `--record`); not yet under the release bars |
+| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | **PASS** under the release bars, 32 checks, both modes (`signoff/sheratan_mru_lp.toml`, lp-so-top-3, on the final RTL 152a035) | **PASS** under the release bars, 32 checks, both modes, on the spare base (`signoff/sheratan_mru_spares.toml`, top-spares-so-3) and on the changed top (`signoff/sheratan_mru_hunt.toml`, hunt-so-2) | **PASS** under the release bars, 31 checks, both modes (`signoff/sheratan_mru_compact.toml`, compact-so-4 by `make compact-signoff` at cc7f452; compact-so-3 with `--record`) |
 | setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.7 / +10.1 ps (+19.4 as released, before flat timing dropped the engine's joint-input delay; flatfix-4) | lane as 1.0; top +23.9 / +10.7 ps; flat +17.5 / +10.1 ps (+17.0 as released; flatfix-4) | at 888 ps: lane +34.7 / +10.7 ps; top +40.8 / +10.0 ps; flat +36.0 / +10.6 ps (+34.7 as released; flatfix-4) | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps; flat +16.5 / +9.3 ps | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps, spare base and change alike; flat +16.5 / +9.2 ps | lane as 1.4; top +48.3 / +5.7 ps; flat +16.5 / +7.4 ps |
 | core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps | 497.2 ps | 571.2 ps | 571.3 ps | 571.4 ps |
 | core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF | 69.8 ps at SS, 61.8 ps at FF | 84.1 ps at SS, 84.9 ps at FF (job's bar 85 ps) | 84.1 ps at SS, 84.9 ps at FF, spare base and change (the project's bar 85 ps); the new flop's leaf at neither end | **89.4 ps at SS**, over the project's 85 ps (pending, four attempts); 68.4 ps at FF (`runs/release_1_5.rst`) |
@@ -91,8 +92,9 @@ run has built it yet.
   compact-handoff`, into `build/compact/build/handoff_1_5/`). `make signoff` runs it after the spare
   partition, beside the metal-only change. Record: `runs/release_1_5.rst`; floorplan derivation:
   `doc/spec.rst` (Top of the compact derivative); review rows 25 to 27 of `doc/design_review.rst`.
-- Closed: the outline (99,142 um2 against at most 100,000), SIGNOFF PASS of the top with 30
-  checks, the power goal (85.94 mW), every own check but the project's skew bar (reset, clock
+- Closed: the outline (99,142 um2 against at most 100,000), SIGNOFF PASS of the top under the
+  release bars with 31 checks (compact-so-4, from `make compact-signoff`, which then printed the
+  skew item as OPEN), the power goal (85.94 mW), every own check but the project's skew bar (reset, clock
   gates, scan with 45 spare flops and 15 spare gates exempt, SLVT, floorplan with the pairs' new
   rule, flat timing in both modes at SS and FF within the specification's limits, the hand-off
   constraint check, the Gray report, the spare distribution and tie layers, the clock-offset and
