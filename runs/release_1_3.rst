@@ -71,7 +71,7 @@ Trial and fixes
 The first layouts (lp-1) met the power goals at once (partition 5.76 mW) but flat timing failed
 in two ways. Setup read -8.2 ps on the integrators' carry chains, which was the timing engine's
 joint-input delay (record "Flat timing against the partition's own session"); with it off the
-same layouts read +20 ps. The skew across the hierarchy read 99.6 ps at SS against the job's
+same layouts read +20 ps. The skew across the hierarchy read 99.6 ps at SS against the project's
 85 ps: the gated registers of the partitions came up to 36 ps after the free ones, the tree
 builder had spent 32 ps of skew in the partition, and two partition pins without a pad sat 10 to
 16 ps early after routing, since the trim can move a pad but not add one::
@@ -92,7 +92,7 @@ keeps 20% of the limit in hand. The next trial (lpx-2) then failed the port buff
 the tree builder had copied the lane clock mux and put the copy straight on the ``lane_rclk``
 port; the bounded tree now copies no gate (lpx-3, electrical passed). With that tree the
 partition's skew came out 24.5 ps rather than 16.5, and the skew across the hierarchy 84.1 ps at
-SS and 84.9 ps at FF (lp-4), inside the job's 85 ps with 0.1 to 0.9 ps to spare.
+SS and 84.9 ps at FF (lp-4), inside the project's 85 ps with 0.1 to 0.9 ps to spare.
 
 The own checks on lp-4 (lp-checks-1) failed the partition's reset check, which did not compile:
 the locked check watches each tone's clock ``tone_clk``, which the patched partition no longer
@@ -182,7 +182,7 @@ partition at its own run's power.
      - +99.7 / +10.4 ps
    * - core clock skew across the hierarchy, SS / FF
      - 81.2 / 68.5 ps
-     - 84.1 / 84.9 ps (job's bar 85 ps)
+     - 84.1 / 84.9 ps (the project's bar 85 ps)
    * - latest core clock register or memory pin (SS)
      - 498.7 ps
      - 571.2 ps (limit 595 ps)
@@ -289,5 +289,5 @@ Not run or not checked
   not watched by them.
 - The top's own registers (8.8 mW) and the partition's buffer storage, NCO lookup and shared mixer
   products were not gated.
-- The skew across the hierarchy meets the job's 15 ps of margin with only 0.9 ps to spare at SS
+- The skew across the hierarchy meets the project's 15 ps of margin with only 0.9 ps to spare at SS
   and 0.1 ps at FF.

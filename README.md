@@ -50,7 +50,7 @@ The grade's column is release 1.2's 1.125 GHz build of both levels, against the 
 | sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | **PASS** under the release bars, 32 checks, both modes (`signoff/sheratan_mru_lp.toml`, lp-so-top-3, on the final RTL 152a035) | **PASS** under the release bars, 32 checks, both modes, on the spare base (`signoff/sheratan_mru_spares.toml`, top-spares-so-3) and on the changed top (`signoff/sheratan_mru_hunt.toml`, hunt-so-2) | **PASS** under the release bars, 31 checks, both modes (`signoff/sheratan_mru_compact.toml`, compact-so-4 by `make compact-signoff` at cc7f452; compact-so-3 with `--record`) |
 | setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.7 / +10.1 ps (+19.4 as released, before flat timing dropped the engine's joint-input delay; flatfix-4) | lane as 1.0; top +23.9 / +10.7 ps; flat +17.5 / +10.1 ps (+17.0 as released; flatfix-4) | at 888 ps: lane +34.7 / +10.7 ps; top +40.8 / +10.0 ps; flat +36.0 / +10.6 ps (+34.7 as released; flatfix-4) | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps; flat +16.5 / +9.3 ps | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps, spare base and change alike; flat +16.5 / +9.2 ps | lane as 1.4; top +48.3 / +5.7 ps; flat +16.5 / +7.4 ps |
 | core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps | 497.2 ps | 571.2 ps | 571.3 ps | 571.4 ps |
-| core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF | 69.8 ps at SS, 61.8 ps at FF | 84.1 ps at SS, 84.9 ps at FF (job's bar 85 ps) | 84.1 ps at SS, 84.9 ps at FF, spare base and change (the project's bar 85 ps); the new flop's leaf at neither end | **89.4 ps at SS**, over the project's 85 ps (pending, four attempts); 68.4 ps at FF (`runs/release_1_5.rst`) |
+| core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF | 69.8 ps at SS, 61.8 ps at FF | 84.1 ps at SS, 84.9 ps at FF (the project's bar 85 ps) | 84.1 ps at SS, 84.9 ps at FF, spare base and change (the project's bar 85 ps); the new flop's leaf at neither end | **89.4 ps at SS**, over the project's 85 ps (pending, four attempts); 68.4 ps at FF (`runs/release_1_5.rst`) |
 | lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated, lane-6 stage report) | as 1.0 (partition unchanged) | 108 ps mean latency (sign-off, SS) | 147 ps mean latency (sign-off, SS); partition skew within sign-off's clocks check | 147 ps mean latency (sign-off, SS), as 1.3 | as 1.4 (the spare partition) |
 | Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS, 55.8 ps and 1.9 ps at FF (`runs/gray_bus.rst`) | the same figures in the ECO's top (`runs/gray_bus_1_1.rst`) | worst 123.8 ps and 6.4 ps at SS (`runs/gray_bus_1125.rst`) | worst 119.2 ps and 4.3 ps at SS (`runs/gray_bus_lp.rst`) | worst 119.2 ps and 4.3 ps at SS on the changed top (`runs/gray_bus_1_4.rst`) | worst 119.2 ps and 4.3 ps at SS (`runs/gray_bus_1_5.rst`) |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.30% (9.1 mV) | partition 0.22%; top 1.30% (9.1 mV) | partition 0.24%; top 1.16% | partition 0.19%; top 1.10% | partition 0.19%; top 1.10% | partition 0.19% (1.4's run); top 0.84% |
@@ -191,7 +191,7 @@ rebuild with their recorded figures.
   `runs/release_1.csv`, `runs/release_1_1.csv` and `runs/release_1_2.csv`, the power recovery's
   figures equal to lp-so-lane-4 and lp-so-top-3 (now in `runs/release_1_3.csv`), every own check
   passed, and the hand-offs written.
-- Weak points: the skew across the hierarchy keeps the job's 15 ps of margin with 0.9 ps to spare
+- Weak points: the skew across the hierarchy keeps the project's 15 ps of margin with 0.9 ps to spare
   at SS and 0.1 ps at FF; the reset checks watch only each tone's sum gate; the top's own
   registers are not gated.
 - The hand-off constraint check missed by 2.7 ps on the partition at typical (lp-checks-2): the
