@@ -128,7 +128,9 @@ core reset that cut a packet in two.
      - first data word
 
 A data beat carries its word in bits 31:0. Reserved bits are ignored: 62:32 of a data beat, and
-59:55, 47:41 and 39 of a header, which no packet type uses.
+59:55, 47:41 and 39 of a header, which no packet type uses. Bits that a packet type does not use
+are ignored, as reserved bits are. An NCO write to a tone at or above ``TONES``, and a record write
+to a qubit at or above 8 x ``TONES``, are ignored.
 
 .. list-table:: Packet types
    :header-rows: 1
@@ -241,9 +243,11 @@ One result beat reports one lane's qubits for one stride of one readout.
    * - 22:16
      - readout tag
    * - 15:8
-     - mask: bit t is 1 if tone t's qubit has its result in this beat
+     - mask: bit t is 1 if tone t's qubit has its result in this beat; bits of tones at or above
+       ``TONES`` are 0
    * - 7:0
-     - values: bit t is the decision of tone t; in an error beat, the error cause
+     - values: bit t is the decision of tone t, and 0 for a tone outside the mask or at or above
+       ``TONES``; in an error beat, the error cause
 
 Every qubit named by a readout start gets exactly one result, either a decision or an error, in
 exactly one beat. A lane sends no beat for a stride in which none of its qubits got a result.
@@ -268,7 +272,8 @@ ends the lane's part in it, so every qubit of the beat has the same cause.
      - the lane was not up when the readout start was taken
      - 0
    * - 2
-     - the hunt timed out: no lane was released within 8,192 core cycles of arming
+     - the hunt timed out: no deskew count was running 16,384 core cycles after arming (8,192 up
+       to release 1.3), or the count running then ended in a rehunt
      - 0
    * - 3
      - the lane missed the second deskew count and was dropped
@@ -290,9 +295,9 @@ which stretches a pulse of any width. For a released lane, the code is fixed in 
 which the top first sees the lane fail (``sts_error`` high or ``sts_lane_up`` low). It is 5 if the
 top's synchronizer has shown lane k's reset in any of the 12 core cycles up to and including that
 cycle, and 4 otherwise. A lane reset shows at the top's synchronizer by the third core edge after
-``lane_rst_n[k]`` falls (the reset may take up to its 470 ps bound to reach the synchronizer), and
-at the lane's status pins 3 to 7 cycles after it falls, so a failure that a lane reset causes
-always reports 5. The rule has these consequences:
+``lane_rst_n[k]`` falls (the reset may take up to its 470 ps bound to reach the synchronizer).
+While the lane clock runs, it shows at the lane's status pins 3 to 7 cycles after it falls, so a
+failure that such a reset causes always reports 5. The rule has these consequences:
 
 - An error that shows at the lane's status pins before ``lane_rst_n[k]`` falls reports 4, and
   one within a core cycle of the fall may report either code.
@@ -302,11 +307,15 @@ always reports 5. The rule has these consequences:
   does not count.
 - Nothing that happens after the failure changes the code. A stalled result stream delays the
   beat but keeps its code, and a core reset clears the codes along with the result store.
+- A lane reset acts on the lane only at its clock's edges. If the lane clock stops as the reset
+  falls, the lane fails through its clock watch, about 17 cycles after the last lane edge, and
+  reports 5 only if the top's synchronizer showed the reset in the 12 cycles up to then, else 4,
+  in the stride that this failure gives.
 
-The errors of a released lane go to stride s when the top sees the failure by cycle R+64s+8, with
-R the release cycle at the lane pins (see Partition timing). A lane reset that falls by R+64s
-meets that. One that falls from R+64s to R+64s+4 can give stride s or s+1, depending on the phase
-of the lane clock, and a later one gives s+1.
+The errors of a released lane go to stride s when the top sees the failure by cycle R+64s+8, with R
+the release cycle at the lane pins (see Partition timing). With the lane clock running, a lane
+reset that falls by R+64s meets that. One that falls from R+64s to R+64s+4 can give stride s or
+s+1, depending on the phase of the lane clock, and a later one gives s+1.
 
 Decision rule
 ~~~~~~~~~~~~~
@@ -332,17 +341,19 @@ Tone cut
 ~~~~~~~~
 
 ``tone_cut[q]`` rises in the cycle after qubit q gets its result, a decision or an error, and falls
-when a readout start that names q is taken. A core reset clears every line.
+at the third ``core_clk`` edge after the edge that takes the last beat of a readout start that
+names q. A core reset clears every line.
 
 Readout start and window
 ------------------------
 
-When a readout start is taken, its named qubits become armed, and the window opens. A lane is
-armed when it is up and has at least one armed qubit. Armed qubits of a lane that is not up get
-an error result with stride 0. The lanes hunt for their next marker, the top releases all armed
-lanes on the same core cycle, and from there every lane integrates one sample every two core
-cycles, the marker sample first. At the end of each stride the unit evaluates every armed qubit
-without a result. The window closes when every named qubit has its result.
+When a readout start is taken, its named qubits become armed, and the window opens. A lane is armed
+when it is up and has at least one armed qubit. Armed qubits of a lane that is not up get an error
+result with stride 0, whose beat is valid within 16 core cycles of the start's last beat. The lanes
+hunt for their next marker, the top releases all armed lanes on the same core cycle, and from there
+every lane integrates one sample every two core cycles, the marker sample first. At the end of each
+stride the unit evaluates every armed qubit without a result. The window closes when every named
+qubit has its result.
 
 Deskew follows these rules:
 
@@ -352,10 +363,16 @@ Deskew follows these rules:
   holds and hunts for the next one, and the count restarts at the next first ready.
 - If a lane misses the second count too, it is dropped: its qubits get error results with stride 0,
   and the other lanes are released.
-- If no armed lane is ready within 8,192 core cycles of arming, the window closes with error
-  results (stride 0) for every armed qubit.
+- If no deskew count is running when 16,384 core cycles (8,192 up to release 1.3) have passed
+  since arming, or a count running then ends in a rehunt, the window closes with error results
+  (stride 0) for every armed qubit. Arming counts from the third ``core_clk`` edge after the edge
+  that takes the start's last beat.
 - A lane that reports an error, or goes down, during the window gives every one of its qubits
-  without a result an error result at the next stride end. The other lanes go on.
+  without a result an error result at the next stride end. The other lanes go on. Its error takes
+  the place of a decision that it would have made at that stride end.
+- Markers more than four samples apart are outside these rules: the late lane may be released
+  with the others or dropped, or, if its marker comes after the first count, released alone with
+  the other lanes dropped.
 
 Requests that meet
 ------------------
@@ -372,7 +389,8 @@ Requests that meet
    * - readout start while any result is waiting in the result store
      - held at its header until every result has been sent, whichever qubits it names
    * - any packet after a readout start
-     - held at its header until that readout's window has closed and every result has been sent
+     - held at its header until that readout's window has closed and every result has been sent;
+       once the last result has been taken, ``seq_ready`` is high within 4 core cycles
    * - weight or record write to a word that a window reads
      - cannot happen: configuration waits for the window to close
    * - two packets on the stream
@@ -384,10 +402,10 @@ Requests that meet
    * - lane reset, in a window
      - that lane's qubits without a result get error results at the next stride end
    * - lane reset, outside a window
-     - the lane is down until its buffer flush completes; a readout start taken meanwhile gives
-       its qubits error results with stride 0
+     - the lane is down until its buffer flush completes (see Resets for how soon it is up); a
+       readout start taken meanwhile gives its qubits error results with stride 0
    * - lane clock stopped
-     - the lane stays down; the other lanes work normally
+     - the lane stays down until its clock starts again (see Resets); the other lanes work normally
    * - beat offered in the first cycle after a reset ends
      - not taken until ``seq_ready`` rises (see below); then taken normally
 
@@ -405,7 +423,10 @@ Resets
 - A core reset clears every NCO setting to zero (increment and start phase). A tone that is not
   written again after a reset mixes with a constant phase of zero.
 - ``lane_rst_n[k]`` resets lane k's recovered-clock domain alone. Both sides of the lane's buffer
-  flush, and the lane is down until the flush handshake completes.
+  flush, and the lane is down until the flush handshake completes. With its clock running, a lane
+  is up again within 32 core cycles after ``lane_rst_n[k]`` rises, or after its stopped clock
+  starts again, without a lane reset; for a clock that stopped inside a window, after that window
+  closes.
 - Either reset, of any width, leaves both buffer pointers at zero together.
 - The memories have no reset. Weights and test records survive a core reset. NCO settings do not.
 

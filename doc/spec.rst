@@ -189,11 +189,11 @@ with a zeroed pointer, and back to run once the other side has left flush. A sid
 sees the other side restart its flush returns to acknowledge. Both sides therefore start again
 from zero whatever the widths and the order of the two resets.
 
-A lane reset pulls the core side into the flush at once, even inside a window, because the core
-side must hold its pointer at zero while it sees the lane in flush. The window ends and
-``sts_error`` stays high until the flush completes. An overflow, an underflow or a stopped lane
-clock inside a window holds ``sts_error``, and the core side starts the flush when the window
-ends. A core reset clears ``sts_error``.
+A lane reset pulls the core side into the flush at the lane clock's next edge, even inside a
+window, because the core side must hold its pointer at zero while it sees the lane in flush. The
+window ends and ``sts_error`` stays high until the flush completes. An overflow, an underflow or a
+stopped lane clock inside a window holds ``sts_error``, and the core side starts the flush when the
+window ends. A core reset clears ``sts_error``.
 
 Stopped lane clock
 ~~~~~~~~~~~~~~~~~~
