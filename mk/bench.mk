@@ -20,7 +20,7 @@ bench-netlist:
 	mkdir -p $(BENCH_DIR)/$(BENCH_TEST)
 	@python3 scripts/scan_chains.py --netlist $(BENCH_TOP_NETLIST) --top sheratan_mru \
 		--block mru_lane=$(BENCH_LANE_NETLIST) --models $(ASAP7_CELL_MODELS) $(MEMORY_MODELS) \
-		--out $(BENCH_DIR)/$(BENCH_TEST) > $(BENCH_DIR)/$(BENCH_TEST)/trace.log 2>&1 \
+		--out $(BENCH_DIR)/$(BENCH_TEST) $(call scan_held_out,sheratan_mru) > $(BENCH_DIR)/$(BENCH_TEST)/trace.log 2>&1 \
 		|| { cat $(BENCH_DIR)/$(BENCH_TEST)/trace.log; exit 1; }
 	@grep -E '^scan: [0-9]+ spare' $(BENCH_DIR)/$(BENCH_TEST)/trace.log
 	@status=0; $(call check_simulate_netlist,mru_tb,$(ASAP7_CELL_MODELS) $(BENCH_DIR)/$(BENCH_TEST)/cell_flavors.v \

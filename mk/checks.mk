@@ -53,6 +53,9 @@ scan_blocks_sheratan_mru := mru_lane
 scan_define_sheratan_mru := SCAN_TOP
 scan_def_mru_lane = build/mru_lane/$(SCAN_STAGE).def
 scan_def_sheratan_mru = build/sheratan_mru/$(SCAN_STAGE).def
+# A change may keep scan flops of a level out of the chains on purpose. SCAN_HELD_OUT_LEVEL names
+# a file that lists them, and the chain tracer holds each to no chain and a tied scan enable.
+scan_held_out = $(if $(SCAN_HELD_OUT_$(1)),--held-out $(SCAN_HELD_OUT_$(1)))
 
 # $(call write_netlist,LEVEL,DIR): Verilog of a level from its DEF
 define write_netlist
@@ -75,7 +78,7 @@ check-scan-$(1):
 	$$(call write_netlist,$(1),$$(CHECKS_DIR)/scan/$(1))
 	@python3 scripts/scan_chains.py --netlist $$(CHECKS_DIR)/scan/$(1)/$(1).v --top $(1) \
 		$(foreach block,$(scan_blocks_$(1)),--block $(block)=$$(CHECKS_DIR)/scan/$(1)/$(block).v) \
-		--models $$(ASAP7_CELL_MODELS) $$(MEMORY_MODELS) --out $$(CHECKS_DIR)/scan/$(1) $$(SCAN_TRACE_OPTIONS) \
+		--models $$(ASAP7_CELL_MODELS) $$(MEMORY_MODELS) --out $$(CHECKS_DIR)/scan/$(1) $$(SCAN_TRACE_OPTIONS) $$(call scan_held_out,$(1)) \
 		> $$(CHECKS_DIR)/scan/$(1)/trace.log 2>&1 || { cat $$(CHECKS_DIR)/scan/$(1)/trace.log; exit 1; }
 	@grep -E '^(traced [0-9]+ chains|scan: [0-9]+ spare|broken copy)' $$(CHECKS_DIR)/scan/$(1)/trace.log
 	@status=0; $$(call scan_simulate,$(1),$$(CHECKS_DIR)/scan/$(1),$$(CHECKS_DIR)/scan/$(1)/$$(or $$(SCAN_NETLIST),$(1)).v,$$(SCAN_OPTIONS),$$(CHECKS_DIR)/scan/$(1)/sim.log) \

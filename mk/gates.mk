@@ -46,7 +46,7 @@ check-gates-$(1)-netlist:
 	rm -rf $$(GATE_DIR)/$(1)/netlist
 	mkdir -p $$(GATE_DIR)/$(1)/netlist
 	@python3 scripts/scan_chains.py --netlist $$(lastword $$(gate_netlists_$(1))) --top $(1) $$(gate_blocks_$(1)) \
-		--models $$(ASAP7_CELL_MODELS) $$(MEMORY_MODELS) --out $$(GATE_DIR)/$(1)/netlist \
+		--models $$(ASAP7_CELL_MODELS) $$(MEMORY_MODELS) --out $$(GATE_DIR)/$(1)/netlist $$(call scan_held_out,$(1)) \
 		> $$(GATE_DIR)/$(1)/netlist/trace.log 2>&1 || { cat $$(GATE_DIR)/$(1)/netlist/trace.log; exit 1; }
 	@status=0; $$(call check_simulate_netlist,$$(gate_bench_$(1)),$$(ASAP7_CELL_MODELS) $$(GATE_DIR)/$(1)/netlist/cell_flavors.v \
 		$$(MEMORY_MODELS) $$(gate_netlists_$(1)) $$(GATE_WATCH) tests/reset/$$(gate_bench_$(1)).sv,$$(GATE_DIR)/$(1)/netlist,GATE_NETLIST,+view=netlist $$(GATE_OPTIONS)) \

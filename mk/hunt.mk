@@ -54,7 +54,7 @@ $(HUNT)/edited.def: $(HUNT)/dry_run.log
 $(HUNT)/routed.def: $(HUNT)/edited.def scripts/metal_branches.py scripts/held_wires.py flow/scripts/held_route.tcl
 	python3 scripts/metal_branches.py prepare --start $(sheratan_mru_SPARE_RESULTS)/6_final.def --edited $< \
 	  --lef $(HUNT_LEFS) --tech-lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef --ceiling 4 \
-	  --plan $(HUNT)/branches.json --merged $(HUNT)/merged.def --scratch $(HUNT)/scratch.def
+	  --plan $(HUNT)/branches.json --merged $(HUNT)/merged.def --scratch $(HUNT)/scratch.def --new-nets 'hunt_*'
 	HELD_LEFS="$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(HUNT_LEFS)" HELD_DEF_IN=$(HUNT)/scratch.def \
 	  HELD_DEF_OUT=$(HUNT)/scratch_routed.def HELD_LAYERS=M2-M4 HELD_ROUTE_LAYERS=M2-M4 \
 	  HELD_DRC_REPORT=$(HUNT)/branches_drc.rpt $(ROUTER) flow/scripts/held_route.tcl \

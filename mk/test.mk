@@ -141,6 +141,6 @@ define floorplan_rules
 check-floorplan-$(1):
 	python3 scripts/check_floorplan.py $(1) --placed $$(floorplan_placed_$(1)) \
 	  --floorplan build/$(1)/floorplan.def --config flow/$(1)/config.mk \
-	  $$(addprefix --lef ,$$(floorplan_lefs_$(1)))
+	  $$(addprefix --lef ,$$(floorplan_lefs_$(1))) $$(call scan_held_out,$(1))
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call floorplan_rules,$(level))))

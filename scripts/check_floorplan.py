@@ -45,7 +45,8 @@ SCAN_CLOCKS = {"scan_clk", "scan_mode"}
 FIRST_STAGE = re.compile(r"_sync\.stage1\b")
 SPARE = re.compile(r"^spare_")
 TIE = re.compile(r"^TIE(HI|LO)")
-RESET_SYNC = re.compile(r"reset_sync\.stage[12]\b")
+# Flops kept out of the chains by design: the reset synchronizers and the memory hold
+OUTSIDE_CHAINS = re.compile(r"reset_sync\.stage[12]\b|u_reset_ctrl\.memory_hold\b")
 
 
 def unescape(name):
@@ -824,13 +825,13 @@ def back_through_buffers(layout, net):
     return None, None
 
 
-def spares(layout, on_chain):
+def spares(layout, on_chain, held_out):
     """Spare scan flops and clock gates that meet the exemption, and what is wrong with the others."""
     flops = set()
     gates = set()
     problems = []
     for name in sorted(layout.design.components):
-        if not SPARE.match(name):
+        if not SPARE.match(name) or name in held_out:
             continue
         directions = layout.pins_of(name)
         if layout.is_flop(name) and "SI" in directions:
@@ -854,7 +855,22 @@ def spares(layout, on_chain):
     return flops, gates, problems
 
 
-def check_chains(report, layout, settings, config, level):
+def check_held_out(layout, on_chain, held_out):
+    """Scan flops that a change keeps out of the chains on purpose: listed, on no chain, SE tied."""
+    problems = []
+    for name in sorted(held_out):
+        if name not in layout.design.components:
+            problems.append(f"held-out flop {name} is not in the layout")
+        elif "SI" not in layout.pins_of(name) or not layout.is_flop(name):
+            problems.append(f"held-out flop {name} is no scan flop")
+        elif name in on_chain:
+            problems.append(f"held-out flop {name} is on a chain")
+        elif not layout.tied(name, "SE"):
+            problems.append(f"held-out flop {name} has its SE on {layout.net_of.get((name, 'SE')) or 'no net'}, not on a tie cell")
+    return problems
+
+
+def check_chains(report, layout, settings, config, level, held_out):
     design = layout.design
     domains_setting = setting(settings, "SCAN_DOMAINS", config).split()
     planned = dict(zip(domains_setting[0::2], (int(n) for n in domains_setting[1::2])))
@@ -904,18 +920,19 @@ def check_chains(report, layout, settings, config, level):
         if FIRST_STAGE.search(flops[0]):
             problems.append(f"{port} ends on {flops[0]}")
         chains.append((port, domain, len(flops)))
-    spare_flops, spare_gates, spare_problems = spares(layout, on_chain)
+    problems += check_held_out(layout, on_chain, held_out)
+    spare_flops, spare_gates, spare_problems = spares(layout, on_chain, held_out)
     problems += spare_problems
     scan_flops = [c.name for c in design.components.values()
                   if "SI" in layout.macros[c.master].directions and layout.is_flop(c.name)]
-    unchained = [name for name in scan_flops if name not in on_chain and name not in spare_flops]
+    unchained = [name for name in scan_flops if name not in on_chain and name not in spare_flops and name not in held_out]
     if unchained:
         problems.append(f"{len(unchained)} scan flops on no chain ({unchained[0]})")
     plain = [c.name for c in design.components.values()
              if layout.is_flop(c.name) and "SI" not in layout.macros[c.master].directions
-             and not RESET_SYNC.search(c.name)]
+             and not OUTSIDE_CHAINS.search(c.name)]
     if plain:
-        problems.append(f"{len(plain)} flops without scan besides the reset synchronizers ({plain[0]})")
+        problems.append(f"{len(plain)} flops without scan besides the reset synchronizers and the memory hold ({plain[0]})")
     if not chains:
         raise ReadError(f"no chain of {level} reaches a flop")
     counted = {}
@@ -941,6 +958,7 @@ def check_chains(report, layout, settings, config, level):
                 f" at most {100 * spread:.1f}% from the mean (limit {100 * CHAIN_SPREAD:.0f}%),"
                 f" {len(spare_flops)} spare flops and {len(spare_gates)} spare clock gates exempt"
                 f" (unchained, clock tied, no load)"
+                + (f", {len(held_out)} flops held out as listed (SE tied)" if held_out else "")
                 + (f"; {'; '.join(problems[:4])}" if problems else ""))
 
 
@@ -989,6 +1007,7 @@ def main():
     parser.add_argument("--floorplan", help="floorplan DEF")
     parser.add_argument("--config", help="the level's flow settings")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
+    parser.add_argument("--held-out", help="file of scan flops kept out of the chains on purpose, one name a line")
     arguments = parser.parse_args()
 
     level = arguments.level
@@ -1028,7 +1047,15 @@ def main():
             check_top_pins(report, placed, lanes)
             check_keep_outs(report, placed, lanes)
             check_macros(report, placed, lanes)
-        check_chains(report, placed, settings, config, level)
+        held_out = set()
+        if arguments.held_out:
+            try:
+                held_out = {line.strip() for line in open(arguments.held_out) if line.strip()}
+            except OSError as error:
+                raise ReadError(f"the list of held-out flops can't be read: {error}")
+            if not held_out:
+                raise ReadError(f"{arguments.held_out} lists no flop")
+        check_chains(report, placed, settings, config, level, held_out)
         check_layers(report, placed, settings, config, kind)
     except ReadError as error:
         print(f"ERROR  {error}")

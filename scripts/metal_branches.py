@@ -343,7 +343,7 @@ def prepare(args):
     hold.def_in = trimmed
     hold.def_out = args.scratch
     hold.tech_lef = args.tech_lef
-    hold.route = ["hunt_*"]
+    hold.route = [args.new_nets]
     hold.route_layers = []
     hold.grow_layers = []
     hold.clock_keep_out = 0
@@ -496,6 +496,7 @@ def main():
     first.add_argument("--plan", required=True)
     first.add_argument("--merged", required=True, help="edited DEF with the freed wiring cut back")
     first.add_argument("--scratch", required=True, help="DEF for the router")
+    first.add_argument("--new-nets", required=True, help="name pattern of the nets that the edit made")
     second = commands.add_parser("splice")
     second.add_argument("--start", required=True)
     second.add_argument("--plan", required=True)

@@ -322,12 +322,28 @@ def chains_of(netlist, blocks):
     return chains
 
 
-def check_spares(netlist, on_chains):
+def check_held_out(netlist, on_chains, held_out):
+    """Scan flops that a change keeps out of the chains on purpose: listed, on no chain, SE tied."""
+    for name in sorted(held_out):
+        if name not in netlist.module.instances:
+            raise NetlistError(f"held-out flop {name} is not in the netlist")
+        master = netlist.module.instances[name][0]
+        if not SCAN_FLOP.match(master):
+            raise NetlistError(f"held-out flop {name} is a {master}, not a scan flop")
+        if name in on_chains:
+            raise NetlistError(f"held-out flop {name} is on a chain")
+        enable = netlist.pin_bits[name].get("SE")
+        if not netlist.tied(enable):
+            raise NetlistError(f"held-out flop {name} has its SE on {enable or 'no net'}, not on a tie cell or a constant")
+    return set(held_out)
+
+
+def check_spares(netlist, on_chains, held_out=frozenset()):
     """Spare flops and clock gates: off every chain, clock pin tied, no load on any output."""
     flops = set()
     gates = set()
     for name, (master, _) in sorted(netlist.module.instances.items()):
-        if not SPARE.match(name):
+        if not SPARE.match(name) or name in held_out:
             continue
         if SCAN_FLOP.match(master):
             kind, found = "flop", flops
@@ -350,13 +366,14 @@ def check_spares(netlist, on_chains):
     return flops, gates
 
 
-def check_coverage(netlist, chains, blocks):
-    """Every scan flop of this level but the spares, and every chain of each partition, on exactly one chain."""
+def check_coverage(netlist, chains, blocks, held_out=frozenset()):
+    """Every scan flop of this level but the spares and the held-out flops, and every chain of each partition, on exactly one chain."""
     scan_flops = {name for name, (master, _) in netlist.module.instances.items() if SCAN_FLOP.match(master)}
     on_chains = [flop for chain in chains.values() for flop in chain["flops"] if "/" not in flop]
     twice = len(on_chains) - len(set(on_chains))
-    spare_flops, spare_gates = check_spares(netlist, set(on_chains))
-    missing = scan_flops - set(on_chains) - spare_flops
+    held = check_held_out(netlist, set(on_chains), held_out)
+    spare_flops, spare_gates = check_spares(netlist, set(on_chains), held)
+    missing = scan_flops - set(on_chains) - spare_flops - held
     if twice:
         raise NetlistError(f"{twice} scan flops sit on two chains")
     if missing:
@@ -368,7 +385,7 @@ def check_coverage(netlist, chains, blocks):
         for pin in sorted(blocks.get(master, {})):
             if (name, pin) not in passed:
                 raise NetlistError(f"{name}.{pin} ({blocks[master][pin]['length']} flops) is on no chain of this level")
-    return len(scan_flops - spare_flops), len(spare_flops), len(spare_gates)
+    return len(scan_flops - spare_flops - held), len(spare_flops), len(spare_gates)
 
 
 # BENCH FILES
@@ -487,6 +504,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--broken-copy", help="also write a netlist with one flop cut out of a chain")
+    parser.add_argument("--held-out", help="file of scan flops kept out of the chains on purpose, one name a line")
     options = parser.parse_args()
 
     out = pathlib.Path(options.out)
@@ -515,7 +533,12 @@ def main():
             library[block.name] = block
         netlist = Netlist(modules[options.top], library)
         chains = chains_of(netlist, blocks)
-        flops, spare_flops, spare_gates = check_coverage(netlist, chains, blocks)
+        held_out = set()
+        if options.held_out:
+            held_out = {line.strip() for line in open(options.held_out) if line.strip()}
+            if not held_out:
+                raise NetlistError(f"{options.held_out} lists no flop")
+        flops, spare_flops, spare_gates = check_coverage(netlist, chains, blocks, held_out)
         write_flavors(out / "cell_flavors.v", [netlist.module] + block_modules, library)
     except (NetlistError, KeyError, ValueError, IndexError, OSError) as error:
         print(f"scan chains of {options.top}: cannot trace: {error}")
@@ -527,6 +550,8 @@ def main():
         print(f"traced {bit:14} {chain['length']:5} flops  {inverters:3} inverters")
     print(f"traced {len(chains)} chains, {flops} scan flops of {options.top} on them")
     print(f"scan: {spare_flops} spare flops and {spare_gates} spare clock gates exempt (unchained, clock tied, no load)")
+    if options.held_out:
+        print(f"scan: {len(held_out)} flops held out of the chains as listed (SE tied)")
 
     write_chains(out / "chains.svh", chains)
     if any(MEMORY.match(master) for master, _ in netlist.module.instances.values()):

@@ -35,9 +35,9 @@ foreach {role name driver} $edit_nets {
     if {[$pin getNet] ne $net} { error "metal edit: $role net $name is not driven by $driver" }
     dict set nets $role $net
 }
-set first_bit [find_inst {u_deskew.hunt_timer[12]$_DFFE_PP_}]
-dict set nets clock [[$first_bit findITerm CLK] getNet]
-dict set nets scan_enable [[$first_bit findITerm SE] getNet]
+set clock_reference [find_inst $edit_clock_reference]
+dict set nets clock [[$clock_reference findITerm CLK] getNet]
+dict set nets scan_enable [[$clock_reference findITerm SE] getNet]
 
 # SPARES
 # A spare's kind is its master's function, without drive and flavor.
@@ -139,7 +139,7 @@ proc net_of {role} {
     if {[dict exists $nets $role]} { return [dict get $nets $role] }
     set net [$block findNet $role]
     if {$net eq "NULL"} {
-        if {![string match hunt_* $role]} { error "metal edit: no net for $role" }
+        if {![string match ${::edit_net_prefix}* $role]} { error "metal edit: no net for $role" }
         set net [odb::dbNet_create $block $role]
     }
     dict set nets $role $net
@@ -160,8 +160,11 @@ dict for {name entry} $mapping {
         $iterm connect [net_of $role]
     }
 }
-set next [find_pin $edit_scan_next]
-$next disconnect
-$next connect [net_of hunt_qn13]
+if {[info exists edit_scan_next]} {
+    lassign $edit_scan_next next_pin link
+    set next [find_pin $next_pin]
+    $next disconnect
+    $next connect [net_of $link]
+}
 
 write_def $::env(METAL_EDITED_DEF)
