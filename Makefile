@@ -21,6 +21,7 @@ include mk/grade.mk
 include mk/lowpower.mk
 include mk/spares.mk
 include mk/hunt.mk
+include mk/lane_clock.mk
 include mk/compact.mk
 include mk/spares_checks.mk
 include mk/gates.mk
@@ -48,7 +49,7 @@ SIGNOFF_RUN ?= make-signoff
 SIGNOFF_REPORTS := mru_lane sheratan_mru sheratan_mru_error_cause mru_lane_1125 sheratan_mru_1125 \
 	mru_lane_lp sheratan_mru_lp mru_lane_spares sheratan_mru_spares sheratan_mru_hunt sheratan_mru_compact
 SIGNOFF_CHAINS := signoff-chain-1.0 signoff-chain-1.2 signoff-chain-1.3
-OWN_CHECK_ITEMS := checks_1_0 gray_1_0 eco_checks grade_checks lp_checks spares_checks spares_clock_arrival \
+OWN_CHECK_ITEMS := checks_1_0 gray_1_0 eco_checks grade_checks lp_checks spares_checks spares_clock_arrival lane_clock \
 	hunt_checks compact_checks compact_clock_skew
 OWN_CHECKS_DIR := build/own_checks
 # $(own_check) ITEM [--figure PATTERN] -- COMMAND

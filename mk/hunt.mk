@@ -183,6 +183,8 @@ spares-signoff: lp-layout lp-design
 	  SPARE_LAYOUT_RUN="$(SIGNOFF_RUN)" SPARE_LAYOUT_COMMIT=$$(git rev-parse --short HEAD) || status=1; \
 	$(own_check) spares_clock_arrival --figure 'largest difference' -- \
 	  $(MAKE) --no-print-directory -C build/lp/tree spares-clock-arrival || status=1; \
+	$(own_check) lane_clock -- $(MAKE) --no-print-directory -C build/lp/tree check-lane-clock check-lane-clock-fault \
+	  LANE_CLOCK_DIR=build/lane_clock_spares || status=1; \
 	exit $$status
 
 hunt-signoff: hunt-tree hunt-design hunt-synth
