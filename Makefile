@@ -21,6 +21,8 @@ include mk/grade.mk
 include mk/lowpower.mk
 include mk/spares.mk
 include mk/hunt.mk
+include mk/memhold.mk
+include mk/memory_reset.mk
 include mk/lane_clock.mk
 include mk/compact.mk
 include mk/spares_checks.mk
@@ -39,18 +41,20 @@ clean:
 # Every level from a clean checkout to GDS, ECOs included, then the sign-off command and the
 # project's own checks, in three chains that run side by side: release 1.0 then 1.1's ECO in
 # this tree; the 1.125 GHz speed grade (1.2) in its copy; the power recovery (1.3), then the
-# spare base, and then the metal-only change (1.4) and the compact derivative (1.5) in theirs.
-# Each step runs whatever an earlier verdict. Every own check is an item that leaves a record in
-# build/own_checks/, and the last line fails unless all eleven verdicts are PASS and the own-check
+# spare base, and then the metal-only change (1.4) and its repair (1.4.1) beside the compact
+# derivative (1.5) in theirs. Each step runs whatever an earlier verdict. Every own check is an
+# item that leaves a record in build/own_checks/, and the last line fails unless all twelve
+# verdicts are PASS and the own-check
 # verdict over OWN_CHECK_ITEMS passes: a
 # failed item is OPEN when signoff/pending lists it, and FAIL otherwise, as is an item without a
 # record (a stopped chain). SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_RUN ?= make-signoff
 SIGNOFF_REPORTS := mru_lane sheratan_mru sheratan_mru_error_cause mru_lane_1125 sheratan_mru_1125 \
-	mru_lane_lp sheratan_mru_lp mru_lane_spares sheratan_mru_spares sheratan_mru_hunt sheratan_mru_compact
+	mru_lane_lp sheratan_mru_lp mru_lane_spares sheratan_mru_spares sheratan_mru_hunt sheratan_mru_memhold \
+	sheratan_mru_compact
 SIGNOFF_CHAINS := signoff-chain-1.0 signoff-chain-1.2 signoff-chain-1.3
 OWN_CHECK_ITEMS := checks_1_0 gray_1_0 eco_checks grade_checks lp_checks spares_checks spares_clock_arrival lane_clock \
-	hunt_checks compact_checks compact_clock_skew
+	hunt_checks memhold_checks memory_reset compact_checks compact_clock_skew
 OWN_CHECKS_DIR := build/own_checks
 # $(own_check) ITEM [--figure PATTERN] -- COMMAND
 own_check = python3 scripts/own_checks.py run --records $(OWN_CHECKS_DIR)
@@ -98,12 +102,17 @@ signoff-chain-1.0:
 signoff-chain-1.2:
 	-$(CHAIN_MAKE) grade-signoff GRADE=1125
 
-# The metal-only change and the compact derivative both start from the spare partition, and
-# run side by side in their own copies.
+# The metal-only change, with its repair after it, and the compact derivative both start from the
+# spare partition, and run side by side in their own copies.
 signoff-chain-1.3:
 	-$(CHAIN_MAKE) lp-signoff
 	-$(CHAIN_MAKE) spares-signoff
-	-$(MAKE) -k -j2 hunt-signoff compact-signoff
+	-$(MAKE) -k -j2 signoff-chain-1.4 compact-signoff
+
+.PHONY: signoff-chain-1.4
+signoff-chain-1.4:
+	-$(CHAIN_MAKE) hunt-signoff
+	-$(CHAIN_MAKE) memhold-signoff
 
 # OWN-CHECK VERDICT ON STAND-INS
 # Records of stand-in items and stand-in pending lists in a scratch folder: an unlisted failure, a
@@ -140,7 +149,8 @@ own-checks-test:
 # rebuilt 1.0's, 1.1's, 1.2's, 1.3's and 1.4's figures against those of their releases, then
 # the hand-off views of 1.1 (the ECO's top and the 1.0 partition), of both levels of the speed
 # grade, of both levels of the power recovery, of release 1.4 (the spare partition and the
-# changed top) and of release 1.5 (the spare partition and the derivative's top).
+# changed top), of release 1.4.1 (the same partition and the repaired top) and of release 1.5
+# (the spare partition and the derivative's top).
 release:
 	mkdir -p build
 	rm -f build/signoff_memory.stop
@@ -159,5 +169,6 @@ release:
 	$(MAKE) grade-handoff GRADE=1125
 	$(MAKE) lp-handoff
 	$(MAKE) release-1.4-handoff
+	$(MAKE) release-1.4.1-handoff
 	$(MAKE) compact-handoff
 	test "$$(cat build/release_signoff.status)" = 0

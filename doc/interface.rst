@@ -399,6 +399,10 @@ Requests that meet
      - results wait in the store; nothing is lost, repeated or merged
    * - core reset inside a packet
      - the rest of the packet is discarded, up to the next beat with bit 63 set
+   * - core reset just after the last beat of a weight or record write
+     - from release 1.4.1, the write lands whole or not at all, and it has always landed if
+       ``core_rst_n`` falls 2 or more core cycles after the edge that takes its last beat (the
+       word is written at the third edge after it)
    * - lane reset, in a window
      - that lane's qubits without a result get error results at the next stride end
    * - lane reset, outside a window
@@ -428,7 +432,8 @@ Resets
   starts again, without a lane reset; for a clock that stopped inside a window, after that window
   closes.
 - Either reset, of any width, leaves both buffer pointers at zero together.
-- The memories have no reset. Weights and test records survive a core reset. NCO settings do not.
+- The memories have no reset. Weights and test records survive a core reset, which leaves every
+  stored word whole whenever it falls (from release 1.4.1). NCO settings do not.
 
 Scan
 ----
@@ -438,7 +443,8 @@ off: a memory write or read attempted while ``scan_mode`` is high does nothing, 
 words are unchanged. With ``scan_en`` low the unit otherwise works as usual on ``scan_clk``: beats
 are taken, and ``seq_ready`` rises within 40 clock cycles of a core reset's release. To leave scan, ``core_rst_n`` must be asserted before ``scan_mode`` falls and held for at
 least 16 ``core_clk`` cycles after it. The memory enables are held off by the core reset
-synchronizer, which is not in a chain, so the weights and test records survive a scan session.
+synchronizer through a register that every scan clock edge clears, and neither is in a chain, so
+the weights and test records survive a scan session.
 The NCO settings must be written again.
 
 Partition ports

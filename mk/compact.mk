@@ -1,11 +1,12 @@
 # COMPACT DERIVATIVE
 # Release 1.5 is release 1.4's function with each weight memory built of two
 # 256x64 halves and a shorter top. The patches under compact/ follow those of
-# the power recovery and the hunt limit in a copy of the tree in build/compact.
+# the power recovery, the hunt limit and the memory hold in a copy of the tree
+# in build/compact.
 # Only the top is laid out again: it reads the spare partition of release 1.4,
 # as the power recovery's copy builds it, and its spares go in after the
 # clock tree (flow/scripts/spare_groups.tcl in the copy).
-$(eval $(call patched_copy,compact,build/compact,lowpower eco/hunt_limit compact))
+$(eval $(call patched_copy,compact,build/compact,lowpower eco/hunt_limit eco/memory_hold compact))
 
 COMPACT_COPY := build/compact/tree
 COMPACT_LANE := $(CURDIR)/build/lp/build/mru_lane_spares
@@ -85,6 +86,8 @@ compact-checks:
 	    || { echo "compact: bench-netlist $$test FAIL"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory compact-spares || { echo "compact: spares FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory memory-reset MEMORY_RESET_TREE=$(compact_TREE) MEMORY_RESET_DIR=build/memory_reset_compact \
+	  || { echo "compact: memory-reset FAIL"; status=1; }; \
 	if [ $$status -ne 0 ]; then echo "compact derivative checks: FAIL"; exit 1; fi; echo "compact derivative checks: PASS"
 
 COMPACT_SKEW_LIMIT := 85

@@ -8,7 +8,7 @@ TEST_JOBS ?= 4
 TEST_DIR := build/test
 TEST_CHECKS := lock,design,bench,coverage,mutants
 TEST_STEPS := flow-mru_lane function-sheratan_mru function-mru_lane function-error_cause function-grade_1125 \
-	function-lp function-hunt function-compact equivalence-mru_lane early-mru_lane synthesis-sheratan_mru early-sheratan_mru \
+	function-lp function-hunt function-memhold memory-reset function-compact equivalence-mru_lane early-mru_lane synthesis-sheratan_mru early-sheratan_mru \
 	floorplan-mru_lane
 # Steps that run side by side, each with TEST_JOBS threads: the partition's flow and the steps
 # after it beside the function steps. Within a step make runs one job at a time, since the
@@ -91,6 +91,17 @@ test-function-hunt:
 	  signoff run signoff/sheratan_mru_hunt.toml --only $(VARIANT_TEST_CHECKS) \
 	  -j $(TEST_JOBS) --out build/signoff/test_sheratan_mru_hunt && \
 	  python3 scripts/checks_passed.py build/signoff/test_sheratan_mru_hunt/report.json $(subst $(comma), ,$(VARIANT_TEST_CHECKS)))
+
+# Release 1.4.1's repair: the same bench on the repaired RTL, and the memory reset test on it, which
+# must fail on release 1.4's RTL
+test-function-memhold:
+	$(call test_step,function-memhold,$(STEP_MAKE) memhold-tree memhold-design && \
+	  signoff run signoff/sheratan_mru_memhold.toml --only $(VARIANT_TEST_CHECKS) \
+	  -j $(TEST_JOBS) --out build/signoff/test_sheratan_mru_memhold && \
+	  python3 scripts/checks_passed.py build/signoff/test_sheratan_mru_memhold/report.json $(subst $(comma), ,$(VARIANT_TEST_CHECKS)))
+
+test-memory-reset:
+	$(call test_step,memory-reset,$(STEP_MAKE) memory-reset memory-reset-fault)
 
 # Release 1.5's compact derivative: the same bench on the RTL with the weight memory pairs
 test-function-compact:

@@ -1,0 +1,1 @@
+`define WEIGHT_HALVES
