@@ -272,8 +272,7 @@ ends the lane's part in it, so every qubit of the beat has the same cause.
      - the lane was not up when the readout start was taken
      - 0
    * - 2
-     - the hunt timed out: no deskew count was running 16,384 core cycles after arming (8,192 up
-       to release 1.3), or the count running then ended in a rehunt
+     - the hunt timed out: no lane was released within 8,192 core cycles of arming
      - 0
    * - 3
      - the lane missed the second deskew count and was dropped
@@ -363,13 +362,11 @@ Deskew follows these rules:
   holds and hunts for the next one, and the count restarts at the next first ready.
 - If a lane misses the second count too, it is dropped: its qubits get error results with stride 0,
   and the other lanes are released.
-- If no deskew count is running when 16,384 core cycles (8,192 up to release 1.3) have passed
-  since arming, or a count running then ends in a rehunt, the window closes with error results
-  (stride 0) for every armed qubit. Arming counts from the third ``core_clk`` edge after the edge
-  that takes the start's last beat.
+- If no armed lane is ready within 8,192 core cycles of arming, the window closes with error
+  results (stride 0) for every armed qubit.
 - A lane that reports an error, or goes down, during the window gives every one of its qubits
-  without a result an error result at the next stride end. The other lanes go on. Its error takes
-  the place of a decision that it would have made at that stride end.
+  without a result an error result at the next stride end. The other lanes go on.
+  Its error takes the place of a decision that it would have made at that stride end.
 - Markers more than four samples apart are outside these rules: the late lane may be released
   with the others or dropped, or, if its marker comes after the first count, released alone with
   the other lanes dropped.
@@ -399,10 +396,6 @@ Requests that meet
      - results wait in the store; nothing is lost, repeated or merged
    * - core reset inside a packet
      - the rest of the packet is discarded, up to the next beat with bit 63 set
-   * - core reset just after the last beat of a weight or record write
-     - from release 1.4.1, the write lands whole or not at all, and it has always landed if
-       ``core_rst_n`` falls 2 or more core cycles after the edge that takes its last beat (the
-       word is written at the third edge after it)
    * - lane reset, in a window
      - that lane's qubits without a result get error results at the next stride end
    * - lane reset, outside a window
@@ -432,8 +425,7 @@ Resets
   starts again, without a lane reset; for a clock that stopped inside a window, after that window
   closes.
 - Either reset, of any width, leaves both buffer pointers at zero together.
-- The memories have no reset. Weights and test records survive a core reset, which leaves every
-  stored word whole whenever it falls (from release 1.4.1). NCO settings do not.
+- The memories have no reset. Weights and test records survive a core reset. NCO settings do not.
 
 Scan
 ----
@@ -443,8 +435,7 @@ off: a memory write or read attempted while ``scan_mode`` is high does nothing, 
 words are unchanged. With ``scan_en`` low the unit otherwise works as usual on ``scan_clk``: beats
 are taken, and ``seq_ready`` rises within 40 clock cycles of a core reset's release. To leave scan, ``core_rst_n`` must be asserted before ``scan_mode`` falls and held for at
 least 16 ``core_clk`` cycles after it. The memory enables are held off by the core reset
-synchronizer through a register that every scan clock edge clears, and neither is in a chain, so
-the weights and test records survive a scan session.
+synchronizer, which is not in a chain, so the weights and test records survive a scan session.
 The NCO settings must be written again.
 
 Partition ports

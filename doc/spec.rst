@@ -340,17 +340,11 @@ Resets and mode changes
 Memories and scan
 ~~~~~~~~~~~~~~~~~
 
-The memories have no reset, and their chip enables are forced off by ``scan_mode`` and by the reset
-control's memory hold, a register that takes the core reset synchronizer's output on every core
-clock edge. The synchronizer asserts asynchronously, but the memory enables and their clock gates'
-enables change only at core clock edges, so a core reset that falls at any instant lets an access
-in flight complete or never start. A write lands at the third edge after the edge that takes its
-last beat, and a core reset that falls after the second such edge no longer stops it. The hold
-register also takes ``scan_mode``, so every scan clock edge clears it. It and the synchronizer
-flops are the only flops outside the scan chains, so a core reset asserted before ``scan_mode``
-falls keeps the enables off while the reset pipeline clears the logic that drives them. Weights and
-test records therefore survive a core reset and a scan session. The NCO settings are registers and
-must be written again. Up to release 1.4 the synchronizer's output held the enables directly.
+The memories have no reset, and their chip enables are forced off by ``scan_mode`` and by the core
+reset synchronizer's output. The synchronizer flops are the only flops outside the scan chains and
+assert asynchronously, so a core reset asserted before ``scan_mode`` falls keeps the enables off
+while the reset pipeline clears the logic that drives them. Weights and test records therefore
+survive a core reset and a scan session. The NCO settings are registers and must be written again.
 
 Clocks and test
 ---------------

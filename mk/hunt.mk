@@ -15,6 +15,10 @@ hunt-synth: hunt-tree
 
 HUNT_EDIT := eco/hunt_limit/metal_edit.tcl
 HUNT_REACH := 30
+# The new flop joins bit 12's clock leaf and goes into the chain after it, so the next flop's scan
+# input takes its QN.
+HUNT_EDIT_VARS = METAL_CLOCK_REFERENCE='u_deskew.hunt_timer[12]$$$$_DFFE_PP_' METAL_NET_PREFIX=hunt_ \
+	METAL_SCAN_LINK=hunt_qn13
 HUNT := build/sheratan_mru_hunt
 HUNT_RESULTS := $(HUNT)/results/asap7/sheratan_mru/base
 HUNT_LEFS := $(ASAP7_CELL_LEFS) $(ASAP7_MACRO_LEFS) $(SPARE_LANE_VIEWS)/mru_lane.lef
@@ -35,7 +39,7 @@ $(HUNT)/dry_run.log: $(sheratan_mru_SPARE_RESULTS)/6_final.gds $(HUNT_EDIT) flow
 	  WORK_HOME=$(HUNT)/dry NUM_CORES=$(NUM_CORES) LANE_VIEWS_DIR=$(SPARE_LANE_VIEWS) $(ROUTER_FLOW_VARS) \
 	  run RUN_SCRIPT=flow/scripts/metal_eco.tcl RUN_LOG_NAME_STEM=metal_dry_run \
 	  METAL_START_DB=$(sheratan_mru_SPARE_RESULTS)/6_final.odb METAL_EDIT=$(HUNT_EDIT) METAL_REACH=$(HUNT_REACH) \
-	  METAL_DRY_RUN=1 METAL_EDITED_DEF=/dev/null > $@.part 2>&1 || (tail -20 $@.part; exit 1)
+	  METAL_DRY_RUN=1 METAL_EDITED_DEF=/dev/null $(HUNT_EDIT_VARS) > $@.part 2>&1 || (tail -20 $@.part; exit 1)
 	sed -n '/^Metal edit/,$$p' $@.part
 	mv $@.part $@
 
@@ -47,7 +51,7 @@ $(HUNT)/edited.def: $(HUNT)/dry_run.log
 	mkdir -p $(HUNT_RESULTS)
 	$(HUNT_FLOW) run RUN_SCRIPT=flow/scripts/metal_eco.tcl RUN_LOG_NAME_STEM=5_7_metal_edit \
 	  METAL_START_DB=$(sheratan_mru_SPARE_RESULTS)/6_final.odb METAL_EDIT=$(HUNT_EDIT) METAL_REACH=$(HUNT_REACH) \
-	  METAL_DRY_RUN=0 METAL_EDITED_DEF=$@.part > $(HUNT)/edit.log 2>&1 || (tail -20 $(HUNT)/edit.log; exit 1)
+	  METAL_DRY_RUN=0 METAL_EDITED_DEF=$@.part $(HUNT_EDIT_VARS) > $(HUNT)/edit.log 2>&1 || (tail -20 $(HUNT)/edit.log; exit 1)
 	mv $@.part $@
 
 # Freed wiring cut back, branches and new nets routed with every other net held

@@ -17,6 +17,8 @@ memhold-synth: memhold-tree
 
 MEMHOLD_EDIT := eco/memory_hold/metal_edit.tcl
 MEMHOLD_REACH := 30
+# The new flop joins the clock leaf of the reset pipeline's first stage, and is on no chain.
+MEMHOLD_EDIT_VARS = METAL_CLOCK_REFERENCE='u_reset_ctrl.common_stage$$$$_DFF_P_' METAL_NET_PREFIX=memory_hold_
 MEMHOLD := build/sheratan_mru_memhold
 MEMHOLD_RESULTS := $(MEMHOLD)/results/asap7/sheratan_mru/base
 MEMHOLD_START := $(HUNT_RESULTS)
@@ -37,7 +39,7 @@ $(MEMHOLD)/dry_run.log: $(MEMHOLD_START)/6_final.gds $(MEMHOLD_EDIT) flow/script
 	  WORK_HOME=$(MEMHOLD)/dry NUM_CORES=$(NUM_CORES) LANE_VIEWS_DIR=$(SPARE_LANE_VIEWS) $(ROUTER_FLOW_VARS) \
 	  run RUN_SCRIPT=flow/scripts/metal_eco.tcl RUN_LOG_NAME_STEM=metal_dry_run \
 	  METAL_START_DB=$(MEMHOLD_START)/6_final.odb METAL_EDIT=$(MEMHOLD_EDIT) METAL_REACH=$(MEMHOLD_REACH) \
-	  METAL_DRY_RUN=1 METAL_EDITED_DEF=/dev/null > $@.part 2>&1 || (tail -20 $@.part; exit 1)
+	  METAL_DRY_RUN=1 METAL_EDITED_DEF=/dev/null $(MEMHOLD_EDIT_VARS) > $@.part 2>&1 || (tail -20 $@.part; exit 1)
 	sed -n '/^Metal edit/,$$p' $@.part
 	mv $@.part $@
 
@@ -49,7 +51,7 @@ $(MEMHOLD)/edited.def: $(MEMHOLD)/dry_run.log
 	mkdir -p $(MEMHOLD_RESULTS)
 	$(MEMHOLD_FLOW) run RUN_SCRIPT=flow/scripts/metal_eco.tcl RUN_LOG_NAME_STEM=5_9_metal_edit \
 	  METAL_START_DB=$(MEMHOLD_START)/6_final.odb METAL_EDIT=$(MEMHOLD_EDIT) METAL_REACH=$(MEMHOLD_REACH) \
-	  METAL_DRY_RUN=0 METAL_EDITED_DEF=$@.part > $(MEMHOLD)/edit.log 2>&1 || (tail -20 $(MEMHOLD)/edit.log; exit 1)
+	  METAL_DRY_RUN=0 METAL_EDITED_DEF=$@.part $(MEMHOLD_EDIT_VARS) > $(MEMHOLD)/edit.log 2>&1 || (tail -20 $(MEMHOLD)/edit.log; exit 1)
 	mv $@.part $@
 
 # The spare flops that the edit takes, which stay out of the chains
@@ -105,6 +107,7 @@ MEMHOLD_CHECK_VARS = CHECKS_DIR=build/checks_memhold LANE_VIEWS_DIR=$(SPARE_LANE
 	GRAY_DIR=build/gray_memhold GRAY_REPORT=build/gray_memhold/gray_bus.rst \
 	GATE_LANE_NETLIST=$(mru_lane_SPARE_RESULTS)/6_final.v GATE_TOP_NETLIST=$(MEMHOLD_RESULTS)/6_final.v \
 	HANDOFF_DIR=build/handoff_memhold HANDOFF_SDC_WORK=build/handoff_sdc_memhold HANDOFF_LANE_VIEWS=$(SPARE_LANE_VIEWS) \
+	HANDOFF_CONSTRAINTS=$(MEMHOLD_COPY)/constraints \
 	FLAT_DIR=build/flat_memhold CLOCK_SKEW_LIMIT=85 FLAT_TOP_RESULTS=$(MEMHOLD_RESULTS) FLAT_LANE_RESULTS=$(mru_lane_SPARE_RESULTS)
 MEMHOLD_BENCH_VARS = BENCH_LANE_NETLIST=$(CURDIR)/$(mru_lane_SPARE_RESULTS)/6_final.v \
 	SCAN_HELD_OUT_sheratan_mru=$(CURDIR)/$(MEMHOLD)/held_out.txt
@@ -145,7 +148,8 @@ memhold-held-out-fault:
 	echo "held-out fault: PASS, the scan check failed on the unlisted flop"
 
 # HAND-OFF OF RELEASE 1.4.1
-# The spare partition with the repaired top, as for release 1.4, in build/handoff_1_4_1/LEVEL/.
+# The spare partition with the repaired top, as for release 1.4, in build/handoff_1_4_1/LEVEL/,
+# with the repair's constraints and the interface note and specification as the patches leave them.
 MEMHOLD_HANDOFF := build/handoff_1_4_1
 MEMHOLD_TOP_VIEWS := $(MEMHOLD)/views
 
@@ -160,7 +164,7 @@ $(MEMHOLD_TOP_VIEWS)/sheratan_mru.lef: $(MEMHOLD_RESULTS)/6_final.gds flow/scrip
 .PHONY: memhold-handoff
 memhold-handoff: $(MEMHOLD_TOP_VIEWS)/sheratan_mru.lef $(SPARE_VIEWS) spares
 	$(MAKE) --no-print-directory handoff-sdc HANDOFF_DIR=$(MEMHOLD_HANDOFF) HANDOFF_SDC_WORK=build/handoff_sdc_1_4_1 \
-	  HANDOFF_LANE_VIEWS=$(SPARE_LANE_VIEWS) mru_lane_HANDOFF_DB=$(mru_lane_SPARE_RESULTS)/6_final.odb \
+	  HANDOFF_CONSTRAINTS=$(MEMHOLD_COPY)/constraints HANDOFF_LANE_VIEWS=$(SPARE_LANE_VIEWS) mru_lane_HANDOFF_DB=$(mru_lane_SPARE_RESULTS)/6_final.odb \
 	  mru_lane_HANDOFF_SPEF=$(mru_lane_SPARE_RESULTS)/6_final.spef sheratan_mru_HANDOFF_DB=$(MEMHOLD_RESULTS)/6_final.odb \
 	  sheratan_mru_HANDOFF_SPEF=$(MEMHOLD_RESULTS)/6_final.spef
 	cp $(SPARE_LANE_VIEWS)/mru_lane.lef $(SPARE_LANE_VIEWS)/mru_lane_*.lib $(MEMHOLD_HANDOFF)/mru_lane/
@@ -171,6 +175,8 @@ memhold-handoff: $(MEMHOLD_TOP_VIEWS)/sheratan_mru.lef $(SPARE_VIEWS) spares
 	done
 	cp build/mru_lane_spares/mru_lane.spares.csv $(MEMHOLD_HANDOFF)/mru_lane/
 	cp build/sheratan_mru_spares/sheratan_mru.spares.csv $(MEMHOLD_HANDOFF)/sheratan_mru/
+	mkdir -p $(MEMHOLD_HANDOFF)/doc
+	cp $(MEMHOLD_COPY)/doc/interface.rst $(MEMHOLD_COPY)/doc/spec.rst $(MEMHOLD_HANDOFF)/doc/
 	ls -l $(MEMHOLD_HANDOFF)/*
 
 # RELEASE 1.4.1 FROM THE PROJECT'S ROOT

@@ -1,3 +1,23 @@
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -266,7 +266,7 @@
+      - the lane was not up when the readout start was taken
+      - 0
+    * - 2
+-     - the hunt timed out: no lane was released within 8,192 core cycles of arming
++     - the hunt timed out: no lane was released within 16,384 core cycles of arming
+      - 0
+    * - 3
+      - the lane missed the second deskew count and was dropped
+@@ -350,7 +350,7 @@
+   holds and hunts for the next one, and the count restarts at the next first ready.
+ - If a lane misses the second count too, it is dropped: its qubits get error results with stride 0,
+   and the other lanes are released.
+-- If no armed lane is ready within 8,192 core cycles of arming, the window closes with error
++- If no armed lane is ready within 16,384 core cycles of arming, the window closes with error
+   results (stride 0) for every armed qubit.
+ - A lane that reports an error, or goes down, during the window gives every one of its qubits
+   without a result an error result at the next stride end. The other lanes go on.
 --- a/rtl/mru_deskew.v
 +++ b/rtl/mru_deskew.v
 @@ -36,13 +36,13 @@

@@ -57,12 +57,7 @@ set edit_gates {
            {OAI22 {A1 clear A2 hunt_qn13 B1 clear B2 hunt_limit_low Y hunt_bit13_next}}}
 }
 
-# CLOCK AND NEW NETS
-# The new flop joins bit 12's clock leaf, and the new nets are named hunt_*.
-set edit_clock_reference {u_deskew.hunt_timer[12]$_DFFE_PP_}
-set edit_net_prefix hunt_
-
 # SCAN
 # The new flop goes into the chain after bit 12, whose next flop takes the
 # new flop's QN, so the chain's polarity after it inverts.
-set edit_scan_next {{u_deskew.cause[10]$_DFFE_PP_/SI} hunt_qn13}
+set edit_scan_next {u_deskew.cause[10]$_DFFE_PP_/SI}

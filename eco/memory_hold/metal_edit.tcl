@@ -33,8 +33,3 @@ set edit_gates {
     {flop {SDFH {CLK clock D memory_hold_next QN memory_hold_off}}}
     {off {AO22 {A1 scan A2 scan B1 memory_hold_off B2 memory_hold_off Y off}}}
 }
-
-# CLOCK AND NEW NETS
-# The new flop joins the clock leaf of the reset pipeline's first stage.
-set edit_clock_reference {u_reset_ctrl.common_stage$_DFF_P_}
-set edit_net_prefix memory_hold_

@@ -35,7 +35,10 @@ foreach {role name driver} $edit_nets {
     if {[$pin getNet] ne $net} { error "metal edit: $role net $name is not driven by $driver" }
     dict set nets $role $net
 }
-set clock_reference [find_inst $edit_clock_reference]
+# The new flops join the clock leaf of METAL_CLOCK_REFERENCE, and the new nets
+# are named METAL_NET_PREFIX*.
+set clock_reference [find_inst $::env(METAL_CLOCK_REFERENCE)]
+set ::edit_net_prefix $::env(METAL_NET_PREFIX)
 dict set nets clock [[$clock_reference findITerm CLK] getNet]
 dict set nets scan_enable [[$clock_reference findITerm SE] getNet]
 
@@ -160,11 +163,11 @@ dict for {name entry} $mapping {
         $iterm connect [net_of $role]
     }
 }
+# A new flop on a chain: the edit's edit_scan_next pin takes METAL_SCAN_LINK.
 if {[info exists edit_scan_next]} {
-    lassign $edit_scan_next next_pin link
-    set next [find_pin $next_pin]
+    set next [find_pin $edit_scan_next]
     $next disconnect
-    $next connect [net_of $link]
+    $next connect [net_of $::env(METAL_SCAN_LINK)]
 }
 
 write_def $::env(METAL_EDITED_DEF)
