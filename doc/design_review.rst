@@ -509,3 +509,19 @@ to 27 are that review's. The plan was fixed before design work.
        routed first on M2 and M3, and the 30 um rule is measured on the final layout.
      - spare distribution and tie net layers of the derivative's final DEF (``make compact-spares``)
 
+   * - 28
+     - A core reset mid-access. The memory enables and, from release 1.3, their clock gates'
+       enables take the reset synchronizer's output, which falls asynchronously with
+       ``core_rst_n``. A reset 10 to 30 ps before an edge with a weight read in a window, a record
+       read or a write's memory cycle breaks the macro's enable setup and the gate's latch setup,
+       so the macro can write part of a word or disturb the row it reads. The memories have no
+       reset, so the word stays wrong. The reset's bound hides the path, and a zero-delay
+       simulation shows a clean cancelled access.
+     - critical
+     - Release 1.4.1: a register on the core clock in the reset control holds the memories (the
+       specification, Memories and scan), kept out of the chains and cleared by every scan clock
+       edge. The reset's bound ends at the synchronizer's clear pins, so the enables are timed on
+       ``core_clk``.
+     - memory and clock gate models that check their Liberty timing, and the memory reset run
+       (``make memory-reset``, failing on release 1.4's RTL); the worst paths to every chip enable
+       and gate enable in flat timing (``runs/release_1_4_1.rst``)

@@ -427,13 +427,13 @@ must not be mixed with those of 1.0, 1.1 or 1.2. The release views were built by
 (``make release`` in a fresh clone of commit 3b06318, ``runs/release_1_3.rst``).
 
 Release 1.4: spare cells and a change in metal
------------------------------------------------
+------------------------------------------------
 
 Release 1.4 is release 1.3 with spare cells in the base layers of both levels, so that a late
 change can go into the metal masks alone, and with the first such change: the marker hunt limit
 of 16,384 core cycles (interface note, Error causes). Function, clocks, budgets, outlines, pins,
 pin order, partitions and memories are those of 1.3 otherwise, and placement and clock trees are
-1.3's to the cell. It is the current product (commit 546e385, release run release-1.4).
+1.3's to the cell. Release 1.4.1 repairs it (below) and replaces it as the product.
 
 The spares are groups of one cell of each kind below, tied off and spread by rule over each
 level. Every logic cell of a partition has a spare within 15 um, and every logic cell of the
@@ -492,6 +492,26 @@ changed top, each with GDS, LEF, the six Liberty views, netlist, SPEF, the SDC o
 its spare table, written by the same scripts as below, one session for each mode and corner. The
 spare partition's views replace 1.3's under the changed top; neither must be mixed with the views
 of earlier releases.
+
+Release 1.4.1: the memory hold on the core clock
+------------------------------------------------
+
+Release 1.4.1 is release 1.4 with one repair, made in metal alone on 1.4's routed top. In 1.4 the
+memory enables and the enables of the memories' clock gates took the core reset synchronizer's
+output directly, which falls asynchronously with ``core_rst_n``, so a core reset that fell within
+a memory's setup window before an access could corrupt the addressed word. A register on the core
+clock now holds them off (the specification, Memories and scan), and a core reset that falls at
+any instant lets an access complete or never start. The pins, budgets, outlines, partition,
+clock trees and chains are release 1.4's. The one new flop sits on the clock leaf of the reset
+pipeline's first stage and on no scan chain, and the chip sees no change at its ports beyond the
+rule for a write that a core reset meets (interface note, Requests that meet).
+
+``make release-1.4.1-handoff`` (and ``make release``) writes the hand-off into
+``build/lp/build/handoff_1_4_1/``: the spare partition as in 1.4, the repaired top with its GDS,
+LEF, six Liberty views, netlist, SPEF, the SDC of both modes from the repair's constraints, its
+spare table as the spare base placed it and the list of the spares that 1.4's change and this
+repair took (``sheratan_mru.spares_used.txt``), and in ``doc/`` the interface note and
+specification of the release, as the patches leave them.
 
 Release 1.5: the compact derivative
 -----------------------------------

@@ -283,6 +283,9 @@ FLAT_TOP_RESULTS ?= $(sheratan_mru_RESULTS)
 FLAT_LANE_RESULTS ?= $(mru_lane_RESULTS)
 CLOCK_INSERTION_LIMIT := 595
 CLOCK_SKEW_LIMIT := 100
+# Pins whose worst paths the flat report lists as well, for a change that asks for them
+FLAT_PATHS_TO ?=
+export FLAT_PATHS_TO
 flat-timing: flow/scripts/flat_timing.tcl scripts/clock_skew.py \
 		$(HANDOFF_DIR)/sheratan_mru/sheratan_mru.func.sdc $(HANDOFF_DIR)/sheratan_mru/sheratan_mru.shift.sdc
 	mkdir -p $(FLAT_DIR)

@@ -108,7 +108,8 @@ MEMHOLD_CHECK_VARS = CHECKS_DIR=build/checks_memhold LANE_VIEWS_DIR=$(SPARE_LANE
 	GATE_LANE_NETLIST=$(mru_lane_SPARE_RESULTS)/6_final.v GATE_TOP_NETLIST=$(MEMHOLD_RESULTS)/6_final.v \
 	HANDOFF_DIR=build/handoff_memhold HANDOFF_SDC_WORK=build/handoff_sdc_memhold HANDOFF_LANE_VIEWS=$(SPARE_LANE_VIEWS) \
 	HANDOFF_CONSTRAINTS=$(MEMHOLD_COPY)/constraints \
-	FLAT_DIR=build/flat_memhold CLOCK_SKEW_LIMIT=85 FLAT_TOP_RESULTS=$(MEMHOLD_RESULTS) FLAT_LANE_RESULTS=$(mru_lane_SPARE_RESULTS)
+	FLAT_DIR=build/flat_memhold CLOCK_SKEW_LIMIT=85 \
+	FLAT_PATHS_TO='*/ce_in *.u_clock_gate.u_icg/ENA' FLAT_TOP_RESULTS=$(MEMHOLD_RESULTS) FLAT_LANE_RESULTS=$(mru_lane_SPARE_RESULTS)
 MEMHOLD_BENCH_VARS = BENCH_LANE_NETLIST=$(CURDIR)/$(mru_lane_SPARE_RESULTS)/6_final.v \
 	SCAN_HELD_OUT_sheratan_mru=$(CURDIR)/$(MEMHOLD)/held_out.txt
 MEMHOLD_LAYOUT_RUN ?= metal repair
@@ -175,6 +176,8 @@ memhold-handoff: $(MEMHOLD_TOP_VIEWS)/sheratan_mru.lef $(SPARE_VIEWS) spares
 	done
 	cp build/mru_lane_spares/mru_lane.spares.csv $(MEMHOLD_HANDOFF)/mru_lane/
 	cp build/sheratan_mru_spares/sheratan_mru.spares.csv $(MEMHOLD_HANDOFF)/sheratan_mru/
+	grep -ho 'spare_g[0-9]*_[a-z0-9]*' $(HUNT)/edit.log $(MEMHOLD)/edit.log | sort -u \
+	  > $(MEMHOLD_HANDOFF)/sheratan_mru/sheratan_mru.spares_used.txt
 	mkdir -p $(MEMHOLD_HANDOFF)/doc
 	cp $(MEMHOLD_COPY)/doc/interface.rst $(MEMHOLD_COPY)/doc/spec.rst $(MEMHOLD_HANDOFF)/doc/
 	ls -l $(MEMHOLD_HANDOFF)/*
@@ -208,3 +211,9 @@ MEMHOLD_PICTURE_NETS = memory_hold_* $(shell python3 -c "import json, sys; print
 release-1.4.1-pictures: $(MEMHOLD_RESULTS)/6_final.gds
 	mkdir -p build/pictures_1_4_1
 	$(call spare_picture,$(MEMHOLD_RESULTS)/6_final.def,build/pictures_1_4_1/sheratan_mru_memhold.png,$(sheratan_mru_PICTURE_RESOLUTION),$(ASAP7_MACRO_LEFS) $(SPARE_LANE_VIEWS)/mru_lane.lef,$(shell grep -o 'spare_g[0-9]*_[a-z0-9]*' $(MEMHOLD)/edit.log 2>/dev/null | sort -u),$(MEMHOLD_PICTURE_NETS))
+
+# The picture of release 1.4.1 into runs/, from the power recovery's copy
+.PHONY: pictures-1.4.1
+pictures-1.4.1:
+	$(MAKE) --no-print-directory -C build/lp/tree release-1.4.1-pictures
+	cp build/lp/build/pictures_1_4_1/sheratan_mru_memhold.png runs/

@@ -831,6 +831,30 @@ describes and a later commit holds.
      - not kept
      - 85b1134+
      - ``release_1_5.rst``
+   * - memhold-1
+     - ``sheratan_mru`` memory hold repair
+     - GDS, metal edit on release 1.4's top (three spares, three branches and three new nets on
+       M2 to M4); flat skew 84.1 / 84.9 ps, latest 571.3 ps, as 1.4
+     - 40.0
+     - 0
+     - +9.2 (flat, FF)
+     - not run (held routing)
+     - 0
+     - 3,718
+     - 4e52b34
+     - ``release_1_4_1.rst``
+   * - compact-6
+     - ``sheratan_mru`` compact derivative
+     - GDS, laid out again with the memory hold; flat skew 86.5 / 69.5 ps, latest 564.0 ps; one
+       logic cell 32.7 um from a spare
+     - 29.1
+     - 0
+     - +3.6 (flat, FF)
+     - 1
+     - 0
+     - 3,624
+     - 4e52b34
+     - ``release_1_4_1.rst``
 Sign-off runs without a record of their own:
 
 - spares-1 and spares-2 built release 1.4's spare base in ``build/lp/build`` (``release_1_4.rst``).
@@ -1047,6 +1071,32 @@ Sign-off runs without a record of their own:
 - ci-15 ran ``.ci/run`` in a clean clone of 85b1134 with an empty HOME: the own-check verdict test
   passed and 13 of 13 steps in 9.8 minutes, the derivative's lock, design and bench among them
   (50 s).
+
+- rebuild-1 rebuilt the power recovery, the spare base and release 1.4's change from an empty
+  build folder at ebc4cec to 4e52b34; the change's DEF was rebuilt twice more by the generalized
+  edit script, each time byte for byte the same. hunt-checks-2 on it read 1.4's flat figures
+  (+16.5 / +9.2 ps, skew 84.1 / 84.9 ps, latest 571.3 ps) but failed its clock comparison, whose
+  reference (``build/flat_spares``, from the spare base's checks) was not built in this session.
+- lane-spares-so-5 signed off the spare partition with ``--release`` at 0c8932d: 29 checks passed,
+  ``lock`` failed (the hunt limit's patch and edit file, locked, had been changed).
+  lane-spares-so-6 at 4e52b34, with them restored: SIGNOFF PASS under the release bars, 30 checks,
+  the figures of lane-spares-so-2.
+- memhold-so-1 ran ``signoff/sheratan_mru_memhold.toml`` with ``--record`` on memhold-1: SIGNOFF
+  PASS, 31 checks, setup +40.0 / hold +7.4 ps, 84.34 mW, IR 1.10%, mutants 93.3% and 80%, frozen
+  with no cell added, removed, moved or resized and 9 nets rerouted. A first start with
+  ``--release --record`` was refused by the sign-off command. memhold-so-2 ran it under the
+  release bars: SIGNOFF PASS, 32 checks, the figures of memhold-so-1.
+- memhold-checks-1 (before the floorplan check took the held-out list) failed only the floorplan
+  check on the new flop; memhold-checks-2 at 4e52b34 passed, with the repair's constraints.
+- memory-reset-1: ``make memory-reset memory-reset-fault`` at 4e52b34: 13 cases pass on the
+  repaired RTL, and every cut case fails on release 1.4's.
+- lane-clock-1 and lane-clock-lp: ``check-lane-clock`` on the spare partition and on 1.3's
+  partition, the same figures (latest 159.6 / 88.9 ps, skew 16.1 / 10.5 ps); the fault run failed
+  the check at both corners, as it must.
+- compact-checks-4 on compact-6 passed all but the spare reach (32.7 um against 30);
+  ``compact-clock-skew`` read 86.5 ps at SS against 85. compact-so-6 ran the derivative's
+  configuration with ``--record``: SIGNOFF PASS, 30 checks, setup +29.1 / hold +2.6 ps, 85.91 mW,
+  IR 0.90%. compact-so-7 ran it under the release bars: SIGNOFF PASS, 31 checks, the figures of compact-so-6.
 
 Open items are in ``signoff/pending``. The layout pictures ``mru_lane.png`` and
 ``sheratan_mru.png`` are drawn from the final DEF of lane-4 and top-11 (``make picture-mru_lane``,

@@ -309,5 +309,53 @@ What failed on the way
 (compact-so-4): SIGNOFF PASS under the release bars, 31 checks with the record, and the own-check
 verdict over its two items printed ``compact_clock_skew`` as OPEN with its 89.4 ps.
 
+Re-layout with the memory hold (compact-6)
+------------------------------------------
+
+Release 1.4.1's repair (``runs/release_1_4_1.rst``) carries the same hold as the derivative's pair
+wrapper, so its patches come before the derivative's and the top was laid out again from the
+RTL at 4e52b34 (compact-6), with the memory hold register kept out of the chains by the repair's
+flow patch. Nothing else changed. The figures move by what a new placement gives:
+
+.. list-table:: compact-4 (85b1134, compact-so-3) against compact-6 (4e52b34, compact-so-6,
+   compact-checks-4)
+   :header-rows: 1
+
+   * - figure
+     - compact-4
+     - compact-6
+   * - top setup / hold (sign-off)
+     - +48.3 / +5.7 ps
+     - +29.1 / +2.6 ps
+   * - flat ``func``: setup at SS / hold at FF
+     - +16.5 / +7.4 ps
+     - +16.5 / +3.6 ps
+   * - core clock skew across the hierarchy, SS / FF (the project's bar 85 ps)
+     - 89.4 / 68.4 ps
+     - 86.5 / 69.5 ps
+   * - latest core clock arrival (limit 595 ps)
+     - 571.4 ps
+     - 564.0 ps
+   * - power at TT on the workload (goal 99.3 mW)
+     - 85.94 mW
+     - 85.91 mW
+   * - placed cells of the top, spares and ties
+     - 29,045; 420 and 90 in 45 groups
+     - 28,756; 402 and 86 in 43 groups
+   * - farthest logic cell from a spare (limit 30 um)
+     - 29.8 um
+     - **32.7 um**, at (587.9, 161.9) um
+   * - global route overflow after repair
+     - 1 edge
+     - 1 edge, with free tracks
+   * - IR drop at the top
+     - 0.84%
+     - 0.90%
+
+The spare plan covers every logic cell placed before global routing within 30 um; the repair
+after global routing then removed 406 buffers, resized 3,011 cells and inserted 3, and one cell
+near the die's northeast corner ends 2.7 um beyond the reach. It stands in ``signoff/pending``
+(``compact_checks``), beside the skew. The memory reset test passes on the derivative's RTL.
+
 Not done yet: the release run of all eleven configurations from a clean clone, and so
 ``runs/release_1_5.csv``.

@@ -98,19 +98,19 @@ sheratan_mru_1125,wire_length_um,403941
 sheratan_mru_compact,bench_decision_latency_cycles,44
 sheratan_mru_compact,bench_evals_per_64_cycles,64
 sheratan_mru_compact,bench_samples_dropped,0
-sheratan_mru_compact,cell_area_um2,3644.26
+sheratan_mru_compact,cell_area_um2,3623.68
 sheratan_mru_compact,core_area_um2,95842.6
 sheratan_mru_compact,die_area_um2,99142.1
 sheratan_mru_compact,excepted_endpoints,520
 sheratan_mru_compact,exceptions,12
-sheratan_mru_compact,hold_slack_ns,0.00574
+sheratan_mru_compact,hold_slack_ns,0.002627
 sheratan_mru_compact,max_delays_ns,0.47
 sheratan_mru_compact,period_ns,0.941
-sheratan_mru_compact,power_mw,85.9416
-sheratan_mru_compact,setup_slack_ns,0.048299
-sheratan_mru_compact,synth_cells,14581
-sheratan_mru_compact,timed_endpoints,18966
-sheratan_mru_compact,wire_length_um,356556
+sheratan_mru_compact,power_mw,85.9097
+sheratan_mru_compact,setup_slack_ns,0.029069
+sheratan_mru_compact,synth_cells,14576
+sheratan_mru_compact,timed_endpoints,18967
+sheratan_mru_compact,wire_length_um,354920
 sheratan_mru_error_cause,bench_decision_latency_cycles,44
 sheratan_mru_error_cause,bench_evals_per_64_cycles,64
 sheratan_mru_error_cause,bench_samples_dropped,0
@@ -159,6 +159,22 @@ sheratan_mru_lp,setup_slack_ns,0.039952
 sheratan_mru_lp,synth_cells,14589
 sheratan_mru_lp,timed_endpoints,18922
 sheratan_mru_lp,wire_length_um,385238
+sheratan_mru_memhold,bench_decision_latency_cycles,44
+sheratan_mru_memhold,bench_evals_per_64_cycles,64
+sheratan_mru_memhold,bench_samples_dropped,0
+sheratan_mru_memhold,cell_area_um2,3718.15
+sheratan_mru_memhold,core_area_um2,123041
+sheratan_mru_memhold,die_area_um2,126537
+sheratan_mru_memhold,excepted_endpoints,520
+sheratan_mru_memhold,exceptions,12
+sheratan_mru_memhold,hold_slack_ns,0.007412
+sheratan_mru_memhold,max_delays_ns,0.47
+sheratan_mru_memhold,period_ns,0.941
+sheratan_mru_memhold,power_mw,84.3402
+sheratan_mru_memhold,setup_slack_ns,0.039952
+sheratan_mru_memhold,synth_cells,14546
+sheratan_mru_memhold,timed_endpoints,18927
+sheratan_mru_memhold,wire_length_um,386160
 sheratan_mru_spares,bench_decision_latency_cycles,44
 sheratan_mru_spares,bench_evals_per_64_cycles,64
 sheratan_mru_spares,bench_samples_dropped,0

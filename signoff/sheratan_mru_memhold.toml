@@ -63,3 +63,9 @@ fails = "bench"
 name = "hunt_limit_old"
 build = "patch -d build/memhold/tree -p1 -s < tests/faults/hunt_limit_old.patch"
 fails = "bench"
+
+# The patched testbench must catch a weight memory enable that only the memory hold keeps off in scan.
+[[fault]]
+name = "memory_scan_unheld"
+build = "patch -d build/memhold/tree -p1 -s < tests/faults/memory_scan_unheld.patch"
+fails = "bench"

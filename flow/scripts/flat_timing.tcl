@@ -74,6 +74,22 @@ foreach command {
     {*}$command
     puts $out [sta::redirect_string_end]
 }
+
+# PATHS TO NAMED PINS
+# A change may ask for the worst path to each of some pins, such as the memories' enables.
+if {[info exists ::env(FLAT_PATHS_TO)] && $::env(FLAT_PATHS_TO) ne ""} {
+    set named [get_pins $::env(FLAT_PATHS_TO)]
+    if {![llength $named]} {
+        error "FLAT_PATHS_TO matches no pin"
+    }
+    foreach delay {max min} {
+        sta::redirect_string_begin
+        report_checks -to $named -path_delay $delay -group_path_count [llength $named] -endpoint_path_count 1 \
+            -format end
+        puts $out "paths to [llength $named] named pins ($delay)"
+        puts $out [sta::redirect_string_end]
+    }
+}
 close $out
 puts [exec cat $::env(FLAT_REPORT)]
 

@@ -10,23 +10,27 @@ Verilog to GDS in two modes (`func`, `shift`).
 
 ![Routed top with its eight partitions](runs/sheratan_mru.png)
 
-The product is **release 1.4**, commit 546e385: release 1.3 (the design at 1.0625 GHz with the
-error cause of release 1.1 and 22% less power in each partition and 28% less in the unit than 1.1)
-with spare cells in the base layers of both levels, and the first change made with them in metal
-alone, the marker hunt limit raised to 16,384 core cycles. One `make release` in a fresh clone of
-it with an empty build folder (run release-1.4, 205 minutes, `runs/release_1_4.rst`) gave SIGNOFF
-PASS under the release bars for all ten configurations of releases 1.0 to 1.4 and wrote their
-hand-offs. The project's own checks passed on each but one: every clock arrival of the spare base
-is within 0.041 ps of 1.3's rather than equal, a miss that stands in `signoff/pending` after three
-attempts, so the spare base is not signed off in that one respect (see Release 1.4 below).
+The product is **release 1.4.1**: release 1.4 (release 1.3's design at 1.0625 GHz, with the error
+cause of release 1.1, 22% less power in each partition and 28% less in the unit than 1.1, spare
+cells in the base layers of both levels and the marker hunt limit raised to 16,384 core cycles in
+metal alone) with its memory hold repaired in metal alone. In 1.4 a core reset that fell just
+before a memory access could cut the memory's enable and its clock gate's enable asynchronously
+and corrupt the addressed word; a register on the core clock now holds them, so a core reset at
+any instant leaves every stored word whole. The repaired top gives SIGNOFF PASS under the release
+bars (memhold-so-2, at 4e52b34, over the spare partition's lane-spares-so-6) and its own checks
+pass (memhold-checks-2, memory-reset-1); no clean release run has built it yet (see Release 1.4.1
+below). Release 1.4 (546e385, run release-1.4) gave SIGNOFF PASS for all ten configurations of
+releases 1.0 to 1.4 with their own checks, but for the spare base's clock arrivals (within 0.041
+ps of 1.3's rather than equal, a miss in `signoff/pending` after three attempts).
 
 Release 1.5, the **compact derivative**, gives 1.4's function in a top 21.6% smaller: each weight
 memory is a pair of 256x64 SRAMs, and the top is 603.936 x 164.160 um (99,142 um2) over 1.4's
-spare partition. Its top gives SIGNOFF PASS under the release bars (compact-so-4 on the layout
-compact-4 of 85b1134), but it has not yet been through a clean release run, and the core clock skew
-across the hierarchy misses the project's 85 ps at SS (89.4 ps), a miss that stands in
-`signoff/pending` after four attempts. 1.4
-stays the product in the requirements' memories and outline.
+spare partition, with the memory hold of 1.4.1. Laid out again with that repair (compact-6, at
+4e52b34), its top gives SIGNOFF PASS under the release bars (compact-so-7), but it has not been
+through a clean release run, the core clock skew across the hierarchy misses the project's 85 ps
+at SS (86.5 ps; 89.4 ps on compact-4 before the repair, four attempts), and one logic cell of the
+top is 32.7 um from the nearest spare against 30 um; both stand in `signoff/pending`. 1.4.1 stays
+the product in the requirements' memories and outline.
 
 | release | commit | what it is |
 |---|---|---|
@@ -34,8 +38,9 @@ stays the product in the requirements' memories and outline.
 | 1.1 | 1c2bf7c | 1.0 with a functional ECO on the top that reports the cause of every error |
 | 1.2 | 9e50ddd | 1.1 as a 1.125 GHz speed grade, in the same outlines and pins |
 | 1.3 | 3b06318 | the power recovery: 1.1's function at 1.0625 GHz with clock gating |
-| 1.4 | 546e385 | 1.3 with spare cells in the base layers of both levels, and the marker hunt limit raised to 16,384 core cycles in metal alone, the product |
-| 1.5 | not yet released (figures from 85b1134) | the compact derivative: 1.4's function with each weight memory as two 256x64 halves, in a 99,142 um2 top |
+| 1.4 | 546e385 | 1.3 with spare cells in the base layers of both levels, and the marker hunt limit raised to 16,384 core cycles in metal alone; a core reset can corrupt a memory word (repaired in 1.4.1) |
+| 1.4.1 | not yet released (figures from 4e52b34) | 1.4 with the memory hold on the core clock, in metal alone on 1.4's top, the product |
+| 1.5 | not yet released (figures from 4e52b34) | the compact derivative: 1.4.1's function with each weight memory as two 256x64 halves, in a 99,142 um2 top |
 
 ## Targets and results
 
@@ -44,69 +49,114 @@ is the same in 1.0 and 1.1; the 1.1 column gives the top after the ECO and flat 
 The grade's column is release 1.2's 1.125 GHz build of both levels, against the same limits at
 888 ps.
 
-| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (3b06318, release-1.3; the same figures as lp-so-lane-4, lp-so-top-3 and lp-checks-2 on the layouts of 5084ce2 with the RTL of 152a035) | release 1.4, spare base and changed top (546e385, release-1.4; the same figures as lane-spares-so-2, top-spares-so-3, hunt-so-2, spares-checks-2 and hunt-checks-1 on the layouts of 5c8d514) | release 1.5, compact derivative (85b1134, compact-so-3 on the layout compact-4 over lane-spares-so-4; not yet a release run) |
-|---|---|---|---|---|---|---|---|
-| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) | **PASS** under the release bars, 30 checks, both modes (`signoff/mru_lane_lp.toml`, lp-so-lane-4) | **PASS** under the release bars, 30 checks, both modes, on the spare partition (`signoff/mru_lane_spares.toml`, lane-spares-so-2) | 1.4's spare partition unchanged: **PASS**, 30 checks (lane-spares-so-4, without the release bars) |
-| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | **PASS** under the release bars, 32 checks, both modes (`signoff/sheratan_mru_lp.toml`, lp-so-top-3, on the final RTL 152a035) | **PASS** under the release bars, 32 checks, both modes, on the spare base (`signoff/sheratan_mru_spares.toml`, top-spares-so-3) and on the changed top (`signoff/sheratan_mru_hunt.toml`, hunt-so-2) | **PASS** under the release bars, 31 checks, both modes (`signoff/sheratan_mru_compact.toml`, compact-so-4 by `make compact-signoff` at cc7f452; compact-so-3 with `--record`) |
-| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.7 / +10.1 ps (+19.4 as released, before flat timing dropped the engine's joint-input delay; flatfix-4) | lane as 1.0; top +23.9 / +10.7 ps; flat +17.5 / +10.1 ps (+17.0 as released; flatfix-4) | at 888 ps: lane +34.7 / +10.7 ps; top +40.8 / +10.0 ps; flat +36.0 / +10.6 ps (+34.7 as released; flatfix-4) | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps; flat +16.5 / +9.3 ps | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps, spare base and change alike; flat +16.5 / +9.2 ps | lane as 1.4; top +48.3 / +5.7 ps; flat +16.5 / +7.4 ps |
-| core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps | 497.2 ps | 571.2 ps | 571.3 ps | 571.4 ps |
-| core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF | 69.8 ps at SS, 61.8 ps at FF | 84.1 ps at SS, 84.9 ps at FF (the project's bar 85 ps) | 84.1 ps at SS, 84.9 ps at FF, spare base and change (the project's bar 85 ps); the new flop's leaf at neither end | **89.4 ps at SS**, over the project's 85 ps (pending, four attempts); 68.4 ps at FF (`runs/release_1_5.rst`) |
-| lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated, lane-6 stage report) | as 1.0 (partition unchanged) | 108 ps mean latency (sign-off, SS) | 147 ps mean latency (sign-off, SS); partition skew within sign-off's clocks check | 147 ps mean latency (sign-off, SS), as 1.3 | as 1.4 (the spare partition) |
-| Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS, 55.8 ps and 1.9 ps at FF (`runs/gray_bus.rst`) | the same figures in the ECO's top (`runs/gray_bus_1_1.rst`) | worst 123.8 ps and 6.4 ps at SS (`runs/gray_bus_1125.rst`) | worst 119.2 ps and 4.3 ps at SS (`runs/gray_bus_lp.rst`) | worst 119.2 ps and 4.3 ps at SS on the changed top (`runs/gray_bus_1_4.rst`) | worst 119.2 ps and 4.3 ps at SS (`runs/gray_bus_1_5.rst`) |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.30% (9.1 mV) | partition 0.22%; top 1.30% (9.1 mV) | partition 0.24%; top 1.16% | partition 0.19%; top 1.10% | partition 0.19%; top 1.10% | partition 0.19% (1.4's run); top 0.84% |
-| SLVT share | at most 25% | lane 9.7%, top's own cells 3.4% (lane-6, top-15 stage reports) | top's own cells 3.3%, 8.9% with the partitions | lane 8.5%, top 6.2%, 8.3% with the partitions | lane 8.0%, top 5.8%, 7.8% with the partitions | lane 8.5%, top 4.1%, 7.5% with the partitions (spares-checks-2) | lane 8.5%, top 10.2%, 8.7% with the partitions (compact-checks-3) |
-| sustained evaluations | at least 64 per 64 cycles | 64 | 64 | 64 | 64 | 64 | 64 |
-| samples dropped | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| decision latency | at most 48 cycles | 44 | 44 | 44 (39.1 ns) | 44 | 44 | 44 |
-| eight lanes at independent phase, +-100 ppm, four samples of skew | decisions match the model | 106 beats (192 decisions) and 192 tone-cut lines match, 4.000 samples of skew, on the RTL and on both final netlists (`runs/clock_offset.rst`) | match on the patched RTL and on the ECO's netlist with the patched testbench | match on both final netlists at 888.9 ps, 4.000 samples of skew | match on both final netlists (lp-checks-2) | match on the final netlists of the spare base and of the change | match on the derivative's final netlists (compact-checks-3) |
-| error cause in every error beat (1.1) | each of the five causes, checked against the model | | bench run `error_cause` passes on the patched RTL and both netlists, and fails on the 1.0 RTL | bench run `error_cause` passes at +period_ns=0.8889 | bench run `error_cause` passes on the patched RTL | bench run `error_cause` with the 16,384-cycle limit passes on the patched RTL and the changed netlists, and fails on the spare base's netlists | bench run `error_cause` with the 16,384-cycle limit passes on the derivative's RTL and final netlists |
-| coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.0% and 98.7% | top 99.0% and 98.9% | lane 98.8% and 98.9%; top 99.0% and 98.9% | lane 98.8% and 97.0%; top 99.0% and 97.7% | lane 98.8% and 97.0%; top 99.0% and 97.7% (the change's RTL too) | top 99.0% and 97.7%, as 1.4 |
-| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% (`runs/mutants.rst`) | top 96.7% and 75% | lane 90% and 95%; top 96.7% and 75% | lane 96.7% and 80%; top 96.7% and 80% | lane 96.7% and 80%; top 96.7% and 80% (the change's RTL too) | top 96.7% and 80%, as 1.4 |
-| ECO size (1.1's own targets) | added at most 490, removed 26, moved and resized 0, rerouted nets 1,000 | | 456 added, 26 removed, 0 moved, 0 resized, 835 nets rerouted | |  | spare base: 272 and 669 cells added, none moved, removed or resized, 48 and 118 nets routed (the ties); change: none added, removed, moved or resized, 20 nets rerouted, V4 to M9 unchanged | no change in metal; the top's own spares: 420 spares and 90 ties in 45 groups, farthest logic cell 29.8 um (limit 30), ties on M2 and M3 only |
-| lane partition size | about 30,000 cells | 22,274 synthesized at `TONES` = 8 (`runs/synthesis.rst`); 24,699 placed | the same | 22,551 synthesized; 25,115 placed | 22,465 synthesized; 25,076 placed | 22,465 synthesized; 25,348 placed with 272 spare cells | as 1.4 |
-| top logic size | about 16,000 cells | 14,193 synthesized; 27,895 placed | 14,653 synthesized; 28,325 placed | 14,787 synthesized; 29,309 placed | 14,589 synthesized; 28,713 placed | 14,564 synthesized (the change); 29,382 placed with 669 spare cells | 14,581 synthesized; 29,045 placed with 510 spare cells |
-| unit size | about 256,000 cells as placed | 225,487 placed (eight partitions and the top) | 225,917 placed | 230,229 placed |  229,321 placed | 232,166 placed | 231,829 placed |
-| outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | unchanged, held by the ECO's frozen check | unchanged, held by the grade's frozen check | unchanged, held by the frozen check | unchanged, held by the frozen checks | lane as 1.4; top 603.936 x 164.160 um, 99,142 um2 (goal at most 100,000), held by the floorplan check |
-| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) | 10 passed, 0 failed, 18.1 minutes, empty HOME, with the grade's lock, design and bench at both levels (353 s), beside release-1.2 (cb56091, ci-13) | passed at the landing of 0690ba7 in 19.3 minutes, with the power recovery's lock, design and bench at both levels | 12 passed, 0 failed, 9.4 minutes, empty HOME, two steps side by side, with the change's lock, design and bench (42 s) (e870ddf, ci-14) | 13 passed, 0 failed, 9.8 minutes, empty HOME, with the own-check verdict test and the derivative's lock, design and bench (50 s) (85b1134, ci-15) |
-| power on the workload at TT (1.3's own goals) | partition at most 6.98 mW, unit at most 99.3 mW | partition 7.76 mW, unit 116.7 mW | partition 7.76 mW, unit 116.85 mW | partition 8.35 mW, unit 123.8 mW | partition **6.08 mW** (-21.6%), unit **84.33 mW** (-27.8%), of which 19.12 mW of saving is the memory clocks, an estimate; 103.45 mW without it | partition 6.085 mW, unit 84.34 mW (spare base 84.335 mW), as 1.3 | unit **85.94 mW** (goal 99.3); the memories' clock pins draw 5.16 mW of it, and ungated would draw 34.30 mW, so 115.1 mW without the memory clock gating (estimates) |
+| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (3b06318, release-1.3; the same figures as lp-so-lane-4, lp-so-top-3 and lp-checks-2 on the layouts of 5084ce2 with the RTL of 152a035) | release 1.4, spare base and changed top (546e385, release-1.4; the same figures as lane-spares-so-2, top-spares-so-3, hunt-so-2, spares-checks-2 and hunt-checks-1 on the layouts of 5c8d514) | release 1.4.1, repaired top (4e52b34: layout memhold-1, sign-off memhold-so-1 with `--record` and memhold-so-2, checks memhold-checks-2 and memory-reset-1) | release 1.5, compact derivative (4e52b34: layout compact-6 with 1.4.1's memory hold, sign-off compact-so-6 with `--record` and compact-so-7, checks compact-checks-4 over lane-spares-so-6; not yet a release run) |
+|---|---|---|---|---|---|---| --- |---|
+| sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) | **PASS** under the release bars, 30 checks, both modes (`signoff/mru_lane_lp.toml`, lp-so-lane-4) | **PASS** under the release bars, 30 checks, both modes, on the spare partition (`signoff/mru_lane_spares.toml`, lane-spares-so-2) | 1.4's spare partition unchanged: **PASS** under the release bars, 30 checks (lane-spares-so-6) | 1.4's spare partition unchanged: **PASS**, 30 checks (lane-spares-so-4, without the release bars) |
+| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | **PASS** under the release bars, 32 checks, both modes (`signoff/sheratan_mru_lp.toml`, lp-so-top-3, on the final RTL 152a035) | **PASS** under the release bars, 32 checks, both modes, on the spare base (`signoff/sheratan_mru_spares.toml`, top-spares-so-3) and on the changed top (`signoff/sheratan_mru_hunt.toml`, hunt-so-2) | **PASS** under the release bars, 31 checks, both modes (`signoff/sheratan_mru_memhold.toml`, memhold-so-2) | **PASS** under the release bars, 31 checks, both modes (`signoff/sheratan_mru_compact.toml`, compact-so-7; compact-so-6 with `--record`) |
+| setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.7 / +10.1 ps (+19.4 as released, before flat timing dropped the engine's joint-input delay; flatfix-4) | lane as 1.0; top +23.9 / +10.7 ps; flat +17.5 / +10.1 ps (+17.0 as released; flatfix-4) | at 888 ps: lane +34.7 / +10.7 ps; top +40.8 / +10.0 ps; flat +36.0 / +10.6 ps (+34.7 as released; flatfix-4) | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps; flat +16.5 / +9.3 ps | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps, spare base and change alike; flat +16.5 / +9.2 ps | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps; flat +16.5 / +9.2 ps; worst path to a memory chip enable or gate enable +137.8 ps at SS, +21.7 ps of hold at FF | lane as 1.4; top +29.1 / +2.6 ps; flat +16.5 / +3.6 ps |
+| core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps | 497.2 ps | 571.2 ps | 571.3 ps | 571.3 ps | 564.0 ps |
+| core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF | 69.8 ps at SS, 61.8 ps at FF | 84.1 ps at SS, 84.9 ps at FF (the project's bar 85 ps) | 84.1 ps at SS, 84.9 ps at FF, spare base and change (the project's bar 85 ps); the new flop's leaf at neither end | 84.1 ps at SS, 84.9 ps at FF (the project's bar 85 ps), the same ends as 1.4; the new flop's leaf at neither end, no sink moved more than 1.4 ps | **86.5 ps at SS**, over the project's 85 ps (pending; 89.4 ps on compact-4 before the repair); 69.5 ps at FF (`runs/release_1_5.rst`) |
+| lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated, lane-6 stage report) | as 1.0 (partition unchanged) | 108 ps mean latency (sign-off, SS) | latest arrival 159.6 ps at SS and 88.9 ps at FF, skew 16.1 ps and 10.5 ps, common-path pessimism removed (check-lane-clock, lane-clock-lp on 1.3's partition of this session's rebuild) | latest arrival 159.6 ps at SS and 88.9 ps at FF, skew 16.1 ps and 10.5 ps (check-lane-clock, lane-clock-1 on the spare partition) | as 1.4 (the spare partition) | as 1.4 (the spare partition) |
+| Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS, 55.8 ps and 1.9 ps at FF (`runs/gray_bus.rst`) | the same figures in the ECO's top (`runs/gray_bus_1_1.rst`) | worst 123.8 ps and 6.4 ps at SS (`runs/gray_bus_1125.rst`) | worst 119.2 ps and 4.3 ps at SS (`runs/gray_bus_lp.rst`) | worst 119.2 ps and 4.3 ps at SS on the changed top (`runs/gray_bus_1_4.rst`) | worst 119.2 ps and 4.3 ps at SS (`runs/gray_bus_1_4_1.rst`) | worst 119.2 ps and 4.3 ps at SS (`runs/gray_bus_1_5.rst`) |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.30% (9.1 mV) | partition 0.22%; top 1.30% (9.1 mV) | partition 0.24%; top 1.16% | partition 0.19%; top 1.10% | partition 0.19%; top 1.10% | partition 0.19%; top 1.10% | partition 0.19% (1.4's run); top 0.90% |
+| SLVT share | at most 25% | lane 9.7%, top's own cells 3.4% (lane-6, top-15 stage reports) | top's own cells 3.3%, 8.9% with the partitions | lane 8.5%, top 6.2%, 8.3% with the partitions | lane 8.0%, top 5.8%, 7.8% with the partitions | lane 8.5%, top 4.1%, 7.5% with the partitions (spares-checks-2) | lane 8.5%, top 4.1%, 7.5% with the partitions | lane 8.5%, top 7.7%, 8.4% with the partitions (compact-checks-4) |
+| sustained evaluations | at least 64 per 64 cycles | 64 | 64 | 64 | 64 | 64 | 64 | 64 |
+| samples dropped | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| decision latency | at most 48 cycles | 44 | 44 | 44 (39.1 ns) | 44 | 44 | 44 | 44 |
+| eight lanes at independent phase, +-100 ppm, four samples of skew | decisions match the model | 106 beats (192 decisions) and 192 tone-cut lines match, 4.000 samples of skew, on the RTL and on both final netlists (`runs/clock_offset.rst`) | match on the patched RTL and on the ECO's netlist with the patched testbench | match on both final netlists at 888.9 ps, 4.000 samples of skew | match on both final netlists (lp-checks-2) | match on the final netlists of the spare base and of the change | match on the final netlists of the spare partition and the repaired top | match on the derivative's final netlists (compact-checks-4) |
+| error cause in every error beat (1.1) | each of the five causes, checked against the model | | bench run `error_cause` passes on the patched RTL and both netlists, and fails on the 1.0 RTL | bench run `error_cause` passes at +period_ns=0.8889 | bench run `error_cause` passes on the patched RTL | bench run `error_cause` with the 16,384-cycle limit passes on the patched RTL and the changed netlists, and fails on the spare base's netlists | bench run `error_cause` with the 16,384-cycle limit passes on the repaired RTL and netlists | bench run `error_cause` with the 16,384-cycle limit passes on the derivative's RTL and final netlists |
+| memory words at a core reset that falls at any instant (1.4.1) | every stored word whole, and a write whole or not at all (interface note, Resets) | not run; the same enables as 1.4 | not run; the same enables as 1.4 | not run; the same enables as 1.4 | not run; the same enables as 1.4 | **fails**: every cut read and write corrupts a word on 1.4's RTL (memory-reset-fault) | 13 cases pass on the repaired RTL, each cut 10 to 30 ps before the edge, and a write lands only after edge E+2 (memory-reset-1) | 13 cases pass on the derivative's RTL (compact-checks-4) |
+| coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.0% and 98.7% | top 99.0% and 98.9% | lane 98.8% and 98.9%; top 99.0% and 98.9% | lane 98.8% and 97.0%; top 99.0% and 97.7% | lane 98.8% and 97.0%; top 99.0% and 97.7% (the change's RTL too) | top 99.0% and 97.7% | top 99.0% and 97.7% |
+| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% (`runs/mutants.rst`) | top 96.7% and 75% | lane 90% and 95%; top 96.7% and 75% | lane 96.7% and 80%; top 96.7% and 80% | lane 96.7% and 80%; top 96.7% and 80% (the change's RTL too) | top 93.3% and 80%; the new survivor (the chip enable's `~scan_mode` stuck at 1) is open (Release 1.4.1) | top 93.3% and 80%, with the same new survivor as 1.4.1 |
+| ECO size (1.1's own targets) | added at most 490, removed 26, moved and resized 0, rerouted nets 1,000 | | 456 added, 26 removed, 0 moved, 0 resized, 835 nets rerouted | |  | spare base: 272 and 669 cells added, none moved, removed or resized, 48 and 118 nets routed (the ties); change: none added, removed, moved or resized, 20 nets rerouted, V4 to M9 unchanged | no cell added, removed, moved or resized; three spares of two groups rewired, 9 nets rerouted below V4, V4 to M9 unchanged | no change in metal; the top's own spares: 402 spares and 86 ties in 43 groups, farthest logic cell **32.7 um** (limit 30, pending), ties on M2 and M3 only |
+| lane partition size | about 30,000 cells | 22,274 synthesized at `TONES` = 8 (`runs/synthesis.rst`); 24,699 placed | the same | 22,551 synthesized; 25,115 placed | 22,465 synthesized; 25,076 placed | 22,465 synthesized; 25,348 placed with 272 spare cells | as 1.4 | as 1.4 |
+| top logic size | about 16,000 cells | 14,193 synthesized; 27,895 placed | 14,653 synthesized; 28,325 placed | 14,787 synthesized; 29,309 placed | 14,589 synthesized; 28,713 placed | 14,564 synthesized (the change); 29,382 placed with 669 spare cells | 14,546 synthesized (the repaired RTL); 29,382 placed with 669 spare cells, 11 of them now used | 14,576 synthesized; 28,756 placed with 488 spare cells |
+| unit size | about 256,000 cells as placed | 225,487 placed (eight partitions and the top) | 225,917 placed | 230,229 placed |  229,321 placed | 232,166 placed | 232,166 placed | 231,540 placed |
+| outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | unchanged, held by the ECO's frozen check | unchanged, held by the grade's frozen check | unchanged, held by the frozen check | unchanged, held by the frozen checks | unchanged, held by the frozen check | lane as 1.4; top 603.936 x 164.160 um, 99,142 um2 (goal at most 100,000), held by the floorplan check |
+| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) | 10 passed, 0 failed, 18.1 minutes, empty HOME, with the grade's lock, design and bench at both levels (353 s), beside release-1.2 (cb56091, ci-13) | passed at the landing of 0690ba7 in 19.3 minutes, with the power recovery's lock, design and bench at both levels | 12 passed, 0 failed, 9.4 minutes, empty HOME, two steps side by side, with the change's lock, design and bench (42 s) (e870ddf, ci-14) | not yet run on this landing; it adds the repair's lock, design and bench and the memory reset test | 13 passed, 0 failed, 9.8 minutes, empty HOME, with the own-check verdict test and the derivative's lock, design and bench (50 s) (85b1134, ci-15) |
+| power on the workload at TT (1.3's own goals) | partition at most 6.98 mW, unit at most 99.3 mW | partition 7.76 mW, unit 116.7 mW | partition 7.76 mW, unit 116.85 mW | partition 8.35 mW, unit 123.8 mW | partition **6.08 mW** (-21.6%), unit **84.33 mW** (-27.8%), of which 19.12 mW of saving is the memory clocks, an estimate; 103.45 mW without it | partition 6.085 mW, unit 84.34 mW (spare base 84.335 mW), as 1.3 | unit 84.34 mW, as 1.4 | unit **85.91 mW** (goal 99.3); on compact-4 the memories' clock pins drew 5.16 mW of its 85.94 mW, and ungated would have drawn 34.30 mW (estimates) |
 
 Placed counts are sign-off's `placed_cells` (taps, buffers and clock tree included, fill excluded).
 Figures that rest on the memories' typical-only Liberty view are estimates. The top's bump map is
 assumed (one bump a rail every 50 um both ways, each a 16 um pad over the M9 straps), since the
 requirements give none.
 
+## Release 1.4.1
+
+Release 1.4.1 repairs release 1.4 and is the product. Every memory's chip enable, and from 1.3 the
+enable of its clock gate, took the core reset synchronizer's output, which falls asynchronously
+with `core_rst_n`; a core reset that fell 10 to 30 ps before an edge with a memory access could
+break the macro's enable setup and clip its gated clock, and no check timed that path. A register
+on the core clock (`memory_hold` in the reset control) now holds the enables, so they change only
+at core clock edges. It is on no scan chain, and every scan clock edge clears it, so leaving scan
+works as before. Its figures come from the layout memhold-1 and the sign-offs memhold-so-1 (with
+`--record`) and memhold-so-2 (under the release bars), all at 4e52b34; no release run has built
+it yet.
+
+- How: `eco/memory_hold/` patches the RTL, the product's interface note and specification, the
+  constraints (the reset's bound now ends at the synchronizer's clear pins) and the scan flow
+  after `lowpower/` and `eco/hunt_limit/`, in `build/memhold/tree`. The layout change is an edit
+  of release 1.4's routed top in metal alone (`eco/memory_hold/metal_edit.tcl`, `make -C
+  build/lp/tree memhold-dry-run memhold-layout`, `mk/memhold.mk`): an INV, a spare scan flop and
+  an AO22 of two groups, 10 to 18 um from their nets, routed as three branches and three new nets
+  on M2 to M4 with every other wire held. Sign-off: `signoff/sheratan_mru_memhold.toml`, with
+  1.4's limits and `base_layers`, V4 to M9 and the clock tree frozen but for the new sink; no cell
+  added, removed, moved or resized, 9 nets rerouted. Record: `runs/release_1_4_1.rst`.
+- Closed: SIGNOFF PASS of the repaired top under the release bars (memhold-so-2, 31 checks) over
+  the spare partition (lane-spares-so-6, 30 checks); 1.4's own checks on it (memhold-checks-2:
+  reset, clock gates, scan with the new flop held out of the chains by name and the scan check seen
+  to fail without that name, SLVT, floorplan, flat timing in both modes at SS and FF with 1.4's
+  skew and insertion, the hand-off constraint check, the Gray report, the clock-offset and error
+  cause runs on the final netlists); the memory reset test (below); the lane clock's insertion
+  and skew (below); hand-off views (`make release-1.4.1-handoff`, into
+  `build/lp/build/handoff_1_4_1/`, with the release's interface note and specification).
+- The memory reset test (`tests/memory_reset/`, `make memory-reset`, in CI): memory and clock gate
+  models that check their pins against the kit's Liberty and corrupt the addressed word on a miss,
+  and a run of the top that cuts weight reads in a window, record reads and a write's memory cycle
+  10 to 30 ps before the edge. It passes on the repaired RTL (13 cases) and fails every cut case
+  on 1.4's (`make memory-reset-fault`). A write has always landed when the reset falls 2 or more
+  core cycles after its last beat.
+- The lane clock (`make check-lane-clock`, in `make signoff` as item `lane_clock`): the delivered
+  partition's `lane_rclk` tree from its final netlist and parasitics, at SS and FF with the
+  sign-off's derates, seen to fail on a copy with a slowed leaf (`check-lane-clock-fault`). The
+  spare partition reads 159.6 ps of insertion at SS (88.9 ps at FF) against 350 ps and 16.1 ps of
+  skew (10.5 ps) against 80 ps (lane-clock-1), as does 1.3's partition (lane-clock-lp).
+- Open: the mutant check leaves a new survivor, the wrapper's `~scan_mode` stuck at 1, which only
+  an access in flight when scan mode rises would show (mutants 93.3% against 1.4's 96.7%). The
+  clean release run, and `make signoff` end to end at this commit, are still to come.
+
 ## Release 1.5
 
-Release 1.5 is the compact derivative of the product: release 1.4's function, with each of the four
-weight memories built of two 256x64 halves (bits 63:0 and 127:64 of one word, on one address,
+Release 1.5 is the compact derivative of the product: release 1.4.1's function, with each of the
+four weight memories built of two 256x64 halves (bits 63:0 and 127:64 of one word, on one address,
 enables and gated clock), in a top whose north band shrinks to the halves' 42 um. It reuses 1.4's
-spare partition as it is. 1.4 stays the product in the requirements' memories and outline. The
-figures below come from the layout compact-4 of 85b1134 and its sign-off compact-so-3; no release
-run has built it yet.
+spare partition as it is. 1.4.1 stays the product in the requirements' memories and outline. Its
+work is deferred behind the repair; the repair's patches come before its own, so its top was laid
+out again with the memory hold (compact-6, at 4e52b34) and signed off (compact-so-6 with
+`--record`, compact-so-7 under the release bars). No release run has built it yet.
 
-- How: `compact/` patches a copy of the tree after `lowpower/` and `eco/hunt_limit/` (RTL wrapper,
-  design description and constraints, floorplan, power grid, clock balance and trim, spares,
-  floorplan check), and `mk/compact.mk` builds the top over the spare partition
-  (`make compact-layout`), signs it off (`signoff/sheratan_mru_compact.toml`), runs the own checks
-  (`make compact-checks`, `make compact-clock-skew`) and writes the hand-off (`make
-  compact-handoff`, into `build/compact/build/handoff_1_5/`). `make signoff` runs it after the spare
-  partition, beside the metal-only change. Record: `runs/release_1_5.rst`; floorplan derivation:
-  `doc/spec.rst` (Top of the compact derivative); review rows 25 to 27 of `doc/design_review.rst`.
-- Closed: the outline (99,142 um2 against at most 100,000), SIGNOFF PASS of the top under the
-  release bars with 31 checks (compact-so-4, from `make compact-signoff`, which then printed the
-  skew item as OPEN), the power goal (85.94 mW), every own check but the project's skew bar (reset, clock
-  gates, scan with 45 spare flops and 15 spare gates exempt, SLVT, floorplan with the pairs' new
-  rule, flat timing in both modes at SS and FF within the specification's limits, the hand-off
-  constraint check, the Gray report, the spare distribution and tie layers, the clock-offset and
-  error cause runs on the final netlists), the three faults of its configuration (the error cause,
-  the old hunt limit and a pair with its halves swapped on write), and its hand-off views.
-- Open: the core clock skew across the hierarchy is 89.4 ps at SS against the project's 85 ps
-  (68.4 ps at FF; the specification's 100 ps is met). After four attempts the worst pair is two
-  partition registers, whose spread the reused partition sets; the top's own registers are now
-  centred at SS and 9.0 ps after the partitions' at FF, where 1.4's tree on this floorplan put them
-  24.7 ps after (`signoff/pending`, `compact_clock_skew`). Global routing ends with one overflowing
-  edge at the north end of pair 2's gap (detailed routing clean). The release run (`make release`
-  in a fresh clone, all eleven configurations) and `runs/release_1_5.csv` are still to come.
+- How: `compact/` patches a copy of the tree after `lowpower/`, `eco/hunt_limit/` and
+  `eco/memory_hold/` (RTL wrapper, design description and constraints, floorplan, power grid,
+  clock balance and trim, spares, floorplan check), and `mk/compact.mk` builds the top over the
+  spare partition (`make compact-layout`), signs it off (`signoff/sheratan_mru_compact.toml`),
+  runs the own checks (`make compact-checks`, `make compact-clock-skew`) and writes the hand-off
+  (`make compact-handoff`, into `build/compact/build/handoff_1_5/`). `make signoff` runs it after
+  the spare partition, beside the metal-only change and its repair. Record:
+  `runs/release_1_5.rst`; floorplan derivation: `doc/spec.rst` (Top of the compact derivative);
+  review rows 25 to 27 of `doc/design_review.rst`.
+- Closed on compact-6: the outline (99,142 um2 against at most 100,000), SIGNOFF PASS of the top
+  under the release bars (compact-so-7), the power goal (85.91 mW), and the own checks but two
+  (compact-checks-4: reset, clock gates, scan, SLVT, floorplan with the pairs' rule, flat timing in
+  both modes at SS and FF within the specification's limits, the hand-off constraint check, the
+  Gray report, the clock-offset and error cause runs on the final netlists, the memory reset test
+  on its RTL).
+- Open: the core clock skew across the hierarchy is 86.5 ps at SS against the project's 85 ps
+  (69.5 ps at FF; the specification's 100 ps is met), set by two partition registers whose spread
+  the reused partition sets (`compact_clock_skew`; four attempts on compact-2 to compact-5, 89.4 ps
+  on compact-4). One logic cell of the top, at (587.9, 161.9) um, is 32.7 um from the nearest
+  spare against 30 um (`compact_checks`): the spares are planned before global routing, and cells
+  that come later can fall outside the plan's reach. The release run and `runs/release_1_5.csv`
+  are still to come.
 
 ## Release 1.4
 
@@ -288,10 +338,25 @@ and `make release` rebuild it first and compare its figures with those of releas
 - The spare base's clock arrivals differ from 1.3's by up to 0.041 ps: tie wires pass under and
   over the clock's M4 and M5 wires, which the extraction counts. Its flat skew is 1.3's, 84.1 ps
   at SS and 84.9 ps at FF against the project's 85 ps, with 0.9 and 0.1 ps to spare.
-- The compact derivative misses the project's 85 ps of core clock skew at SS (89.4 ps), set by two
-  partition registers: the top times each partition's clock pin through its timing view, and the
-  pads' slew moves the partition's registers by a few ps that the top does not see
-  (`runs/release_1_5.rst`).
+- The compact derivative misses the project's 85 ps of core clock skew at SS (86.5 ps on
+  compact-6), set by two partition registers: the top times each partition's clock pin through its
+  timing view, and the pads' slew moves the partition's registers by a few ps that the top does not
+  see (`runs/release_1_5.rst`).
+- Releases 1.0 to 1.4, as released, take the memory enables straight from the reset
+  synchronizer, so a core reset that falls within a memory's setup window before an access can
+  corrupt the addressed word; only 1.4.1 and the derivative carry the repair. The memory reset
+  test ran on 1.4's RTL alone of these.
+- The memory reset test needs four-state simulation (a clipped clock shows as an unknown level),
+  so it runs in the simulator but not in Verilator. It does not reach a record write, the reads
+  of segment 0 at arming or a reset around leaving scan, and its clock gate figures are one
+  typical point of the gate's Liberty (the memories' Liberty is typical only).
+- The repaired chip enable's `~scan_mode` term survives the mutant check: with it stuck, an access
+  in flight when scan mode rises would still happen at the first scan clock edge, which no bench
+  case makes.
+- The lane clock check counts arrival from the partition's `lane_rclk` pin and times the rising
+  edge, which every lane register takes; the top's few ps to the pin are not in it.
+- The hand-off spare tables list the spares as the spare base placed them; the cells that 1.4's
+  change and 1.4.1's repair took are listed beside them (`sheratan_mru.spares_used.txt`).
 - A spare kind that only every second or third group holds reaches less far: the top's XOR2,
   XNOR2, AOI22 and OAI22 are up to 79 um from a logic cell, its clock gates 105 um.
 
@@ -302,8 +367,8 @@ and `make release` rebuild it first and compare its figures with those of releas
 | `rtl/` | Verilog, one module per file |
 | `sim/` | simulation models of the memory macros and of the kit cells that the RTL instantiates |
 | `model/` | bit-accurate reference model and the case generator |
-| `tests/` | generated cases (`cases/`), fault patches, reset and scan testbenches |
-| `eco/` | the patches of each functional ECO to the 1.0 tree, and of release 1.4's change with its edit in metal |
+| `tests/` | generated cases (`cases/`), fault patches, reset, scan and memory reset testbenches |
+| `eco/` | the patches of each functional ECO to the 1.0 tree, and of release 1.4's change and release 1.4.1's repair with their edits in metal |
 | `grades/` | the patches of each speed grade to the 1.1 tree |
 | `lowpower/` | the patches of the power recovery (release 1.3) to the 1.1 tree |
 | `compact/` | the patches of the compact derivative (release 1.5) after the power recovery's and the hunt limit's |
@@ -332,8 +397,8 @@ programs that `tools/README.rst` lists for synthesis, place and route, simulatio
   timing, the hand-off constraint check, the clock-offset run on both final netlists, the
   sixteen-bus Gray report), then 1.1's error cause ECO on the top's routed database; both levels
   of the 1.125 GHz grade (1.2); both levels of the power recovery (1.3), then the spare base,
-  and then the metal-only change of 1.4 beside the compact derivative's top (1.5), each with the
-  same checks. A whole sign-off starts only when its
+  and then the metal-only change of 1.4 and its repair (1.4.1) beside the compact derivative's top
+  (1.5), each with the same checks. A whole sign-off starts only when its
   expected peak (24 GB a top, 10 GB a partition) fits, with those of the sign-offs already
   running, in 48 GB, and that much is free. Each own check is a named item that leaves its
   result, a figure line and its log in `build/own_checks/`. `make signoff` prints the sign-off
@@ -345,6 +410,10 @@ programs that `tools/README.rst` lists for synthesis, place and route, simulatio
 - `make -C build/lp/tree spares`, `hunt-dry-run`, `hunt-layout`, `spares-checks` and
   `hunt-checks`, and `make spares-signoff`, `hunt-signoff` and `release-1.4-handoff`, run 1.4's
   steps one at a time.
+- `make -C build/lp/tree memhold-dry-run`, `memhold-layout` and `memhold-checks`, and `make
+  memhold-signoff`, `memory-reset`, `memory-reset-fault` and `release-1.4.1-handoff`, run 1.4.1's
+  steps; `make -C build/lp/tree check-lane-clock check-lane-clock-fault` checks the spare
+  partition's lane clock.
 - `make compact-tree`, `compact-layout`, `compact-checks`, `compact-clock-skew`,
   `compact-spares`, `compact-handoff`, `compact-pictures` and `compact-worst-paths`, and `make
   compact-signoff`, run release 1.5's steps; `make compact-check-TARGET` runs one check of the
