@@ -1096,7 +1096,14 @@ Sign-off runs without a record of their own:
 - compact-checks-4 on compact-6 passed all but the spare reach (32.7 um against 30);
   ``compact-clock-skew`` read 86.5 ps at SS against 85. compact-so-6 ran the derivative's
   configuration with ``--record``: SIGNOFF PASS, 30 checks, setup +29.1 / hold +2.6 ps, 85.91 mW,
-  IR 0.90%. compact-so-7 ran it under the release bars: SIGNOFF PASS, 31 checks, the figures of compact-so-6.
+  IR 0.90%. compact-so-7 ran it under the release bars: SIGNOFF PASS, 31 checks, the figures of
+  compact-so-6.
+- memhold-so-3 and compact-so-8 ran both configurations under the release bars at 10831b0, with the
+  bench's scan entry case (``eco/memory_hold/20-bench.patch``) and the fault ``memory_scan_unheld``:
+  SIGNOFF PASS, 32 and 31 checks, the figures of memhold-so-1 and compact-so-6, mutants 96.7% and
+  80% at both (the survivor of memhold-so-1 caught by ``weight_rewrite``).
+- ci-local-16 ran the two new CI steps by hand at 10831b0 (``make test-function-memhold
+  test-memory-reset``, 8 threads): both pass, in 53 s and 3 s.
 
 Open items are in ``signoff/pending``. The layout pictures ``mru_lane.png`` and
 ``sheratan_mru.png`` are drawn from the final DEF of lane-4 and top-11 (``make picture-mru_lane``,

@@ -52,7 +52,7 @@ Results
 -------
 
 .. list-table:: Release 1.4 (rebuild-1, with release-1.4's figures) against the repair
-   (layout memhold-1, sign-off memhold-so-1 and memhold-so-2, checks memhold-checks-2)
+   (layout memhold-1, sign-off memhold-so-1 to memhold-so-3, checks memhold-checks-2)
    :header-rows: 1
 
    * - figure
@@ -150,6 +150,11 @@ bench's scan entry takes its delay from the script word, which the other cases g
 their scripts and expected beats are unchanged. The fault ``memory_scan_unheld`` (the chip enable
 without its scan term) fails ``weight_rewrite``, and a mutant run on the patched bench caught the
 survivor. An entry one cycle earlier does not catch it, so only this timing point is tested.
+memhold-so-3 and compact-so-8 signed both configurations off again with the case, under the
+release bars (32 and 31 checks, mutants 96.7% and 80%, release 1.4's figures). The survivors
+left are a lane clock gate's test enable stuck at 1 and four control mutants in the gather, the
+NCO, the deskew's reset age and the buffer's error flag, none in the repaired code; release 1.4's
+own survivors were not read here.
 
 The compact derivative
 ----------------------

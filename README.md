@@ -17,16 +17,16 @@ metal alone) with its memory hold repaired in metal alone. In 1.4 a core reset t
 before a memory access could cut the memory's enable and its clock gate's enable asynchronously
 and corrupt the addressed word; a register on the core clock now holds them, so a core reset at
 any instant leaves every stored word whole. The repaired top gives SIGNOFF PASS under the release
-bars (memhold-so-2, at 4e52b34, over the spare partition's lane-spares-so-6) and its own checks
-pass (memhold-checks-2, memory-reset-1); no clean release run has built it yet (see Release 1.4.1
-below). Release 1.4 (546e385, run release-1.4) gave SIGNOFF PASS for all ten configurations of
+bars (memhold-so-3 at 10831b0, on the layout of 4e52b34, over the spare partition's
+lane-spares-so-6) and its own checks pass (memhold-checks-2, memory-reset-1); no clean release run
+has built it yet (see Release 1.4.1 below). Release 1.4 (546e385, run release-1.4) gave SIGNOFF PASS for all ten configurations of
 releases 1.0 to 1.4 with their own checks, but for the spare base's clock arrivals (within 0.041
 ps of 1.3's rather than equal, a miss in `signoff/pending` after three attempts).
 
 Release 1.5, the **compact derivative**, gives 1.4's function in a top 21.6% smaller: each weight
 memory is a pair of 256x64 SRAMs, and the top is 603.936 x 164.160 um (99,142 um2) over 1.4's
 spare partition, with the memory hold of 1.4.1. Laid out again with that repair (compact-6, at
-4e52b34), its top gives SIGNOFF PASS under the release bars (compact-so-7), but it has not been
+4e52b34), its top gives SIGNOFF PASS under the release bars (compact-so-8), but it has not been
 through a clean release run, the core clock skew across the hierarchy misses the project's 85 ps
 at SS (86.5 ps; 89.4 ps on compact-4 before the repair, four attempts), and one logic cell of the
 top is 32.7 um from the nearest spare against 30 um; both stand in `signoff/pending`. 1.4.1 stays
@@ -49,10 +49,10 @@ is the same in 1.0 and 1.1; the 1.1 column gives the top after the ECO and flat 
 The grade's column is release 1.2's 1.125 GHz build of both levels, against the same limits at
 888 ps.
 
-| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (3b06318, release-1.3; the same figures as lp-so-lane-4, lp-so-top-3 and lp-checks-2 on the layouts of 5084ce2 with the RTL of 152a035) | release 1.4, spare base and changed top (546e385, release-1.4; the same figures as lane-spares-so-2, top-spares-so-3, hunt-so-2, spares-checks-2 and hunt-checks-1 on the layouts of 5c8d514) | release 1.4.1, repaired top (4e52b34: layout memhold-1, sign-off memhold-so-1 with `--record` and memhold-so-2, checks memhold-checks-2 and memory-reset-1) | release 1.5, compact derivative (4e52b34: layout compact-6 with 1.4.1's memory hold, sign-off compact-so-6 with `--record` and compact-so-7, checks compact-checks-4 over lane-spares-so-6; not yet a release run) |
+| target | limit | release 1.0 (a5eb737, release-1) | release 1.1 (1c2bf7c, release-1.1) | release 1.2, 1.125 GHz grade (9e50ddd, release-1.2; the same figures as grade-so-lane, grade-so-top, grade-checks-2 on 59b4bbc) | release 1.3, power recovery (3b06318, release-1.3; the same figures as lp-so-lane-4, lp-so-top-3 and lp-checks-2 on the layouts of 5084ce2 with the RTL of 152a035) | release 1.4, spare base and changed top (546e385, release-1.4; the same figures as lane-spares-so-2, top-spares-so-3, hunt-so-2, spares-checks-2 and hunt-checks-1 on the layouts of 5c8d514) | release 1.4.1, repaired top (layout memhold-1 at 4e52b34; sign-off memhold-so-1 with `--record`, memhold-so-2 and, with the scan entry case, memhold-so-3 at 10831b0; checks memhold-checks-2 and memory-reset-1) | release 1.5, compact derivative (layout compact-6 at 4e52b34 with 1.4.1's memory hold; sign-off compact-so-6 with `--record`, compact-so-7 and, with the scan entry case, compact-so-8 at 10831b0; checks compact-checks-4 over lane-spares-so-6; not yet a release run) |
 |---|---|---|---|---|---|---| --- |---|
 | sign-off, lane partition | SIGNOFF PASS under the release bars | **PASS**, 29 checks, both modes | **PASS**, same layout | **PASS**, 29 checks, both modes (`signoff/mru_lane_1125.toml`) | **PASS** under the release bars, 30 checks, both modes (`signoff/mru_lane_lp.toml`, lp-so-lane-4) | **PASS** under the release bars, 30 checks, both modes, on the spare partition (`signoff/mru_lane_spares.toml`, lane-spares-so-2) | 1.4's spare partition unchanged: **PASS** under the release bars, 30 checks (lane-spares-so-6) | 1.4's spare partition unchanged: **PASS**, 30 checks (lane-spares-so-4, without the release bars) |
-| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | **PASS** under the release bars, 32 checks, both modes (`signoff/sheratan_mru_lp.toml`, lp-so-top-3, on the final RTL 152a035) | **PASS** under the release bars, 32 checks, both modes, on the spare base (`signoff/sheratan_mru_spares.toml`, top-spares-so-3) and on the changed top (`signoff/sheratan_mru_hunt.toml`, hunt-so-2) | **PASS** under the release bars, 31 checks, both modes (`signoff/sheratan_mru_memhold.toml`, memhold-so-2) | **PASS** under the release bars, 31 checks, both modes (`signoff/sheratan_mru_compact.toml`, compact-so-7; compact-so-6 with `--record`) |
+| sign-off, top | SIGNOFF PASS under the release bars | **PASS**, 31 checks, both modes | **PASS**, 31 checks, both modes, on the ECO's layout (`signoff/sheratan_mru_error_cause.toml`); 30 in eco-so1, which wrote its record | **PASS**, 31 checks, both modes (`signoff/sheratan_mru_1125.toml`) | **PASS** under the release bars, 32 checks, both modes (`signoff/sheratan_mru_lp.toml`, lp-so-top-3, on the final RTL 152a035) | **PASS** under the release bars, 32 checks, both modes, on the spare base (`signoff/sheratan_mru_spares.toml`, top-spares-so-3) and on the changed top (`signoff/sheratan_mru_hunt.toml`, hunt-so-2) | **PASS** under the release bars, 32 checks, both modes (`signoff/sheratan_mru_memhold.toml`, memhold-so-3; memhold-so-2 before the scan entry case) | **PASS** under the release bars, 31 checks, both modes (`signoff/sheratan_mru_compact.toml`, compact-so-8; compact-so-6 with `--record`) |
 | setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.7 / +10.1 ps (+19.4 as released, before flat timing dropped the engine's joint-input delay; flatfix-4) | lane as 1.0; top +23.9 / +10.7 ps; flat +17.5 / +10.1 ps (+17.0 as released; flatfix-4) | at 888 ps: lane +34.7 / +10.7 ps; top +40.8 / +10.0 ps; flat +36.0 / +10.6 ps (+34.7 as released; flatfix-4) | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps; flat +16.5 / +9.3 ps | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps, spare base and change alike; flat +16.5 / +9.2 ps | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps; flat +16.5 / +9.2 ps; worst path to a memory chip enable or gate enable +137.8 ps at SS, +21.7 ps of hold at FF | lane as 1.4; top +29.1 / +2.6 ps; flat +16.5 / +3.6 ps |
 | core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps | 497.2 ps | 571.2 ps | 571.3 ps | 571.3 ps | 564.0 ps |
 | core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF | 69.8 ps at SS, 61.8 ps at FF | 84.1 ps at SS, 84.9 ps at FF (the project's bar 85 ps) | 84.1 ps at SS, 84.9 ps at FF, spare base and change (the project's bar 85 ps); the new flop's leaf at neither end | 84.1 ps at SS, 84.9 ps at FF (the project's bar 85 ps), the same ends as 1.4; the new flop's leaf at neither end, no sink moved more than 1.4 ps | **86.5 ps at SS**, over the project's 85 ps (pending; 89.4 ps on compact-4 before the repair); 69.5 ps at FF (`runs/release_1_5.rst`) |
@@ -67,13 +67,13 @@ The grade's column is release 1.2's 1.125 GHz build of both levels, against the 
 | error cause in every error beat (1.1) | each of the five causes, checked against the model | | bench run `error_cause` passes on the patched RTL and both netlists, and fails on the 1.0 RTL | bench run `error_cause` passes at +period_ns=0.8889 | bench run `error_cause` passes on the patched RTL | bench run `error_cause` with the 16,384-cycle limit passes on the patched RTL and the changed netlists, and fails on the spare base's netlists | bench run `error_cause` with the 16,384-cycle limit passes on the repaired RTL and netlists | bench run `error_cause` with the 16,384-cycle limit passes on the derivative's RTL and final netlists |
 | memory words at a core reset that falls at any instant (1.4.1) | every stored word whole, and a write whole or not at all (interface note, Resets) | not run; the same enables as 1.4 | not run; the same enables as 1.4 | not run; the same enables as 1.4 | not run; the same enables as 1.4 | **fails**: every cut read and write corrupts a word on 1.4's RTL (memory-reset-fault) | 13 cases pass on the repaired RTL, each cut 10 to 30 ps before the edge, and a write lands only after edge E+2 (memory-reset-1) | 13 cases pass on the derivative's RTL (compact-checks-4) |
 | coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.0% and 98.7% | top 99.0% and 98.9% | lane 98.8% and 98.9%; top 99.0% and 98.9% | lane 98.8% and 97.0%; top 99.0% and 97.7% | lane 98.8% and 97.0%; top 99.0% and 97.7% (the change's RTL too) | top 99.0% and 97.7% | top 99.0% and 97.7% |
-| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% (`runs/mutants.rst`) | top 96.7% and 75% | lane 90% and 95%; top 96.7% and 75% | lane 96.7% and 80%; top 96.7% and 80% | lane 96.7% and 80%; top 96.7% and 80% (the change's RTL too) | top 93.3% and 80%; the new survivor (the chip enable's `~scan_mode` stuck at 1) is open (Release 1.4.1) | top 93.3% and 80%, with the same new survivor as 1.4.1 |
+| mutants | 85% and 70% | lane 90% and 95%; top 96.7% and 75% (`runs/mutants.rst`) | top 96.7% and 75% | lane 90% and 95%; top 96.7% and 75% | lane 96.7% and 80%; top 96.7% and 80% | lane 96.7% and 80%; top 96.7% and 80% (the change's RTL too) | top 96.7% and 80%; the survivor that memhold-so-1 left (the chip enable's `~scan_mode` stuck at 1) is caught by the scan entry case (memhold-so-3) | top 96.7% and 80% (compact-so-8) |
 | ECO size (1.1's own targets) | added at most 490, removed 26, moved and resized 0, rerouted nets 1,000 | | 456 added, 26 removed, 0 moved, 0 resized, 835 nets rerouted | |  | spare base: 272 and 669 cells added, none moved, removed or resized, 48 and 118 nets routed (the ties); change: none added, removed, moved or resized, 20 nets rerouted, V4 to M9 unchanged | no cell added, removed, moved or resized; three spares of two groups rewired, 9 nets rerouted below V4, V4 to M9 unchanged | no change in metal; the top's own spares: 402 spares and 86 ties in 43 groups, farthest logic cell **32.7 um** (limit 30, pending), ties on M2 and M3 only |
 | lane partition size | about 30,000 cells | 22,274 synthesized at `TONES` = 8 (`runs/synthesis.rst`); 24,699 placed | the same | 22,551 synthesized; 25,115 placed | 22,465 synthesized; 25,076 placed | 22,465 synthesized; 25,348 placed with 272 spare cells | as 1.4 | as 1.4 |
 | top logic size | about 16,000 cells | 14,193 synthesized; 27,895 placed | 14,653 synthesized; 28,325 placed | 14,787 synthesized; 29,309 placed | 14,589 synthesized; 28,713 placed | 14,564 synthesized (the change); 29,382 placed with 669 spare cells | 14,546 synthesized (the repaired RTL); 29,382 placed with 669 spare cells, 11 of them now used | 14,576 synthesized; 28,756 placed with 488 spare cells |
 | unit size | about 256,000 cells as placed | 225,487 placed (eight partitions and the top) | 225,917 placed | 230,229 placed |  229,321 placed | 232,166 placed | 232,166 placed | 231,540 placed |
 | outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | unchanged, held by the ECO's frozen check | unchanged, held by the grade's frozen check | unchanged, held by the frozen check | unchanged, held by the frozen checks | unchanged, held by the frozen check | lane as 1.4; top 603.936 x 164.160 um, 99,142 um2 (goal at most 100,000), held by the floorplan check |
-| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) | 10 passed, 0 failed, 18.1 minutes, empty HOME, with the grade's lock, design and bench at both levels (353 s), beside release-1.2 (cb56091, ci-13) | passed at the landing of 0690ba7 in 19.3 minutes, with the power recovery's lock, design and bench at both levels | 12 passed, 0 failed, 9.4 minutes, empty HOME, two steps side by side, with the change's lock, design and bench (42 s) (e870ddf, ci-14) | not yet run on this landing; it adds the repair's lock, design and bench and the memory reset test | 13 passed, 0 failed, 9.8 minutes, empty HOME, with the own-check verdict test and the derivative's lock, design and bench (50 s) (85b1134, ci-15) |
+| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) | 10 passed, 0 failed, 18.1 minutes, empty HOME, with the grade's lock, design and bench at both levels (353 s), beside release-1.2 (cb56091, ci-13) | passed at the landing of 0690ba7 in 19.3 minutes, with the power recovery's lock, design and bench at both levels | 12 passed, 0 failed, 9.4 minutes, empty HOME, two steps side by side, with the change's lock, design and bench (42 s) (e870ddf, ci-14) | the two new steps passed by hand at 10831b0 (the repair's lock, design and bench in 53 s, the memory reset test in 3 s); CI of the landing not yet on record | 13 passed, 0 failed, 9.8 minutes, empty HOME, with the own-check verdict test and the derivative's lock, design and bench (50 s) (85b1134, ci-15) |
 | power on the workload at TT (1.3's own goals) | partition at most 6.98 mW, unit at most 99.3 mW | partition 7.76 mW, unit 116.7 mW | partition 7.76 mW, unit 116.85 mW | partition 8.35 mW, unit 123.8 mW | partition **6.08 mW** (-21.6%), unit **84.33 mW** (-27.8%), of which 19.12 mW of saving is the memory clocks, an estimate; 103.45 mW without it | partition 6.085 mW, unit 84.34 mW (spare base 84.335 mW), as 1.3 | unit 84.34 mW, as 1.4 | unit **85.91 mW** (goal 99.3); on compact-4 the memories' clock pins drew 5.16 mW of its 85.94 mW, and ungated would have drawn 34.30 mW (estimates) |
 
 Placed counts are sign-off's `placed_cells` (taps, buffers and clock tree included, fill excluded).
@@ -90,8 +90,8 @@ break the macro's enable setup and clip its gated clock, and no check timed that
 on the core clock (`memory_hold` in the reset control) now holds the enables, so they change only
 at core clock edges. It is on no scan chain, and every scan clock edge clears it, so leaving scan
 works as before. Its figures come from the layout memhold-1 and the sign-offs memhold-so-1 (with
-`--record`) and memhold-so-2 (under the release bars), all at 4e52b34; no release run has built
-it yet.
+`--record`) and memhold-so-2 (under the release bars) at 4e52b34, and memhold-so-3 under the
+release bars with the bench's scan entry case at 10831b0; no release run has built it yet.
 
 - How: `eco/memory_hold/` patches the RTL, the product's interface note and specification, the
   constraints (the reset's bound now ends at the synchronizer's clear pins) and the scan flow
@@ -102,7 +102,7 @@ it yet.
   on M2 to M4 with every other wire held. Sign-off: `signoff/sheratan_mru_memhold.toml`, with
   1.4's limits and `base_layers`, V4 to M9 and the clock tree frozen but for the new sink; no cell
   added, removed, moved or resized, 9 nets rerouted. Record: `runs/release_1_4_1.rst`.
-- Closed: SIGNOFF PASS of the repaired top under the release bars (memhold-so-2, 31 checks) over
+- Closed: SIGNOFF PASS of the repaired top under the release bars (memhold-so-3, 32 checks) over
   the spare partition (lane-spares-so-6, 30 checks); 1.4's own checks on it (memhold-checks-2:
   reset, clock gates, scan with the new flop held out of the chains by name and the scan check seen
   to fail without that name, SLVT, floorplan, flat timing in both modes at SS and FF with 1.4's
@@ -121,9 +121,12 @@ it yet.
   sign-off's derates, seen to fail on a copy with a slowed leaf (`check-lane-clock-fault`). The
   spare partition reads 159.6 ps of insertion at SS (88.9 ps at FF) against 350 ps and 16.1 ps of
   skew (10.5 ps) against 80 ps (lane-clock-1), as does 1.3's partition (lane-clock-lp).
-- Open: the mutant check leaves a new survivor, the wrapper's `~scan_mode` stuck at 1, which only
-  an access in flight when scan mode rises would show (mutants 93.3% against 1.4's 96.7%). The
-  clean release run, and `make signoff` end to end at this commit, are still to come.
+- The mutant check on the first sign-off left a new survivor, the wrapper's `~scan_mode` stuck at
+  1, which only an access in flight when scan mode rises shows. The bench's `weight_rewrite` run
+  now enters scan between a write's enables and its memory cycle, for a weight write of each
+  memory pair and a record write of each pipeline (`eco/memory_hold/20-bench.patch`), the fault
+  `memory_scan_unheld` must fail it, and memhold-so-3 caught the survivor (96.7% and 80%).
+- Open: the clean release run, and `make signoff` end to end at this commit.
 
 ## Release 1.5
 
@@ -133,7 +136,7 @@ enables and gated clock), in a top whose north band shrinks to the halves' 42 um
 spare partition as it is. 1.4.1 stays the product in the requirements' memories and outline. Its
 work is deferred behind the repair; the repair's patches come before its own, so its top was laid
 out again with the memory hold (compact-6, at 4e52b34) and signed off (compact-so-6 with
-`--record`, compact-so-7 under the release bars). No release run has built it yet.
+`--record`, compact-so-7 and compact-so-8 under the release bars). No release run has built it yet.
 
 - How: `compact/` patches a copy of the tree after `lowpower/`, `eco/hunt_limit/` and
   `eco/memory_hold/` (RTL wrapper, design description and constraints, floorplan, power grid,
@@ -145,11 +148,11 @@ out again with the memory hold (compact-6, at 4e52b34) and signed off (compact-s
   `runs/release_1_5.rst`; floorplan derivation: `doc/spec.rst` (Top of the compact derivative);
   review rows 25 to 27 of `doc/design_review.rst`.
 - Closed on compact-6: the outline (99,142 um2 against at most 100,000), SIGNOFF PASS of the top
-  under the release bars (compact-so-7), the power goal (85.91 mW), and the own checks but two
+  under the release bars (compact-so-8), the power goal (85.91 mW), and the own checks but two
   (compact-checks-4: reset, clock gates, scan, SLVT, floorplan with the pairs' rule, flat timing in
   both modes at SS and FF within the specification's limits, the hand-off constraint check, the
   Gray report, the clock-offset and error cause runs on the final netlists, the memory reset test
-  on its RTL).
+  on its RTL); with the scan entry case, compact-so-8 signed it off again (31 checks).
 - Open: the core clock skew across the hierarchy is 86.5 ps at SS against the project's 85 ps
   (69.5 ps at FF; the specification's 100 ps is met), set by two partition registers whose spread
   the reused partition sets (`compact_clock_skew`; four attempts on compact-2 to compact-5, 89.4 ps
@@ -350,9 +353,8 @@ and `make release` rebuild it first and compare its figures with those of releas
   so it runs in the simulator but not in Verilator. It does not reach a record write, the reads
   of segment 0 at arming or a reset around leaving scan, and its clock gate figures are one
   typical point of the gate's Liberty (the memories' Liberty is typical only).
-- The repaired chip enable's `~scan_mode` term survives the mutant check: with it stuck, an access
-  in flight when scan mode rises would still happen at the first scan clock edge, which no bench
-  case makes.
+- The scan entry case tests one timing point, scan mode rising between a write's enables and its
+  memory cycle; an entry one cycle earlier does not show the fault it aims at.
 - The lane clock check counts arrival from the partition's `lane_rclk` pin and times the rising
   edge, which every lane register takes; the top's few ps to the pin are not in it.
 - The hand-off spare tables list the spares as the spare base placed them; the cells that 1.4's
