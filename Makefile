@@ -20,6 +20,7 @@ include mk/variant.mk
 include mk/grade.mk
 include mk/lowpower.mk
 include mk/spares.mk
+include mk/metal_change.mk
 include mk/hunt.mk
 include mk/memhold.mk
 include mk/memory_reset.mk

@@ -8,76 +8,18 @@
 # a dry run, and routed as branches on M2 to M4 with every other wire held.
 $(eval $(call patched_copy,hunt,build/hunt,lowpower eco/hunt_limit))
 
-.PHONY: hunt-synth hunt-dry-run hunt-layout
+.PHONY: hunt-synth
 
 hunt-synth: hunt-tree
 	$(MAKE) --no-print-directory -C build/hunt/tree synth-sheratan_mru
 
 HUNT_EDIT := eco/hunt_limit/metal_edit.tcl
-HUNT_REACH := 30
 # The new flop joins bit 12's clock leaf and goes into the chain after it, so the next flop's scan
 # input takes its QN.
 HUNT_EDIT_VARS = METAL_CLOCK_REFERENCE='u_deskew.hunt_timer[12]$$$$_DFFE_PP_' METAL_NET_PREFIX=hunt_ \
 	METAL_SCAN_LINK=hunt_qn13
 HUNT := build/sheratan_mru_hunt
-HUNT_RESULTS := $(HUNT)/results/asap7/sheratan_mru/base
-HUNT_LEFS := $(ASAP7_CELL_LEFS) $(ASAP7_MACRO_LEFS) $(SPARE_LANE_VIEWS)/mru_lane.lef
-HUNT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/sheratan_mru/config.mk \
-	WORK_HOME=$(HUNT) \
-	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	LANE_VIEWS_DIR=$(SPARE_LANE_VIEWS) \
-	ADDITIONAL_GDS=$(SPARE_LANE_GDS) \
-	$(call router_flow_vars,sheratan_mru)
-
-# Dry run: the named nets and their drivers, the spare groups in reach and
-# the spare that each gate of the edit takes. Nothing is written but the log.
-$(HUNT)/dry_run.log: $(sheratan_mru_SPARE_RESULTS)/6_final.gds $(HUNT_EDIT) flow/scripts/metal_eco.tcl
-	mkdir -p $(HUNT)/dry
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/sheratan_mru/config.mk \
-	  WORK_HOME=$(HUNT)/dry NUM_CORES=$(NUM_CORES) LANE_VIEWS_DIR=$(SPARE_LANE_VIEWS) $(ROUTER_FLOW_VARS) \
-	  run RUN_SCRIPT=flow/scripts/metal_eco.tcl RUN_LOG_NAME_STEM=metal_dry_run \
-	  METAL_START_DB=$(sheratan_mru_SPARE_RESULTS)/6_final.odb METAL_EDIT=$(HUNT_EDIT) METAL_REACH=$(HUNT_REACH) \
-	  METAL_DRY_RUN=1 METAL_EDITED_DEF=/dev/null $(HUNT_EDIT_VARS) > $@.part 2>&1 || (tail -20 $@.part; exit 1)
-	sed -n '/^Metal edit/,$$p' $@.part
-	mv $@.part $@
-
-hunt-dry-run: $(HUNT)/dry_run.log
-
-# The edit on the spare base's database, written as DEF with the wiring as it was
-$(HUNT)/edited.def: $(HUNT)/dry_run.log
-	rm -rf $(HUNT_RESULTS)
-	mkdir -p $(HUNT_RESULTS)
-	$(HUNT_FLOW) run RUN_SCRIPT=flow/scripts/metal_eco.tcl RUN_LOG_NAME_STEM=5_7_metal_edit \
-	  METAL_START_DB=$(sheratan_mru_SPARE_RESULTS)/6_final.odb METAL_EDIT=$(HUNT_EDIT) METAL_REACH=$(HUNT_REACH) \
-	  METAL_DRY_RUN=0 METAL_EDITED_DEF=$@.part $(HUNT_EDIT_VARS) > $(HUNT)/edit.log 2>&1 || (tail -20 $(HUNT)/edit.log; exit 1)
-	mv $@.part $@
-
-# Freed wiring cut back, branches and new nets routed with every other net held
-$(HUNT)/routed.def: $(HUNT)/edited.def scripts/metal_branches.py scripts/held_wires.py flow/scripts/held_route.tcl
-	python3 scripts/metal_branches.py prepare --start $(sheratan_mru_SPARE_RESULTS)/6_final.def --edited $< \
-	  --lef $(HUNT_LEFS) --tech-lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef --ceiling 4 \
-	  --plan $(HUNT)/branches.json --merged $(HUNT)/merged.def --scratch $(HUNT)/scratch.def --new-nets 'hunt_*'
-	HELD_LEFS="$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(HUNT_LEFS)" HELD_DEF_IN=$(HUNT)/scratch.def \
-	  HELD_DEF_OUT=$(HUNT)/scratch_routed.def HELD_LAYERS=M2-M4 HELD_ROUTE_LAYERS=M2-M4 \
-	  HELD_DRC_REPORT=$(HUNT)/branches_drc.rpt $(ROUTER) flow/scripts/held_route.tcl \
-	  > $(HUNT)/branches_route.log 2>&1 || (tail -20 $(HUNT)/branches_route.log; exit 1)
-	python3 scripts/metal_branches.py splice --start $(sheratan_mru_SPARE_RESULTS)/6_final.def --plan $(HUNT)/branches.json \
-	  --merged $(HUNT)/merged.def --routed $(HUNT)/scratch_routed.def --report $(HUNT)/branches_drc.rpt \
-	  --ceiling 4 --layers M1 M2 M3 M4 --out $@.part
-	mv $@.part $@
-
-# The routed DEF as the flow's filled database, then its final report and GDS
-$(HUNT_RESULTS)/6_final.gds: $(HUNT)/routed.def flow/scripts/read_routed_def.tcl $(sheratan_mru_FINISH_SCRIPTS)
-	rm -f $(addprefix $(HUNT_RESULTS)/,6_*)
-	$(HUNT_FLOW) run RUN_SCRIPT=flow/scripts/read_routed_def.tcl RUN_LOG_NAME_STEM=5_8_metal_db \
-	  ROUTED_DEF=$< > $(HUNT)/read_routed.log 2>&1 || (tail -20 $(HUNT)/read_routed.log; exit 1)
-	cp $(sheratan_mru_SPARE_RESULTS)/6_final.sdc $(HUNT_RESULTS)/6_1_fill.sdc
-	$(HUNT_FLOW) do-6_report do-gds
-	cp $(HUNT_RESULTS)/6_1_fill.sdc $(HUNT_RESULTS)/6_final.sdc
-
-hunt-layout: $(HUNT_RESULTS)/6_final.gds
+$(eval $(call metal_change_rules,HUNT,hunt,$(HUNT),$(sheratan_mru_SPARE_RESULTS),$(HUNT_EDIT),HUNT_EDIT_VARS,hunt_*,5_7_metal_edit 5_8_metal_db))
 
 # OWN CHECKS OF THE CHANGE
 # The spare base's checks on the changed top, with the partition of the spare base: those of the
@@ -142,15 +84,6 @@ hunt-timeout-fault:
 # view for each mode and corner, each written in a session of its own, the hand-off constraints of
 # both modes and the spare tables, in build/handoff_1_4/LEVEL/.
 HUNT_HANDOFF := build/handoff_1_4
-HUNT_TOP_VIEWS := $(HUNT)/views
-
-$(HUNT_TOP_VIEWS)/sheratan_mru.lef: $(HUNT_RESULTS)/6_final.gds flow/scripts/abstract.tcl
-	for mode in $(VIEW_MODES); do for view in WC:slow TC:typical BC:fast; do \
-	  sdc=$$([ $$mode = func ] || echo constraints/sheratan_mru.$$mode.sdc); \
-	  $(HUNT_FLOW) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${mode}_$${view#*:} \
-	    CORNERS=$${view%:*} VIEW_NAME=$${mode}_$${view#*:} VIEW_SDC=$$sdc LANE_VIEW_MODE=$$mode \
-	    ABSTRACT_STAGE=6_final VIEWS_DIR=$(HUNT_TOP_VIEWS) || exit 1; \
-	done; done
 
 .PHONY: hunt-handoff
 hunt-handoff: $(HUNT_TOP_VIEWS)/sheratan_mru.lef $(SPARE_VIEWS) spares

@@ -10,49 +10,17 @@
 # run, and routed as branches on M2 to M4 with every other wire held.
 $(eval $(call patched_copy,memhold,build/memhold,lowpower eco/hunt_limit eco/memory_hold))
 
-.PHONY: memhold-synth memhold-dry-run memhold-layout
+.PHONY: memhold-synth
 
 memhold-synth: memhold-tree
 	$(MAKE) --no-print-directory -C build/memhold/tree synth-sheratan_mru
 
 MEMHOLD_EDIT := eco/memory_hold/metal_edit.tcl
-MEMHOLD_REACH := 30
 # The new flop joins the clock leaf of the reset pipeline's first stage, and is on no chain.
 MEMHOLD_EDIT_VARS = METAL_CLOCK_REFERENCE='u_reset_ctrl.common_stage$$$$_DFF_P_' METAL_NET_PREFIX=memory_hold_
 MEMHOLD := build/sheratan_mru_memhold
-MEMHOLD_RESULTS := $(MEMHOLD)/results/asap7/sheratan_mru/base
 MEMHOLD_START := $(HUNT_RESULTS)
-MEMHOLD_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/sheratan_mru/config.mk \
-	WORK_HOME=$(MEMHOLD) \
-	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	LANE_VIEWS_DIR=$(SPARE_LANE_VIEWS) \
-	ADDITIONAL_GDS=$(SPARE_LANE_GDS) \
-	$(call router_flow_vars,sheratan_mru)
-
-# Dry run: the named nets and their drivers, the spare groups in reach and the
-# spare that each gate of the edit takes. Nothing is written but the log.
-$(MEMHOLD)/dry_run.log: $(MEMHOLD_START)/6_final.gds $(MEMHOLD_EDIT) flow/scripts/metal_eco.tcl
-	mkdir -p $(MEMHOLD)/dry
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/sheratan_mru/config.mk \
-	  WORK_HOME=$(MEMHOLD)/dry NUM_CORES=$(NUM_CORES) LANE_VIEWS_DIR=$(SPARE_LANE_VIEWS) $(ROUTER_FLOW_VARS) \
-	  run RUN_SCRIPT=flow/scripts/metal_eco.tcl RUN_LOG_NAME_STEM=metal_dry_run \
-	  METAL_START_DB=$(MEMHOLD_START)/6_final.odb METAL_EDIT=$(MEMHOLD_EDIT) METAL_REACH=$(MEMHOLD_REACH) \
-	  METAL_DRY_RUN=1 METAL_EDITED_DEF=/dev/null $(MEMHOLD_EDIT_VARS) > $@.part 2>&1 || (tail -20 $@.part; exit 1)
-	sed -n '/^Metal edit/,$$p' $@.part
-	mv $@.part $@
-
-memhold-dry-run: $(MEMHOLD)/dry_run.log
-
-# The edit on release 1.4's database, written as DEF with the wiring as it was
-$(MEMHOLD)/edited.def: $(MEMHOLD)/dry_run.log
-	rm -rf $(MEMHOLD_RESULTS)
-	mkdir -p $(MEMHOLD_RESULTS)
-	$(MEMHOLD_FLOW) run RUN_SCRIPT=flow/scripts/metal_eco.tcl RUN_LOG_NAME_STEM=5_9_metal_edit \
-	  METAL_START_DB=$(MEMHOLD_START)/6_final.odb METAL_EDIT=$(MEMHOLD_EDIT) METAL_REACH=$(MEMHOLD_REACH) \
-	  METAL_DRY_RUN=0 METAL_EDITED_DEF=$@.part $(MEMHOLD_EDIT_VARS) > $(MEMHOLD)/edit.log 2>&1 || (tail -20 $(MEMHOLD)/edit.log; exit 1)
-	mv $@.part $@
+$(eval $(call metal_change_rules,MEMHOLD,memhold,$(MEMHOLD),$(MEMHOLD_START),$(MEMHOLD_EDIT),MEMHOLD_EDIT_VARS,memory_hold_*,5_9_metal_edit 5_10_metal_db))
 
 # The spare flops that the edit takes, which stay out of the chains
 $(MEMHOLD)/held_out.txt: $(MEMHOLD)/edited.def
@@ -60,32 +28,7 @@ $(MEMHOLD)/held_out.txt: $(MEMHOLD)/edited.def
 	test -s $@.part
 	mv $@.part $@
 
-# Freed wiring cut back, branches and new nets routed with every other net held
-$(MEMHOLD)/routed.def: $(MEMHOLD)/edited.def scripts/metal_branches.py scripts/held_wires.py flow/scripts/held_route.tcl
-	python3 scripts/metal_branches.py prepare --start $(MEMHOLD_START)/6_final.def --edited $< \
-	  --lef $(HUNT_LEFS) --tech-lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef --ceiling 4 \
-	  --plan $(MEMHOLD)/branches.json --merged $(MEMHOLD)/merged.def --scratch $(MEMHOLD)/scratch.def \
-	  --new-nets 'memory_hold_*'
-	HELD_LEFS="$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(HUNT_LEFS)" HELD_DEF_IN=$(MEMHOLD)/scratch.def \
-	  HELD_DEF_OUT=$(MEMHOLD)/scratch_routed.def HELD_LAYERS=M2-M4 HELD_ROUTE_LAYERS=M2-M4 \
-	  HELD_DRC_REPORT=$(MEMHOLD)/branches_drc.rpt $(ROUTER) flow/scripts/held_route.tcl \
-	  > $(MEMHOLD)/branches_route.log 2>&1 || (tail -20 $(MEMHOLD)/branches_route.log; exit 1)
-	python3 scripts/metal_branches.py splice --start $(MEMHOLD_START)/6_final.def --plan $(MEMHOLD)/branches.json \
-	  --merged $(MEMHOLD)/merged.def --routed $(MEMHOLD)/scratch_routed.def --report $(MEMHOLD)/branches_drc.rpt \
-	  --ceiling 4 --layers M1 M2 M3 M4 --out $@.part
-	mv $@.part $@
-
-# The routed DEF as the flow's filled database, then its final report and GDS
-$(MEMHOLD_RESULTS)/6_final.gds: $(MEMHOLD)/routed.def $(MEMHOLD)/held_out.txt flow/scripts/read_routed_def.tcl \
-		$(sheratan_mru_FINISH_SCRIPTS)
-	rm -f $(addprefix $(MEMHOLD_RESULTS)/,6_*)
-	$(MEMHOLD_FLOW) run RUN_SCRIPT=flow/scripts/read_routed_def.tcl RUN_LOG_NAME_STEM=5_10_metal_db \
-	  ROUTED_DEF=$< > $(MEMHOLD)/read_routed.log 2>&1 || (tail -20 $(MEMHOLD)/read_routed.log; exit 1)
-	cp $(MEMHOLD_START)/6_final.sdc $(MEMHOLD_RESULTS)/6_1_fill.sdc
-	$(MEMHOLD_FLOW) do-6_report do-gds
-	cp $(MEMHOLD_RESULTS)/6_1_fill.sdc $(MEMHOLD_RESULTS)/6_final.sdc
-
-memhold-layout: $(MEMHOLD_RESULTS)/6_final.gds
+$(MEMHOLD_RESULTS)/6_final.gds: $(MEMHOLD)/held_out.txt
 
 # OWN CHECKS OF THE REPAIR
 # Release 1.4's checks on the repaired top with the spare partition: those of the RTL and the
@@ -152,15 +95,6 @@ memhold-held-out-fault:
 # The spare partition with the repaired top, as for release 1.4, in build/handoff_1_4_1/LEVEL/,
 # with the repair's constraints and the interface note and specification as the patches leave them.
 MEMHOLD_HANDOFF := build/handoff_1_4_1
-MEMHOLD_TOP_VIEWS := $(MEMHOLD)/views
-
-$(MEMHOLD_TOP_VIEWS)/sheratan_mru.lef: $(MEMHOLD_RESULTS)/6_final.gds flow/scripts/abstract.tcl
-	for mode in $(VIEW_MODES); do for view in WC:slow TC:typical BC:fast; do \
-	  sdc=$$([ $$mode = func ] || echo constraints/sheratan_mru.$$mode.sdc); \
-	  $(MEMHOLD_FLOW) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${mode}_$${view#*:} \
-	    CORNERS=$${view%:*} VIEW_NAME=$${mode}_$${view#*:} VIEW_SDC=$$sdc LANE_VIEW_MODE=$$mode \
-	    ABSTRACT_STAGE=6_final VIEWS_DIR=$(MEMHOLD_TOP_VIEWS) || exit 1; \
-	done; done
 
 .PHONY: memhold-handoff
 memhold-handoff: $(MEMHOLD_TOP_VIEWS)/sheratan_mru.lef $(SPARE_VIEWS) spares
