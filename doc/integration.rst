@@ -471,8 +471,11 @@ A change in metal alone is made as release 1.4's own change was:
 2. Write the logic edit at named nets of the routed netlist (``eco/hunt_limit/metal_edit.tcl`` is
    the example): the nets and their drivers, old drivers that move to new nets, and each new gate
    with the spare kinds it may take and its pin connections.
-3. Run the dry run (``make -C build/lp/tree hunt-dry-run`` for this change). It checks every named
-   net and driver, lists the groups in reach and maps each gate onto the nearest free spare.
+3. Call ``metal_change_rules`` (``mk/metal_change.mk``) with the edit, the database it starts
+   from, the new flop's clock reference, the new nets' prefix and, for a flop on a chain, its scan
+   link; a flop kept off the chains is listed for the scan checks, as release 1.4.1's is. Run the
+   dry run (``make -C build/lp/tree hunt-dry-run`` for this change). It checks every named net and
+   driver, lists the groups in reach and maps each gate onto the nearest free spare.
 4. The stage rewires the spares, cuts back only the wiring that a moved pin frees, and routes each
    new connection as a branch on M1 to M4 to the nearest wire or pin of its net, with every other
    wire held. Wires and vias from V4 up do not change, nor does any cell or filler.
@@ -516,7 +519,7 @@ specification of the release, as the patches leave them.
 Release 1.5: the compact derivative
 -----------------------------------
 
-Release 1.5 is release 1.4's function in a smaller top. Each weight memory is a pair of 256x64
+Release 1.5 is release 1.4.1's function in a smaller top. Each weight memory is a pair of 256x64
 halves (``fakeram_256x64``, 16.72 x 42 um), ``u_macro_low`` with bits 63:0 and ``u_macro_high``
 with bits 127:64 of every word, on one address, enables and gated clock, so words, address map
 and read latency are release 1.4's. The four 32x46 record memories stay. The partition is release

@@ -1102,8 +1102,9 @@ Sign-off runs without a record of their own:
   bench's scan entry case (``eco/memory_hold/20-bench.patch``) and the fault ``memory_scan_unheld``:
   SIGNOFF PASS, 32 and 31 checks, the figures of memhold-so-1 and compact-so-6, mutants 96.7% and
   80% at both (the survivor of memhold-so-1 caught by ``weight_rewrite``).
-- ci-local-16 ran the two new CI steps by hand at 10831b0 (``make test-function-memhold
-  test-memory-reset``, 8 threads): both pass, in 53 s and 3 s.
+- ci-local-16 ran ``make test`` by hand in the working tree at cb946cb (not ``.ci/run``, HOME as
+  it was): 15 passed, 0 failed, in about 15 minutes, the repair's lock, design and bench in 53 s
+  and the memory reset test in 2 s among them.
 
 Open items are in ``signoff/pending``. The layout pictures ``mru_lane.png`` and
 ``sheratan_mru.png`` are drawn from the final DEF of lane-4 and top-11 (``make picture-mru_lane``,

@@ -14,23 +14,24 @@ The product is **release 1.4.1**: release 1.4 (release 1.3's design at 1.0625 GH
 cause of release 1.1, 22% less power in each partition and 28% less in the unit than 1.1, spare
 cells in the base layers of both levels and the marker hunt limit raised to 16,384 core cycles in
 metal alone) with its memory hold repaired in metal alone. In 1.4 a core reset that fell just
-before a memory access could cut the memory's enable and its clock gate's enable asynchronously
-and corrupt the addressed word; a register on the core clock now holds them, so a core reset at
-any instant leaves every stored word whole. The repaired top gives SIGNOFF PASS under the release
-bars (memhold-so-3 at 10831b0, on the layout of 4e52b34, over the spare partition's
-lane-spares-so-6) and its own checks pass (memhold-checks-2, memory-reset-1); no clean release run
-has built it yet (see Release 1.4.1 below). Release 1.4 (546e385, run release-1.4) gave SIGNOFF PASS for all ten configurations of
-releases 1.0 to 1.4 with their own checks, but for the spare base's clock arrivals (within 0.041
-ps of 1.3's rather than equal, a miss in `signoff/pending` after three attempts).
+before a memory access could cut the memory's enable and its clock gate's enable asynchronously and
+corrupt the addressed word; a register on the core clock now holds them, so a core reset at any
+instant leaves every stored word whole. The repaired top gives SIGNOFF PASS under the release bars
+(memhold-so-3 at 10831b0, on the layout of 4e52b34, over the spare partition's lane-spares-so-6)
+and its own checks pass (memhold-checks-2, memory-reset-1); no clean release run has built it yet
+(see Release 1.4.1 below). Release 1.4 (546e385, run release-1.4) gave SIGNOFF PASS for all ten
+configurations of releases 1.0 to 1.4 with their own checks, but for the spare base's clock
+arrivals (within 0.041 ps of 1.3's rather than equal, a miss in `signoff/pending` after three
+attempts).
 
-Release 1.5, the **compact derivative**, gives 1.4's function in a top 21.6% smaller: each weight
-memory is a pair of 256x64 SRAMs, and the top is 603.936 x 164.160 um (99,142 um2) over 1.4's
-spare partition, with the memory hold of 1.4.1. Laid out again with that repair (compact-6, at
-4e52b34), its top gives SIGNOFF PASS under the release bars (compact-so-8), but it has not been
-through a clean release run, the core clock skew across the hierarchy misses the project's 85 ps
-at SS (86.5 ps; 89.4 ps on compact-4 before the repair, four attempts), and one logic cell of the
-top is 32.7 um from the nearest spare against 30 um; both stand in `signoff/pending`. 1.4.1 stays
-the product in the requirements' memories and outline.
+Release 1.5, the **compact derivative**, gives 1.4.1's function in a top 21.6% smaller: each weight
+memory is a pair of 256x64 SRAMs, and the top is 603.936 x 164.160 um (99,142 um2) over 1.4's spare
+partition, with the memory hold of 1.4.1. Laid out again with that repair (compact-6, at 4e52b34),
+its top gives SIGNOFF PASS under the release bars (compact-so-8), but it has not been through a
+clean release run, the core clock skew across the hierarchy misses the project's 85 ps at SS (86.5
+ps; 89.4 ps on compact-4 before the repair, four attempts), and one logic cell of the top is 32.7
+um from the nearest spare against 30 um; both stand in `signoff/pending`. 1.4.1 stays the product
+in the requirements' memories and outline.
 
 | release | commit | what it is |
 |---|---|---|
@@ -39,8 +40,8 @@ the product in the requirements' memories and outline.
 | 1.2 | 9e50ddd | 1.1 as a 1.125 GHz speed grade, in the same outlines and pins |
 | 1.3 | 3b06318 | the power recovery: 1.1's function at 1.0625 GHz with clock gating |
 | 1.4 | 546e385 | 1.3 with spare cells in the base layers of both levels, and the marker hunt limit raised to 16,384 core cycles in metal alone; a core reset can corrupt a memory word (repaired in 1.4.1) |
-| 1.4.1 | not yet released (figures from 4e52b34) | 1.4 with the memory hold on the core clock, in metal alone on 1.4's top, the product |
-| 1.5 | not yet released (figures from 4e52b34) | the compact derivative: 1.4.1's function with each weight memory as two 256x64 halves, in a 99,142 um2 top |
+| 1.4.1 | not yet released (figures from 4e52b34 and 10831b0) | 1.4 with the memory hold on the core clock, in metal alone on 1.4's top, the product |
+| 1.5 | not yet released (figures from 4e52b34 and 10831b0) | the compact derivative: 1.4.1's function with each weight memory as two 256x64 halves, in a 99,142 um2 top |
 
 ## Targets and results
 
@@ -73,7 +74,7 @@ The grade's column is release 1.2's 1.125 GHz build of both levels, against the 
 | top logic size | about 16,000 cells | 14,193 synthesized; 27,895 placed | 14,653 synthesized; 28,325 placed | 14,787 synthesized; 29,309 placed | 14,589 synthesized; 28,713 placed | 14,564 synthesized (the change); 29,382 placed with 669 spare cells | 14,546 synthesized (the repaired RTL); 29,382 placed with 669 spare cells, 11 of them now used | 14,576 synthesized; 28,756 placed with 488 spare cells |
 | unit size | about 256,000 cells as placed | 225,487 placed (eight partitions and the top) | 225,917 placed | 230,229 placed |  229,321 placed | 232,166 placed | 232,166 placed | 231,540 placed |
 | outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | unchanged, held by the ECO's frozen check | unchanged, held by the grade's frozen check | unchanged, held by the frozen check | unchanged, held by the frozen checks | unchanged, held by the frozen check | lane as 1.4; top 603.936 x 164.160 um, 99,142 um2 (goal at most 100,000), held by the floorplan check |
-| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) | 10 passed, 0 failed, 18.1 minutes, empty HOME, with the grade's lock, design and bench at both levels (353 s), beside release-1.2 (cb56091, ci-13) | passed at the landing of 0690ba7 in 19.3 minutes, with the power recovery's lock, design and bench at both levels | 12 passed, 0 failed, 9.4 minutes, empty HOME, two steps side by side, with the change's lock, design and bench (42 s) (e870ddf, ci-14) | the two new steps passed by hand at 10831b0 (the repair's lock, design and bench in 53 s, the memory reset test in 3 s); CI of the landing not yet on record | 13 passed, 0 failed, 9.8 minutes, empty HOME, with the own-check verdict test and the derivative's lock, design and bench (50 s) (85b1134, ci-15) |
+| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) | 10 passed, 0 failed, 18.1 minutes, empty HOME, with the grade's lock, design and bench at both levels (353 s), beside release-1.2 (cb56091, ci-13) | passed at the landing of 0690ba7 in 19.3 minutes, with the power recovery's lock, design and bench at both levels | 12 passed, 0 failed, 9.4 minutes, empty HOME, two steps side by side, with the change's lock, design and bench (42 s) (e870ddf, ci-14) | 15 passed, 0 failed, about 15 minutes, by hand in the working tree at cb946cb (ci-local-16), with the repair's lock, design and bench (53 s) and the memory reset test (2 s); CI of the landing not yet on record | 13 passed, 0 failed, 9.8 minutes, empty HOME, with the own-check verdict test and the derivative's lock, design and bench (50 s) (85b1134, ci-15) |
 | power on the workload at TT (1.3's own goals) | partition at most 6.98 mW, unit at most 99.3 mW | partition 7.76 mW, unit 116.7 mW | partition 7.76 mW, unit 116.85 mW | partition 8.35 mW, unit 123.8 mW | partition **6.08 mW** (-21.6%), unit **84.33 mW** (-27.8%), of which 19.12 mW of saving is the memory clocks, an estimate; 103.45 mW without it | partition 6.085 mW, unit 84.34 mW (spare base 84.335 mW), as 1.3 | unit 84.34 mW, as 1.4 | unit **85.91 mW** (goal 99.3); on compact-4 the memories' clock pins drew 5.16 mW of its 85.94 mW, and ungated would have drawn 34.30 mW (estimates) |
 
 Placed counts are sign-off's `placed_cells` (taps, buffers and clock tree included, fill excluded).
@@ -93,8 +94,9 @@ works as before. Its figures come from the layout memhold-1 and the sign-offs me
 `--record`) and memhold-so-2 (under the release bars) at 4e52b34, and memhold-so-3 under the
 release bars with the bench's scan entry case at 10831b0; no release run has built it yet.
 
-- How: `eco/memory_hold/` patches the RTL, the product's interface note and specification, the
-  constraints (the reset's bound now ends at the synchronizer's clear pins) and the scan flow
+- How: `eco/memory_hold/` patches the RTL, the bench, the product's interface note and
+  specification, the constraints (the reset's bound now ends at the synchronizer's clear pins) and
+  the scan flow
   after `lowpower/` and `eco/hunt_limit/`, in `build/memhold/tree`. The layout change is an edit
   of release 1.4's routed top in metal alone (`eco/memory_hold/metal_edit.tcl`, `make -C
   build/lp/tree memhold-dry-run memhold-layout`, `mk/memhold.mk`): an INV, a spare scan flop and
@@ -165,12 +167,12 @@ out again with the memory hold (compact-6, at 4e52b34) and signed off (compact-s
 
 Release 1.4 is release 1.3 made ready for changes in metal alone, with the first one made: spare
 cells in the base layers of both levels and the marker hunt limit raised from 8,192 to 16,384 core
-cycles (error cause 2). It is the product, commit 546e385: the release run release-1.4 (`make
-release` in a fresh clone with an empty build folder, 205 minutes) gave SIGNOFF PASS under the
-release bars for its three configurations and for the seven of 1.0 to 1.3, whose figures matched
-their releases'. Its figures are in `runs/release_1_4.csv`, which `make release-1.4-figures`
-compares with a rebuild. Its own checks passed but for the spare base's clock arrival comparison
-(Open, below).
+cycles (error cause 2). It was the product until release 1.4.1, commit 546e385: the release run
+release-1.4 (`make release` in a fresh clone with an empty build folder, 205 minutes) gave SIGNOFF
+PASS under the release bars for its three configurations and for the seven of 1.0 to 1.3, whose
+figures matched their releases'. Its figures are in `runs/release_1_4.csv`, which `make
+release-1.4-figures` compares with a rebuild. Its own checks passed but for the spare base's clock
+arrival comparison (Open, below).
 
 - The spare base (`make -C build/lp/tree spares`, `mk/spares.mk`): groups of tied-off spares put
   into 1.3's routed databases by a stage that moves no cell of 1.3 and reroutes no net but the
