@@ -1105,6 +1105,9 @@ Sign-off runs without a record of their own:
 - ci-local-16 ran ``make test`` by hand in the working tree at cb946cb (not ``.ci/run``, HOME as
   it was): 15 passed, 0 failed, in about 15 minutes, the repair's lock, design and bench in 53 s
   and the memory reset test in 2 s among them.
+- ci-16 ran ``.ci/run`` by hand in a clean clone of 4b6243d with an empty HOME, beside the locked
+  files: 15 of 15 steps passed in about 15 minutes (07:18 to 07:33 UTC), the repair's lock,
+  design and bench in 35 s and the memory reset test in 3 s.
 
 Open items are in ``signoff/pending``. The layout pictures ``mru_lane.png`` and
 ``sheratan_mru.png`` are drawn from the final DEF of lane-4 and top-11 (``make picture-mru_lane``,

@@ -74,7 +74,7 @@ The grade's column is release 1.2's 1.125 GHz build of both levels, against the 
 | top logic size | about 16,000 cells | 14,193 synthesized; 27,895 placed | 14,653 synthesized; 28,325 placed | 14,787 synthesized; 29,309 placed | 14,589 synthesized; 28,713 placed | 14,564 synthesized (the change); 29,382 placed with 669 spare cells | 14,546 synthesized (the repaired RTL); 29,382 placed with 669 spare cells, 11 of them now used | 14,576 synthesized; 28,756 placed with 488 spare cells |
 | unit size | about 256,000 cells as placed | 225,487 placed (eight partitions and the top) | 225,917 placed | 230,229 placed |  229,321 placed | 232,166 placed | 232,166 placed | 231,540 placed |
 | outlines | frozen at RTL freeze | lane 63.684 x 94.446 um (60.1% with scan flops), top 603.936 x 209.520 um, both held by the floorplan check | unchanged, held by the ECO's frozen check | unchanged, held by the grade's frozen check | unchanged, held by the frozen check | unchanged, held by the frozen checks | unchanged, held by the frozen check | lane as 1.4; top 603.936 x 164.160 um, 99,142 um2 (goal at most 100,000), held by the floorplan check |
-| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) | 10 passed, 0 failed, 18.1 minutes, empty HOME, with the grade's lock, design and bench at both levels (353 s), beside release-1.2 (cb56091, ci-13) | passed at the landing of 0690ba7 in 19.3 minutes, with the power recovery's lock, design and bench at both levels | 12 passed, 0 failed, 9.4 minutes, empty HOME, two steps side by side, with the change's lock, design and bench (42 s) (e870ddf, ci-14) | 15 passed, 0 failed, about 15 minutes, by hand in the working tree at cb946cb (ci-local-16), with the repair's lock, design and bench (53 s) and the memory reset test (2 s); CI of the landing not yet on record | 13 passed, 0 failed, 9.8 minutes, empty HOME, with the own-check verdict test and the derivative's lock, design and bench (50 s) (85b1134, ci-15) |
+| CI (`make test`, 8 threads a step) | about 20 minutes | 8 passed, 11.6 minutes, empty HOME (961accb) | 9 passed, 0 failed, 17.0 minutes, empty HOME, with the ECO's lock, design and bench (45 s), while a release run shared the machine (1c2bf7c, ci-12) | 10 passed, 0 failed, 18.1 minutes, empty HOME, with the grade's lock, design and bench at both levels (353 s), beside release-1.2 (cb56091, ci-13) | passed at the landing of 0690ba7 in 19.3 minutes, with the power recovery's lock, design and bench at both levels | 12 passed, 0 failed, 9.4 minutes, empty HOME, two steps side by side, with the change's lock, design and bench (42 s) (e870ddf, ci-14) | 15 passed, 0 failed, 15 minutes, empty HOME, with the repair's lock, design and bench (35 s) and the memory reset test (3 s) (`.ci/run` by hand in a clean clone of 4b6243d, ci-16; CI of the landing not yet on record) | 13 passed, 0 failed, 9.8 minutes, empty HOME, with the own-check verdict test and the derivative's lock, design and bench (50 s) (85b1134, ci-15) |
 | power on the workload at TT (1.3's own goals) | partition at most 6.98 mW, unit at most 99.3 mW | partition 7.76 mW, unit 116.7 mW | partition 7.76 mW, unit 116.85 mW | partition 8.35 mW, unit 123.8 mW | partition **6.08 mW** (-21.6%), unit **84.33 mW** (-27.8%), of which 19.12 mW of saving is the memory clocks, an estimate; 103.45 mW without it | partition 6.085 mW, unit 84.34 mW (spare base 84.335 mW), as 1.3 | unit 84.34 mW, as 1.4 | unit **85.91 mW** (goal 99.3); on compact-4 the memories' clock pins drew 5.16 mW of its 85.94 mW, and ungated would have drawn 34.30 mW (estimates) |
 
 Placed counts are sign-off's `placed_cells` (taps, buffers and clock tree included, fill excluded).
