@@ -1076,7 +1076,11 @@ Sign-off runs without a record of their own:
   build folder at ebc4cec to 4e52b34; the change's DEF was rebuilt twice more by the generalized
   edit script, each time byte for byte the same. hunt-checks-2 on it read 1.4's flat figures
   (+16.5 / +9.2 ps, skew 84.1 / 84.9 ps, latest 571.3 ps) but failed its clock comparison, whose
-  reference (``build/flat_spares``, from the spare base's checks) was not built in this session.
+  reference (``build/flat_spares``, from the spare base's checks) was not built yet. At da9f832
+  spares-checks-3 passed (the spare base's checks, with the exemption's fault runs on the changed
+  chain tracer and floorplan check), hunt-checks-3 then passed with its comparison, and the spare
+  base's clock arrivals read 0.0414 ps at SS and 0.0212 ps at FF against 1.3's flat timing of the
+  same build, release-1.4's figures of the pending item.
 - lane-spares-so-5 signed off the spare partition with ``--release`` at 0c8932d: 29 checks passed,
   ``lock`` failed (the hunt limit's patch and edit file, locked, had been changed).
   lane-spares-so-6 at 4e52b34, with them restored: SIGNOFF PASS under the release bars, 30 checks,
