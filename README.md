@@ -57,7 +57,7 @@ The grade's column is release 1.2's 1.125 GHz build of both levels, against the 
 | setup and hold at 941 ps, SS and FF, 5% OCV | no negative slack | lane +25.7 / +9.8 ps; top +23.2 / +12.7 ps; flat +19.7 / +10.1 ps (+19.4 as released, before flat timing dropped the engine's joint-input delay; flatfix-4) | lane as 1.0; top +23.9 / +10.7 ps; flat +17.5 / +10.1 ps (+17.0 as released; flatfix-4) | at 888 ps: lane +34.7 / +10.7 ps; top +40.8 / +10.0 ps; flat +36.0 / +10.6 ps (+34.7 as released; flatfix-4) | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps; flat +16.5 / +9.3 ps | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps, spare base and change alike; flat +16.5 / +9.2 ps | lane +20.6 / +10.3 ps; top +40.0 / +7.4 ps; flat +16.5 / +9.2 ps; worst path to a memory chip enable or gate enable +137.8 ps at SS, +21.7 ps of hold at FF | lane as 1.4; top +29.1 / +2.6 ps; flat +16.5 / +3.6 ps |
 | core_clk insertion | at most 595 ps | latest register 498.7 ps across the hierarchy (late derate) | 498.7 ps | 497.2 ps | 571.2 ps | 571.3 ps | 571.3 ps | 564.0 ps |
 | core_clk skew across the hierarchy | at most 100 ps | 81.2 ps at SS, 67.4 ps at FF, common-path pessimism removed (`runs/clock_skew.rst`) | 81.2 ps at SS, 68.5 ps at FF | 69.8 ps at SS, 61.8 ps at FF | 84.1 ps at SS, 84.9 ps at FF (the project's bar 85 ps) | 84.1 ps at SS, 84.9 ps at FF, spare base and change (the project's bar 85 ps); the new flop's leaf at neither end | 84.1 ps at SS, 84.9 ps at FF (the project's bar 85 ps), the same ends as 1.4; the new flop's leaf at neither end, no sink moved more than 1.4 ps | **86.5 ps at SS**, over the project's 85 ps (pending; 89.4 ps on compact-4 before the repair); 69.5 ps at FF (`runs/release_1_5.rst`) |
-| lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated, lane-6 stage report) | as 1.0 (partition unchanged) | 108 ps mean latency (sign-off, SS) | latest arrival 159.6 ps at SS and 88.9 ps at FF, skew 16.1 ps and 10.5 ps, common-path pessimism removed (check-lane-clock, lane-clock-lp on 1.3's partition of this session's rebuild) | latest arrival 159.6 ps at SS and 88.9 ps at FF, skew 16.1 ps and 10.5 ps (check-lane-clock, lane-clock-1 on the spare partition) | as 1.4 (the spare partition) | as 1.4 (the spare partition) |
+| lane_rclk insertion and skew | 350 ps, 80 ps | 117 ps mean latency; 106 to 129 ps arrival, 23 ps spread (derated, lane-6 stage report) | as 1.0 (partition unchanged) | 108 ps mean latency (sign-off, SS) | latest arrival 159.6 ps at SS and 88.9 ps at FF, skew 16.1 ps and 10.5 ps, common-path pessimism removed (check-lane-clock, lane-clock-lp on 1.3's partition as rebuild-1 built it) | latest arrival 159.6 ps at SS and 88.9 ps at FF, skew 16.1 ps and 10.5 ps (check-lane-clock, lane-clock-1 on the spare partition) | as 1.4 (the spare partition) | as 1.4 (the spare partition) |
 | Gray-bus delay and spread, all sixteen buses | 470 ps, 120 ps | worst 122.8 ps and 4.5 ps at SS, 55.8 ps and 1.9 ps at FF (`runs/gray_bus.rst`) | the same figures in the ECO's top (`runs/gray_bus_1_1.rst`) | worst 123.8 ps and 6.4 ps at SS (`runs/gray_bus_1125.rst`) | worst 119.2 ps and 4.3 ps at SS (`runs/gray_bus_lp.rst`) | worst 119.2 ps and 4.3 ps at SS on the changed top (`runs/gray_bus_1_4.rst`) | worst 119.2 ps and 4.3 ps at SS (`runs/gray_bus_1_4_1.rst`) | worst 119.2 ps and 4.3 ps at SS (`runs/gray_bus_1_5.rst`) |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.22%; top 1.30% (9.1 mV) | partition 0.22%; top 1.30% (9.1 mV) | partition 0.24%; top 1.16% | partition 0.19%; top 1.10% | partition 0.19%; top 1.10% | partition 0.19%; top 1.10% | partition 0.19% (1.4's run); top 0.90% |
 | SLVT share | at most 25% | lane 9.7%, top's own cells 3.4% (lane-6, top-15 stage reports) | top's own cells 3.3%, 8.9% with the partitions | lane 8.5%, top 6.2%, 8.3% with the partitions | lane 8.0%, top 5.8%, 7.8% with the partitions | lane 8.5%, top 4.1%, 7.5% with the partitions (spares-checks-2) | lane 8.5%, top 4.1%, 7.5% with the partitions | lane 8.5%, top 7.7%, 8.4% with the partitions (compact-checks-4) |
